@@ -1,0 +1,377 @@
+Interface specification
+=======================
+
+``ssa_engine`` multiplies a stream of INT8 activation vectors by stationary sparse INT8
+weights and accumulates INT32 results per output vector. This note gives everything that is
+visible at the engine's ports and in its programmer-visible registers, so that a testbench
+can be written from it alone. The parameter ``COLS`` is 6, so the array is 32 rows by 12
+columns.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 709 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, synchronous
+   * - ``act_tdata``
+     - in
+     - 1024
+     - ``clk``
+     - one activation vector
+   * - ``act_tvalid``, ``act_tlast``
+     - in
+     - 1, 1
+     - ``clk``
+     - AXI4-Stream valid, last vector of a pass
+   * - ``act_tready``
+     - out
+     - 1
+     - ``clk``
+     - AXI4-Stream ready, registered
+   * - ``wgt_tdata``
+     - in
+     - 128
+     - ``clk``
+     - one weight word (one array row)
+   * - ``wgt_tvalid``, ``wgt_tlast``
+     - in
+     - 1, 1
+     - ``clk``
+     - valid, last word of a set
+   * - ``wgt_tready``
+     - out
+     - 1
+     - ``clk``
+     - registered
+   * - ``res_tdata``
+     - out
+     - 384
+     - ``clk``
+     - 12 INT32 results, registered
+   * - ``res_tvalid``, ``res_tlast``
+     - out
+     - 1, 1
+     - ``clk``
+     - valid, last result of a group, registered
+   * - ``res_tready``
+     - in
+     - 1
+     - ``clk``
+     - ready from the drain
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - configuration ring clock, 5 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring reset, active low, synchronous
+   * - ``ring_in``, ``ring_shift``, ``ring_update``
+     - in
+     - 1, 1, 1
+     - ``ring_clk``
+     - ring data, shift enable, update request
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring data to the next engine, registered
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable and clock-gate test enable; held low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 48, 48
+     - 
+     - scan chains: bits 0 to 31 are the tiles' chains, 32 to 46 the top's ``clk`` chains,
+       47 the top's ``ring_clk`` chain. ``scan_out`` is low in the RTL.
+
+All stream outputs come straight from registers, and every stream input is registered at the
+edge. A transfer completes on a rising edge of ``clk`` where valid and ready are both high.
+
+Data formats
+------------
+
+Activations. ``act_tdata[32*r + 8*ch +: 8]`` is channel ``ch`` (0 to 3) of array row ``r``
+(0 to 31), a signed INT8.
+
+Weights. A weight set is 32 words, word ``i`` for array row ``i``, sent in order 0 to 31.
+``wgt_tdata[10*c +: 10]`` is the field of array column ``c`` (0 to 11): bits 7 to 0 hold the
+signed INT8 weight and bits 9 and 8 the channel index. Bits 127 to 120 are ignored.
+
+Results. ``res_tdata[32*c +: 32]`` is the signed INT32 result of column ``c``.
+
+Columns 0 to 5 are the west tile column and 6 to 11 the east.
+
+Function
+--------
+
+A pass applies one weight set to ``N`` consecutive vectors. For vector ``v`` of pass ``p``
+the column sum is
+
+.. math::
+
+   S_{p,v,c} = \sum_{r=0}^{31} a_{p,v}[r][x_{p,r,c}] \cdot w_{p,r,c}
+
+where ``x`` and ``w`` are the index and weight of row ``r``, column ``c`` in the pass's set.
+Each product is exact (16 bits) and the sum is exact in 24 bits, since its magnitude is at
+most 32 x 16,384.
+
+A group is ``P`` passes of the same length ``N``. Entry ``v`` (0 to ``N``-1) of the
+accumulator starts at zero in the first pass of a group and takes
+
+``acc = sat32(acc + S)``
+
+in every pass, where ``sat32`` clamps to the range -2^31 to 2^31-1 after each addition.
+After the last pass of the group the engine sends ``N`` results, entry 0 first, with
+``res_tlast`` high on entry ``N``-1. Results of a group always leave in that order, and groups
+leave in the order in which they ran.
+
+Vectors are consumed in arrival order: pass ``p`` of the stream takes the next ``N``
+vectors. Groups follow each other with no gap and no separator.
+
+Weight sets
+~~~~~~~~~~~
+
+The weight store holds eight sets, kept as a queue in arrival order. How passes use them is
+set by the configuration field ``SETS``:
+
+* ``SETS`` = 0 (streamed). Every pass uses the set at the head of the queue, and the set is
+  freed once the last of its words has been loaded into the array.
+* ``SETS`` = K, 1 to 8 (resident). Pass ``j`` of every group (``j`` counted from 0 in each
+  group) uses set ``j mod K`` counted from the head. No set is freed while this configuration
+  is active. When another configuration takes effect, the K resident sets are freed.
+
+A pass starts only once its set is available, so in resident mode the first pass waits for
+K sets. A set that is written while another pass computes is loaded in that time, and a set
+that is still arriving may be loaded word by word as it arrives. The writer accepts a word
+whenever a slot is free, so at most eight sets are held, the one being loaded included.
+
+Framing and ``tlast``
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine frames passes by counting ``N`` vectors and sets by counting 32 words. The
+``tlast`` inputs do not change the framing. ``act_tlast`` is expected high on the last
+vector of each pass and low elsewhere, and ``wgt_tlast`` high on word 31 of each set and low
+elsewhere. Every mismatch sets a sticky status bit (``ACT_TLAST_ERR`` or ``WGT_TLAST_ERR``),
+and the data are used as counted.
+
+Throughput
+~~~~~~~~~~
+
+With results drained at full rate the engine consumes one vector per cycle (384 MACs per
+cycle) in each of these cases:
+
+* passes of 32 to 128 vectors with resident sets;
+* passes of 32 to 128 vectors with a new streamed set for every pass, when the ``wgt`` stream
+  delivers each set's 32 words at one word per cycle while the previous pass computes.
+
+An empty buffer, a late weight set or a pending group start never stalls the engine. The
+array then receives empty slots and keeps draining, so the results of every vector that has
+been accepted always appear without further input.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``res_tready`` low fills the result FIFO, which freezes the array, the feeder and the
+accumulator within two cycles. The input streams keep filling the 512-vector activation buffer
+and the weight store while the engine is frozen, and ``act_tready`` and ``wgt_tready`` fall only
+when those are full. No result is lost or repeated, whatever the pattern of ``res_tready``.
+
+Configuration ring
+------------------
+
+The ring carries a 32-bit configuration into the engine and a 32-bit status word out of it.
+Engines are daisy-chained from ``ring_out`` to ``ring_in``. All ring inputs are sampled on the
+rising edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_shift``
+     - ``ring_update``
+     - action on the edge
+   * - 1
+     - x
+     - shift: ``sr <= {ring_in, sr[31:1]}``; ``ring_out`` shows ``sr[0]``
+   * - 0
+     - 1
+     - update: if no transfer is in progress, ``sr`` is sent to the core; otherwise ignored
+   * - 0
+     - 0
+     - capture: ``sr`` loads the latest status word
+
+A host therefore shifts the configuration in least significant bit first, 32 edges an
+engine, and gives the update on the edge right after the last shift. The status word that
+was captured before shifting began comes out on ``ring_out``, least significant bit first.
+An update that is sent to the core is held, unchanged, until the core has taken it. A second
+update issued before the transfer is complete (``RING_BUSY`` high) is ignored.
+
+Configuration word
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - range
+     - meaning
+   * - 7:0
+     - ``N``
+     - 32 to 128
+     - vectors per pass
+   * - 23:8
+     - ``P``
+     - 1 to 65,535
+     - passes per group
+   * - 27:24
+     - ``SETS``
+     - 0 to 8
+     - 0 streamed, K resident sets
+   * - 31:28
+     - 
+     - 0
+     - reserved, ignored
+
+A word with a field out of range is rejected in the core: it sets ``CFG_ERR`` and changes
+nothing else.
+
+When a configuration takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration that reaches the core waits as pending (``CFG_PENDING`` high). It takes
+effect when the engine schedules the first pass of a new group, which it does when the weight
+loader starts to load that pass's set. The running group always finishes with the
+configuration it started with, and its results keep its ``N``. A newer pending configuration
+replaces an older one that has not yet taken effect. Each time a configuration takes effect
+``CFG_COUNT`` increments, and ``GROUPS_DONE`` tells how many groups had left before.
+
+When no configuration has taken effect since the core reset (``CFG_VALID`` low) the engine
+runs no pass: it accepts vectors and weight sets into its buffers and waits. A host that needs
+an update to apply to a known group either updates while the engine is idle, or stops the
+activation stream at the group boundary until ``CFG_COUNT`` shows the update.
+
+Status word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - ``CFG_COUNT``
+     - configurations that took effect since the core reset, modulo 16
+   * - 4
+     - ``CFG_PENDING``
+     - a configuration waits for a group boundary
+   * - 5
+     - ``CFG_VALID``
+     - a configuration is in effect
+   * - 6
+     - ``ACT_TLAST_ERR``
+     - sticky: ``act_tlast`` disagreed with the count
+   * - 7
+     - ``WGT_TLAST_ERR``
+     - sticky: ``wgt_tlast`` disagreed with the count
+   * - 8
+     - ``CFG_ERR``
+     - sticky: a configuration word was rejected
+   * - 9
+     - ``RING_BUSY``
+     - ring side: an update is being transferred to the core
+   * - 25:10
+     - ``GROUPS_DONE``
+     - groups whose last result has been accepted on ``res``, modulo 65,536
+   * - 31:26
+     - 
+     - zero
+
+Bits 8 to 0 and 25 to 10 are core state that the ring side copies over a handshake with held
+data, so they lag the core by at most 12 ``ring_clk`` cycles. A capture taken at least 12
+``ring_clk`` cycles after a change in the core shows it. Bit 9 is ring-side state.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - stream skid buffers, the activation buffer and weight store pointers (their contents
+       are discarded), the configuration (active and pending), counters, sticky errors, the
+       result FIFO, the stall, the core side of both ring handshakes; the array is flushed
+       with empty slots while ``rst_n`` is held
+     - SRAM contents, which are never read before they are written again
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the shift register (``ring_out`` low), the ring side of both handshakes, ``RING_BUSY``
+     - the held update word; the core's configuration and everything in the ``clk`` domain
+
+``rst_n`` is registered once inside the engine. From the edge at which that register asserts
+(the first rising edge of ``clk`` that samples ``rst_n`` low) ``act_tready``, ``wgt_tready``
+and ``res_tvalid`` are low until the register deasserts. A beat that completes on that same
+edge was accepted before the reset, and the reset discards it together with all other
+buffered data. On the first edge that samples ``rst_n`` high, ``act_tready`` and
+``wgt_tready`` rise, so a beat offered in the next cycle completes on the edge after it.
+The ring side behaves alike: while its registered reset is asserted, ``ring_shift`` and
+``ring_update`` are ignored.
+
+``rst_n`` alone leaves the engine without a configuration, so it runs nothing until the next
+update. ``ring_rst_n`` alone never changes the core's configuration. An update whose transfer
+is in progress when either reset asserts is completed after both resets have ended, with the
+held word, or not at all; which of the two happens is free, and in both cases no other word
+than the one shifted in is applied.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - buffer writer and feeder on one activation SRAM bank
+     - The feeder reads one bank a cycle (vectors of one parity, all four bands alike) and the
+       writer writes the other. A vector is readable on the edge after it is written. A slot
+       is reused only after its read data has been captured, so a stall never exposes an
+       overwritten vector.
+   * - weight writer and loader on the weight SRAMs
+     - The loader has priority. A word written in the cycle in which the loader needs it is
+       forwarded to the array in that cycle. A set's slot is freed only after its last word's
+       read data has been captured.
+   * - accumulator read and write of one entry
+     - Entry ``v`` is read at least ``N``-2 cycles after it is written, so no bypass is needed.
+   * - ring update and core capture
+     - The core captures the held word only while the ring's request is high, and the ring
+       changes the held word only while no request is outstanding.
+   * - a beat on the edge that enters reset
+     - Accepted, then discarded by the reset (see Resets).
+   * - result FIFO space and the stall
+     - The stall follows FIFO space alone, so results are never dropped.
