@@ -326,7 +326,7 @@ Resets
      - 64 ``clk`` cycles
      - stream skid buffers, the activation buffer and weight store pointers (their contents
        are discarded), the configuration (active and pending), counters, sticky errors, the
-       result FIFO, the stall, the core side of both ring handshakes; the array is flushed
+       result FIFO, the stall, the core side of the update handshake; the array is flushed
        with empty slots while ``rst_n`` is held
      - SRAM contents, which are never read before they are written again
    * - ``ring_rst_n``
@@ -342,6 +342,10 @@ buffered data. On the first edge that samples ``rst_n`` high, ``act_tready`` and
 ``wgt_tready`` rise, so a beat offered in the next cycle completes on the edge after it.
 The ring side behaves alike: while its registered reset is asserted, ``ring_shift`` and
 ``ring_update`` are ignored.
+
+Both resets are applied together at power-up, because the ring side holds the update word
+and its handshake state until ``ring_rst_n`` clears them. The status handshake keeps running
+through a core reset, so a capture during it shows the core's reset state.
 
 ``rst_n`` alone leaves the engine without a configuration, so it runs nothing until the next
 update. ``ring_rst_n`` alone never changes the core's configuration. An update whose transfer
