@@ -269,7 +269,13 @@ replaces an older one that has not yet taken effect. Each time a configuration t
 When no configuration has taken effect since the core reset (``CFG_VALID`` low) the engine
 runs no pass: it accepts vectors and weight sets into its buffers and waits. A host that needs
 an update to apply to a known group either updates while the engine is idle, or stops the
-activation stream at the group boundary until ``CFG_COUNT`` shows the update.
+activation stream at the group boundary and sends the update once the running group's last
+pass has started (its first results can serve as the sign), then waits until ``CFG_COUNT``
+shows the update before sending the next group's vectors. An update sent earlier takes
+effect at the first group boundary after it arrives.
+
+Without an update, the engine starts the next group under the same configuration once one of
+that group's vectors is buffered. In resident mode the sets stay in place across such groups.
 
 Status word
 ~~~~~~~~~~~
