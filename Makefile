@@ -1,0 +1,124 @@
+LEVEL   ?= ssa_tile
+THREADS ?= 4
+LEVELS  := ssa_tile ssa_engine
+CORNERS := SS TT FF
+
+BUILD := build/$(LEVEL)
+LOGS  := $(BUILD)/logs
+
+export LEVEL THREADS
+export BUILD_DIR := $(BUILD)
+
+include tools/tools.mk
+
+STAGES := floorplan place cts groute droute eco finish
+
+.PHONY: all synth $(STAGES) views gds picture pictures handoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: handoff
+
+# LEVEL INPUTS
+# Levels listed here are hardened first, and their views join this level's inputs.
+BELOW_ssa_engine := ssa_tile
+BELOW := $(BELOW_$(LEVEL))
+
+# Macros of a level add their LEF and GDS here. The kit's memories have no layout, so their
+# abstracts stand in the GDS.
+GDS_LEFS_ssa_engine := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x256.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+GDS_EMPTY_ssa_engine := fake*
+BELOW_FILES := $(foreach level,$(BELOW),$(addprefix build/$(level)/$(level),.lef .gds $(CORNERS:%=_%.lib)))
+
+RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+LIB := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl
+SDC := $(wildcard constraints/$(LEVEL)_*.sdc)
+SETUP := flow/$(LEVEL)/setup.tcl $(TOOL_FILES)
+
+INPUTS_synth     := $(RTL) $(SDC) $(SETUP) flow/lib/kit.tcl $(BELOW_FILES)
+INPUTS_floorplan := $(BUILD)/synth.v $(LIB) $(SDC) $(SETUP) flow/lib/floorplan.tcl \
+                    $(wildcard $(addprefix flow/$(LEVEL)/,floorplan.tcl pins.tcl pdn.tcl macros.tcl)) $(BELOW_FILES)
+INPUTS_place     := $(BUILD)/floorplan.odb $(LIB) $(SDC) $(SETUP) flow/lib/place.tcl
+INPUTS_cts       := $(BUILD)/place.odb $(LIB) $(SDC) $(SETUP) flow/lib/cts.tcl flow/$(LEVEL)/clock.tcl
+INPUTS_groute    := $(BUILD)/cts.odb $(LIB) $(SDC) $(SETUP) flow/lib/groute.tcl
+INPUTS_droute    := $(BUILD)/groute.odb $(LIB) $(SDC) $(SETUP) flow/lib/droute.tcl
+INPUTS_eco       := $(BUILD)/droute.odb $(LIB) $(SDC) $(SETUP) flow/lib/eco.tcl flow/$(LEVEL)/eco.tcl
+INPUTS_finish    := $(BUILD)/eco.odb $(LIB) $(SDC) $(SETUP) flow/lib/finish.tcl
+INPUTS_views     := $(BUILD)/finish.odb $(LIB) $(SDC) $(SETUP) flow/lib/views.tcl
+INPUTS_gds       := $(BUILD)/finish.def flow/lib/merge_gds.py $(GDS_LEFS_$(LEVEL)) $(GDS_FILES_$(LEVEL))
+
+# CONTENT STAMPS
+# A stamp holds the hash of a step's inputs and is rewritten only when the hash changes, so a
+# step runs again when an input's content changes and never for a date alone.
+$(BUILD)/%.stamp: FORCE
+	@mkdir -p $(LOGS)
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach stage,synth $(STAGES) views gds,$(eval $(BUILD)/$(stage).stamp: $(INPUTS_$(stage))))
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call synth_run,$(LOGS)/synth.log) || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep -h -i -E '^ *(cells|area|registers|wns|tns)' $(BUILD)/synth.rpt || true
+
+# LAYOUT STAGES
+# Each stage starts from the database of the stage before it and saves its own odb and def.
+define stage_rule
+$(1): $(BUILD)/$(1).odb
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$$(call pnr_run,flow/lib/$(1).tcl,$(LOGS)/$(1).log) || (tail -30 $(LOGS)/$(1).log; exit 1)
+	@cat $(BUILD)/reports/$(1).stats
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+$(BUILD)/finish.def: $(BUILD)/finish.odb
+
+# VIEWS
+# One corner a session, or the fast view takes the slow clock-to-output.
+views: $(BUILD)/views.done
+$(BUILD)/views.done: $(BUILD)/views.stamp
+	$(foreach corner,$(CORNERS),VIEW_CORNER=$(corner) $(call pnr_run,flow/lib/views.tcl,$(LOGS)/views_$(corner).log) || (tail -30 $(LOGS)/views_$(corner).log; exit 1);)
+	@touch $@
+
+# GDS
+GDS_LEFS := $(GDS_LEFS_$(LEVEL)) $(foreach level,$(BELOW),build/$(level)/$(level).lef)
+GDS_FILES := $(GDS_FILES_$(LEVEL)) $(foreach level,$(BELOW),build/$(level)/$(level).gds)
+gds: $(BUILD)/$(LEVEL).gds
+$(BUILD)/$(LEVEL).gds: $(BUILD)/gds.stamp
+	klayout -zz -rd def=$(BUILD)/finish.def -rd out=$@ -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_FILES)" -rd empty="$(GDS_EMPTY_$(LEVEL))" \
+		-r flow/lib/merge_gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@tail -1 $(LOGS)/gds.log
+
+# PICTURES
+# make picture STAGE=place draws that stage's DEF, by the open viewer offscreen.
+STAGE ?= finish
+PICTURE_WIDTH ?= 1200
+picture: $(BUILD)/$(STAGE).odb
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen STAGE=$(STAGE) PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_init -no_splash \
+		-exit flow/lib/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/picture_$(STAGE).log; exit 1)
+
+# HAND-OFF
+handoff: views gds
+	@mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/$(LEVEL).gds $(BUILD)/$(LEVEL).lef $(BUILD)/final.v $(BUILD)/$(LEVEL).spef $(BUILD)/handoff/
+	cp $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) $(SDC) $(BUILD)/handoff/
+
+# PER-LEVEL TARGETS
+# make ssa_tile-place is make LEVEL=ssa_tile place.
+LEVEL_TARGETS := $(foreach level,$(LEVELS),$(foreach step,synth $(STAGES) views gds picture handoff,$(level)-$(step)))
+.PHONY: $(LEVEL_TARGETS) $(LEVELS)
+$(LEVEL_TARGETS):
+	$(MAKE) LEVEL=$(word 1,$(subst -, ,$@)) $(word 2,$(subst -, ,$@))
+$(LEVELS):
+	$(MAKE) LEVEL=$@ handoff
+
+# Views of the levels below, brought up to date by their own make call
+ifneq ($(BELOW),)
+$(BELOW_FILES) &: FORCE
+	$(foreach level,$(BELOW),$(MAKE) LEVEL=$(level) views gds;)
+endif
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,23 @@
+source [file dirname [info script]]/common.tcl
+
+open_stage place
+
+# CLOCK TREE
+source $flow_dir/$level/clock.tcl
+detailed_placement
+
+# The SDC is read again with the tree marked as built, because port delays count from the
+# registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage cts

@@ -1,0 +1,26 @@
+source [file dirname [info script]]/kit.tcl
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set stage $::env(STAGE)
+set vts {LVT SLVT}
+set macro_lefs {}
+source $flow_dir/$level/setup.tcl
+
+read_lef [kit_tech_lef]
+foreach file [concat [kit_cell_lefs $vts] $macro_lefs] { read_lef $file }
+# The viewer cannot read the layout tool's database, so it takes the stage's DEF.
+read_def $build/$stage.def
+
+# Supply straps and fill hide the cells at this scale. The display settings hold only inside a
+# GUI session, which runs offscreen here.
+proc draw {file} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::fit
+    save_image -width $::env(PICTURE_WIDTH) $file
+}
+gui::show "draw [file normalize $build/pictures/$stage.png]" false
