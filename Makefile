@@ -10,6 +10,7 @@ export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
+-include checks/checks.mk
 
 STAGES := floorplan place cts groute droute eco finish
 

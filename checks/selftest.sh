@@ -1,0 +1,54 @@
+#!/bin/sh
+cases=tests/cases/checks
+status=0
+
+# $1 level, $2 database, $3 script, $4 macro LEFs (optional)
+layout() {
+    env LEVEL=$1 BUILD_DIR=build/$1 CHECK_DB=$2 ${4:+CHECK_LEFS=$4} $PNR -no_init -no_splash -threads $THREADS -exit checks/$3
+}
+
+# $1 check, $2 pass or fail, $3 line that a failure must print, then the command
+expect() {
+    name=$1
+    outcome=$2
+    pattern=$3
+    shift 3
+    output=$("$@" 2>&1)
+    code=$?
+    if [ "$outcome" = fail ] && [ $code -ne 0 ] && printf '%s\n' "$output" | grep -q -e "$pattern"; then
+        echo "PASS $name fails on its bad case: $(printf '%s\n' "$output" | grep -m 1 -e "$pattern")"
+    elif [ "$outcome" = pass ] && [ $code -eq 0 ]; then
+        echo "PASS $name passes on its clean case"
+    else
+        printf '%s\n' "$output" | tail -n 8
+        echo "FAIL $name did not $outcome as it must"
+        status=1
+    fi
+}
+
+# FLOORPLAN AND SCAN
+expect targets pass "" layout ssa_tile $cases/tile_good.def targets.tcl
+expect targets fail "^FAIL pins" layout ssa_tile $cases/tile_pin_side.def targets.tcl
+expect targets fail "^FAIL scan " layout ssa_tile $cases/tile_open_chain.def targets.tcl
+expect targets fail "cannot run" layout ssa_tile $cases/missing.odb targets.tcl
+expect utilization pass "" layout ssa_tile $cases/tile_good.def utilization.tcl
+expect utilization fail "^FAIL utilization" layout ssa_tile $cases/tile_sparse.def utilization.tcl
+expect channels pass "" layout ssa_engine $cases/engine_channels.def channels.tcl $cases/ssa_tile_block.lef
+expect channels fail "^FAIL channels" layout ssa_engine $cases/engine_wide_channel.def channels.tcl $cases/ssa_tile_block.lef
+
+# CELLS
+expect slvt_share pass "" python3 checks/slvt_share.py $cases/tile_hold.v $cases/engine_small.v
+expect slvt_share fail "^FAIL ssa_tile" python3 checks/slvt_share.py $cases/tile_slvt.v $cases/engine_small.v
+expect hold_buffers pass "" python3 checks/hold_buffers.py $cases/tile_slvt.v $cases/engine_small.v
+expect hold_buffers fail "^FAIL ssa_tile" python3 checks/hold_buffers.py $cases/tile_hold.v $cases/engine_small.v
+
+# IR DROP
+expect ir_sum pass "" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_ok.json
+expect ir_sum fail "^FAIL VDD" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_high.json
+expect ir_sum fail "cannot run" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_no_figure.json
+
+if [ $status -ne 0 ]; then
+    echo "check-selftest: FAIL"
+    exit 1
+fi
+echo "check-selftest: PASS, every check fails on its bad case"
