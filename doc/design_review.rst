@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given
+only the requirements and the plan. Each finding below comes with the case that fails, and
+the plan was fixed before the RTL was written. A second round of cases, found by reading the
+plan and the requirements without running anything, is in the lower table (S1 to S5). Each
+row names the testbench run (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that
+covers it.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Row 0 swaps weights one stage off at a pass boundary: the last vector of pass ``p``
+       multiplies the new weight and the first vector of pass ``p+1`` selects the old index.
+     - serious
+     - ``active_q`` copies the shadow on the edge that loads the flagged first vector into
+       ``act_q``, and the operand stage registers its own (Booth-recoded) weight.
+     - ``boundaries``: back-to-back passes at N = 32 with a different index and weight in
+       every PE and pass, checked at every boundary vector.
+   * - R2
+     - A new set every pass at N = 32 needs 64 accesses a pass on the single-port weight SRAMs,
+       which halves the rate.
+     - serious
+     - Loader priority, and a word written in the cycle the loader needs it is forwarded.
+     - ``workload`` (FIGURE ``macs_per_cycle``), ``boundaries`` (N = 48 and 128, resident sets).
+   * - R3
+     - A stall drops read data that is in flight, since the kit's SRAM models do not hold
+       their output and the unfrozen writer may write the bank.
+     - serious
+     - Read data is captured on the edge after the read whatever the stall does, with a catch
+       register; SRAM models behave as the kit's.
+     - ``stalls``: stall bursts at every phase with both streams writing.
+   * - R4
+     - Stalling on an empty buffer strands the last pass inside the array and blocks the tile
+       flush during reset.
+     - serious
+     - An empty buffer or a late set gives empty slots; the stall comes from result FIFO space
+       alone; a tag delay line marks real sums.
+     - ``drain``: one pass followed by silence gives all N results; ``resets``.
+   * - R5
+     - An odd pause of band 0 leaves bands on different banks for up to 24 cycles and blocks
+       the writer.
+     - serious
+     - Band 0 reads a vector only in a cycle of matching parity, so every pause is even.
+     - ``drain``: one-cycle act gaps at a pass boundary and mid-pass, then the acceptance rate.
+   * - R6
+     - A registered ready takes a beat on the edge that enters reset, and the beat is lost.
+     - serious
+     - ``rst_n`` is registered once, ready and valid are low from the edge at which that
+       register asserts, and a beat taken on that edge is discarded by specification.
+     - ``resets``: a beat offered in the cycle ``rst_n`` falls, and a transfer in the first
+       cycle after each reset.
+   * - R7
+     - The 8 x 8 multiply stage has no margin at SS with LVT (estimate).
+     - serious
+     - Booth-recoded stationary weight; one PE synthesized and placed first.
+     - ``runs/pe_alone.rst``: the PE meets 709 ps with LVT alone; tile runs in ``runs/``.
+   * - R8
+     - A registered ``act_tready`` cannot see a bank conflict in the cycle a beat lands.
+     - minor
+     - Two-entry skid buffers on ``act`` and ``wgt``.
+     - ``workload`` and ``stalls`` (random gaps, full rate).
+   * - R9
+     - A 10% SRAM derate is too small against the kit's typical-to-SS ratio, and SRAM input
+       hold would cost about 4% of the top's area in buffers.
+     - minor
+     - SRAM derates of 1.4 late at SS and 0.7 early at FF; SRAMs clocked about 25 ps early.
+     - Top constraints and clock tree; top run records in ``runs/``.
+   * - R10
+     - Data crosses the buffer SRAMs on M6 only.
+     - minor
+     - No power straps on M6 over those macros.
+     - Top power grid script; top run records in ``runs/``.
+   * - R11
+     - Four 84 um SRAMs at the 88 um tile-row pitch are 6 um taller than the array.
+     - minor
+     - The strips above and below absorb it.
+     - Top floorplan; top run records in ``runs/``.
+   * - R12
+     - INT32 saturation is unreachable with a short pass count.
+     - minor
+     - 16-bit pass count.
+     - ``saturate``: full-scale products over enough passes to clamp both ways.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - S1
+     - With a full ring, a read reissued after a stall of two or more cycles returns a vector
+       that the writer has already put in its slot.
+     - serious
+     - Already handled: reads are never reissued. Read data is captured on the edge after
+       the read, and a slot or set is freed only after that capture.
+     - ``stalls``: a full 512-vector buffer and stalls of two or more cycles.
+   * - S2
+     - No rule says when a new configuration takes effect, so the feeder and the accumulator
+       can use different ``N`` at a group boundary.
+     - serious
+     - Fixed in the specification: a configuration takes effect when the first pass of a new
+       group is scheduled; ``N`` and the group flags travel with each slot to the accumulator;
+       ``CFG_COUNT``, ``CFG_PENDING`` and ``GROUPS_DONE`` report it.
+     - ``config``
+   * - S3
+     - Reuse and retirement of weight sets are undefined.
+     - serious
+     - Fixed in the specification: ``SETS`` = 0 streams a set per pass and frees it after it
+       is loaded; ``SETS`` = K keeps K resident sets until another configuration takes effect.
+     - ``boundaries`` and ``config`` (streamed and resident groups)
+   * - S4
+     - Resetting one clock domain alone can load a false configuration or lose the real one.
+     - serious
+     - Fixed: four-phase level handshakes with held data that has no reset. ``ring_rst_n``
+       alone never changes the core's configuration; ``rst_n`` alone clears it.
+     - ``resets`` and ``transfer`` (a ring reset in each cycle of an update transfer)
+   * - S5
+     - The top's IR analysis loads the grid with the SRAMs and the top's own cells and leaves
+       out the eight tiles.
+     - serious
+     - The top's analysis adds each tile's power from the sustained workload at its supply
+       pins, and the IR sum of both levels is checked against 3%.
+     - Top sign-off configuration and the IR sum check in ``checks/``.

@@ -1,0 +1,265 @@
+Engine plan
+===========
+
+``ssa_engine`` is the column-combining sparse INT8 systolic matrix engine of the inference
+accelerator, hardened as one ASAP7 macro that closes at 709 ps (1.41 GHz) at SS, 0.63 V,
+100 C. The chip carries 64 of them. Each engine is eight identical hardened tiles
+(``ssa_tile``, 8 x 6 processing elements each) under a top level that holds the 16 SRAMs,
+the feeder, the weight loader, the accumulator and the sequencer. The ports, data formats,
+programming model and reset behaviour are specified in the interface specification
+(``doc/interface.rst``); this note gives the structure, the pipeline, the floorplan, the
+clocks and the budgets that the implementation is held to.
+
+Data flow
+---------
+
+A pass streams ``N`` activation vectors (32 to 128) against one weight set, one vector a
+cycle. A vector is 32 array rows by four INT8 channels. Every processing element (PE) holds
+an INT8 weight and a 2-bit index that picks one of its row's four channels, so up to four
+sparse input channels share one array row. Partial sums move down the 12 columns one row a
+cycle, and row ``r`` sees vector ``v`` one cycle after row ``r``-1. ``P`` passes form a
+group, which accumulates into the same ``N`` accumulator entries, and the last pass of a
+group streams the ``N`` results out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - contents
+   * - activation buffer and feeder
+     - top
+     - eight 256x256 SRAMs in two banks, two-entry skid on ``act``, four bands with capture,
+       catch and row-skew registers
+   * - weight loader
+     - top
+     - two 256x64 SRAMs (eight sets of 32 words), two-entry skid on ``wgt``, set queue
+   * - PE array
+     - tiles
+     - 4 x 2 tiles of 8 rows x 6 columns (32 x 12 PEs)
+   * - accumulator
+     - top
+     - six 128x64 two-port SRAMs, INT32 saturating add, result FIFO, stall
+   * - sequencer
+     - top
+     - configuration, pass and group counters, tag delay line, ``stall_q`` copies
+   * - configuration ring
+     - top, ``ring_clk``
+     - 32-bit shift register, update and status handshakes
+
+PE pipeline
+~~~~~~~~~~~
+
+Each tile row has one activation register (``act_q``, 32 data bits, valid and pass start)
+that feeds its six PEs. A PE has three stages:
+
+#. Operand stage. The selected channel and a Booth-recoded copy of the active weight are
+   registered together with a zero flag. A zero weight or a zero selected activation holds
+   both operand registers, so the multiplier's inputs do not toggle, and forces a zero
+   product.
+#. Product stage. The 16-bit signed product is registered.
+#. Sum stage. The product, sign-extended, is added to the 24-bit sum from the row above and
+   registered. Column sums are exact, since ``32 x 128 x 128`` is below ``2^23``.
+
+A vector that is in row ``r``'s ``act_q`` in cycle ``T + r`` has its sum in that row's sum
+register in cycle ``T + r + 3``, so a column's sum leaves the 32 rows 31 cycles after it
+enters the top row, inside the 33 that the requirements allow.
+
+Weights reach the PEs on a pipe (``wpipe_q``) that moves one row a cycle. Each word carries
+a countdown set to its destination row, and ``shadow_q`` captures the word whose countdown
+is zero in that row. ``active_q`` copies ``shadow_q`` on the edge that loads a pass's first
+vector into ``act_q``, so the swap runs down the rows with the data skew. The loader must
+therefore present word ``i`` of the next set on the top tiles' weight inputs no earlier than
+the cycle in which the current pass's first vector is on the top row's activation input, and
+no later than one cycle before the next pass's first vector is. That window is at least
+``N`` cycles wide, so a whole 32-word set fits even at ``N`` = 32.
+
+The east tile column takes its activations from the west tile's ``act_q`` through
+``act_out``, and its weights through a top register, both one cycle later. The accumulator
+delays the west columns' sums by one cycle so that a vector's 12 sums arrive together.
+
+Activation buffer and feeder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer takes one write and gives one read a cycle. Even vectors go to bank 0 and odd
+vectors to bank 1, and a bank word (one vector) spans the bank's four SRAMs, SRAM ``k``
+holding array rows ``8k`` to ``8k+7`` (band ``k``). The buffer is a ring of 512 vectors.
+
+Band 0 reads a vector only in a cycle whose parity matches the vector's bank, so every
+pause is an even number of cycles. Band ``k`` replays band 0's sequence of reads and empty
+slots ``8k`` cycles later, and all four bands therefore always read the same bank, while the
+writer writes the other one. When band 0 has no vector, or the next pass's set is not yet
+loaded, it issues an empty slot (valid low, data zero) instead of stalling, so the array keeps
+draining. A tag delay line carries each slot's valid, pass-start, pass-end and group flags to
+the accumulator.
+
+No SRAM output is relied on to hold, because the kit's models drive the read data to X after
+an edge without a read, and a write replaces it. The read data of every SRAM is captured on
+the edge after the read whatever the stall does. If the stall is holding the capture register,
+the new word waits in a catch register until the stall ends. A buffer slot or a weight set is
+freed only after its read data has been captured, so the unfrozen writer cannot overwrite a
+vector that is still needed.
+
+Weight loader
+~~~~~~~~~~~~~
+
+Each weight word is 128 bits, split over the two 256x64 SRAMs, and a set is 32 consecutive
+addresses. The loader has priority on these single-port SRAMs and the writer uses the cycles
+that it leaves free. When the loader needs the word that the writer is writing in that cycle,
+the word is written and forwarded together. A new set for every pass of 32 therefore runs at
+full rate when the ``wgt`` stream keeps pace with the load, and a resident set costs no
+writes at all.
+
+Accumulator and stall
+~~~~~~~~~~~~~~~~~~~~~
+
+The six two-port SRAMs side by side hold 128 entries of 12 INT32 sums (SRAM ``j`` holds
+columns ``2j`` and ``2j+1``). Vector ``v`` reads entry ``v``, adds the 12 sign-extended sums
+with INT32 saturation (the first pass of a group adds to zero), and writes entry ``v`` back.
+Entry ``v`` is read again at least ``N``-2 cycles after it is written, so no bypass is needed.
+The last pass of a group also pushes the sums into the result FIFO.
+
+The stall comes from the result FIFO's space alone. ``stall_q`` is one logical register kept
+as several copies, each placed beside the group it drives (each tile's ``stall`` pin, each
+feeder band, the loader, the sequencer and the accumulator), and it freezes every array,
+feeder and accumulator register on the next edge through clock-gate enables and SRAM enables.
+The stream side (buffer writer, weight writer, result FIFO output) is not frozen. The FIFO's
+threshold covers the two-cycle reaction of the registered stall.
+
+Sizes
+-----
+
+The plan estimates 36,000 cells a tile and 25,000 at the top, about 310,000 placed cells in
+all. ``COLS``, the PE columns per tile, is the sizing parameter. A weight row needs
+``20 x COLS`` bits of the 128-bit word, so ``COLS`` = 6 is the largest value that fits it and
+the 16 SRAMs of the mission, and we build at 6. The measured counts are in ``runs/``.
+
+Floorplan
+---------
+
+::
+
+        +------------------------------------------+
+        |   loader strip, weight SRAM pair (wgt_)   |
+        +----------+--------+---+--------+---------+
+ act_   | A0 | | B0|  T0,0  |   |  T0,1  |         |
+ west   | A1 | | B1|  T1,0  |   |  T1,1  |  ring_  |
+        | A2 | | B2|  T2,0  |   |  T2,1  |  east   |
+        | A3 | | B3|  T3,0  |   |  T3,1  |         |
+        +----------+--------+---+--------+---------+
+        | accumulator strip, 3 SRAM pairs (res_)   |
+        +------------------------------------------+
+
+* Tile. About 4,400 um2 of cells at the 72% starting utilization give 6,100 um2, a tile of
+  about 78 x 78 um. Act pins are on the west and east edges at the same height, psum and
+  weight pins on the north and south edges at the same x, so tiles abut through straight
+  channels. The tile routes on M1 to M6, with M1 and M2 rails, M5 and M6 straps and its
+  supply pins on M6.
+* Array. Two tiles and a 10 um channel give 166 um, four tiles and three channels 342 um.
+* Activation buffer. Band ``k``'s pair of 33 x 84 um macros (A mirrored, B in R0) faces a
+  20 to 25 um band channel that holds the band's capture, catch and skew registers, level with
+  tile row ``k``. Data crosses the macros on M6, the only horizontal signal layer above their
+  M1 to M4 blockage, so the top keeps its power straps off M6 over them. Four macros at the
+  88 um tile-row pitch span 348 um, 6 um more than the array, which the strips absorb.
+* Strips. The weight SRAM pair sits above the array and the six accumulator macros below the
+  columns they serve. SRAM pins are all on one vertical edge on M4, so macros stay in R0 or MY
+  with that edge facing their logic.
+* Outline. The first outline is about 280 x 430 um. It is tightened after the first
+  placement; the measured outline is in ``runs/``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - source
+   * - ``clk``
+     - 709 ps
+     - 10 ns
+     - port, west edge at mid-height
+   * - ``ring_clk``
+     - 5 ns, asynchronous to ``clk``
+     - 10 ns
+     - port, east edge
+
+Both modes have 21 ps of setup and 8 ps of hold uncertainty, and timing uses 5% OCV on cells
+and nets at the SS and FF corners. The ring crosses into the core only through the
+configuration update handshake and the status handshake, each a four-phase level handshake
+through two-flop synchronizers with held data. In ``shift`` mode ``scan_en`` is held high,
+and every chain stays inside one clock domain.
+
+The top's tree reaches each tile's ``clk`` pin early by the tile's insertion delay, so that
+the tile's registers are clocked with the top's. The SRAMs are clocked about 25 ps early,
+which meets their 50 ps input hold mostly without buffers. Skew across the hierarchy is at
+most 120 ps.
+
+Budgets
+-------
+
+Cycle
+~~~~~
+
+Of 709 ps, the 21 ps setup uncertainty, about 50 ps of clock-to-output and 20 ps of setup of
+an LVT flop at SS, and the 5% OCV on the launch and capture paths leave about 560 ps of logic.
+Every stage holds one of: the partial-product select and reduction of an 8 x 8 multiply, one
+24-bit add, one 32-bit saturating add, or one SRAM read into a register. The SRAMs' Liberty is
+typical only; with the 1.4 late derate at SS their 218 ps clock-to-output becomes about 305 ps,
+so every SRAM output goes straight into a register.
+
+Tile boundary
+~~~~~~~~~~~~~
+
+A path between tiles, or between the top and a tile, is seen from both sides. Tile outputs
+come from registers and must leave within 30% of the period (213 ps). Inputs get the other
+70% (496 ps) and pass at most one level of logic, the adder for ``psum_in``. The ``stall``
+pin gets 25% (177 ps) outside the tile and 75% (532 ps) inside, ending at clock-gate enables.
+
+Ports
+~~~~~
+
+The port budgets are the specification's: ``act_`` 320 ps, ``wgt_`` 285 ps, ``res_`` 355 ps
+and ``ring_`` 2.0 ns, each for both directions and counted from the mean clock arrival at the
+registers. Every stream port is registered at the edge, so each budget covers one wire and at
+most a mux into a flop.
+
+Flat timing
+~~~~~~~~~~~
+
+The project's flat timing script times the whole engine across the hierarchy at SS and FF,
+with two path groups: ``stall`` (from the ``stall_q`` copies) and ``broadcast`` (from each
+row's ``act_q`` to its PEs' operand registers). Neither carries a timing exception.
+
+Cells and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT is at most 32% of cells, spent on the stall tree, the broadcast and the adders where LVT
+misses. Hold buffers stay under 7% of cell area.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The 3% static IR limit per rail is split as 1.0% (6.3 mV) in the tile and 2.0% (12.6 mV) at
+the top. For the top's analysis each SRAM draws 8, 3 and 4 mW (256x256, 256x64, 128x64) at
+full rate, and each tile its own power from the sustained workload, applied at its M6 supply
+pins. These SRAM figures are estimates.
+
+Test
+----
+
+Full scan uses SDFH flops, which have only an inverted output, so chains invert. Each tile has
+four chains on its own ports, and the top takes each to its own engine port (``scan_in[31:0]``).
+The top's own registers form 15 chains on ``clk`` and one on ``ring_clk``, about 1,000 flops a
+chain at most. The clock gates take ``scan_en`` as test enable.
+
+Reset lengths
+-------------
+
+``rst_n`` must be held for 64 ``clk`` cycles. The feeder and loader drive empty slots and
+invalid weight words from the first cycle of reset, and the longest pipe that must carry them
+is the weight pipe through 32 rows and the east tile's extra stage (33 cycles); the tag delay
+line and the ring handshake's core side clear in fewer. ``ring_rst_n`` must be held for 4
+``ring_clk`` cycles, which clears its two-flop synchronizers and the shift register.
