@@ -24,6 +24,12 @@ source $kit_dir/openRoad/make_tracks.tcl
 hook tracks
 set_route_layers
 
+# MACROS
+# Placing a macro on its track grid needs the tracks first.
+if {[file exists $flow_dir/$level/macros.tcl]} {
+    source $flow_dir/$level/macros.tcl
+}
+
 # PINS
 source $flow_dir/$level/pins.tcl
 

@@ -21,6 +21,10 @@ proc draw {file} {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
-    save_image -width $::env(PICTURE_WIDTH) $file
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+                  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    save_image -area $area -width $::env(PICTURE_WIDTH) $file
 }
 gui::show "draw [file normalize $build/pictures/$stage.png]" false

@@ -1,0 +1,66 @@
+proc port_names {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc bus_slice {bus first count} {
+    set names {}
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend names "$bus\[$bit\]"
+    }
+    return $names
+}
+
+proc edge_span {edge low high} {
+    format "%s:%.3f-%.3f" $edge $low $high
+}
+
+# WEST: act_, clk, rst_n
+# Band k's 256 data bits enter level with band k's SRAM pair. The handshake, clock and reset
+# enter at mid-height, in the gap between bands 1 and 2.
+foreach inst $act_srams {
+    regexp $act_sram_pattern [$inst getName] -> band bank
+    if {$bank != 0} continue
+    set low [microns [[$inst getBBox] yMin]]
+    set high [microns [[$inst getBBox] yMax]]
+    set band_span($band) [list $low $high]
+    set_io_pin_constraint -pin_names [bus_slice act_tdata [expr {256 * $band}] 256] \
+        -region [edge_span left $low $high]
+}
+set gap_low [lindex $band_span(2) 1]
+set gap_high [lindex $band_span(1) 0]
+set_io_pin_constraint -pin_names {act_tvalid act_tlast act_tready clk rst_n} \
+    -region [edge_span left $gap_low $gap_high]
+
+# NORTH: wgt_
+set wgt_low [microns [[[lindex $wgt_srams 0] getBBox] xMin]]
+set wgt_high $wgt_low
+foreach inst $wgt_srams {
+    set wgt_low [expr {min($wgt_low, [microns [[$inst getBBox] xMin]])}]
+    set wgt_high [expr {max($wgt_high, [microns [[$inst getBBox] xMax]])}]
+}
+set_io_pin_constraint -pin_names [port_names wgt_*] -region [edge_span top $wgt_low $wgt_high]
+
+# SOUTH: res_
+# Column c's result leaves under column c.
+set column_pitch [expr {$tile_width / 6.0}]
+for {set column 0} {$column < 12} {incr column} {
+    set_io_pin_constraint -pin_names [bus_slice res_tdata [expr {32 * $column}] 32] \
+        -region [edge_span bottom [expr {$column_x($column) - $column_pitch / 2.0}] [expr {$column_x($column) + $column_pitch / 2.0}]]
+}
+set_io_pin_constraint -pin_names {res_tvalid res_tlast res_tready} \
+    -region [edge_span bottom [expr {$column_x(5) + $column_pitch / 2.0}] [expr {$column_x(6) - $column_pitch / 2.0}]]
+
+# EAST: ring_, scan_
+# The ring takes the top 30 um of the array's east edge and the scan ports the rest.
+set_io_pin_constraint -pin_names [port_names ring_*] \
+    -region [edge_span right [expr {$array_y1 - 30}] $array_y1]
+set_io_pin_constraint -pin_names [port_names scan_*] \
+    -region [edge_span right $array_y0 [expr {$array_y1 - 30}]]
+
+place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance $pin_min_distance -min_distance_in_tracks
