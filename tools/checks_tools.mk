@@ -1,0 +1,16 @@
+# FLAT TIMING
+# The layout tool links the engine's two netlists only with link_design -hier, and then finds no
+# instance for read_spef -path where the tile's instance name holds brackets (STA-0276), so
+# OpenSTA times the flat engine. It reads Liberty alone and needs no LEF.
+FLAT_STA := sta -no_init -exit
+
+# SIMULATION
+# $(call check_sim,TOP,FILES AND OPTIONS,LOG) exits non-zero on $error or a failed assertion.
+check_sim = poppy sim $(2) --top $(1) --seed 1 > $(3) 2>&1
+NETLIST_SIM_OPTIONS := -nospecify
+
+# EQUIVALENCE
+# $(call equiv_run,FOLDER,TOP,CLOCKS,BLACKBOXES,LIBERTY FILES,RTL FILES); FOLDER/in/net.v must exist.
+equiv_run = sh tools/equiv.sh $(1) $(2) "$(3)" "$(4)" "$(5)" $(6)
+
+CHECK_TOOL_FILES := tools/checks_tools.mk tools/equiv.sh
