@@ -11,6 +11,8 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 -include checks/checks.mk
+-include checks/checks_b.mk
+-include checks/ci.mk
 
 STAGES := floorplan place cts groute droute eco finish
 
