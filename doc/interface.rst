@@ -332,12 +332,13 @@ Resets
      - 64 ``clk`` cycles
      - stream skid buffers, the activation buffer and weight store pointers (their contents
        are discarded), the configuration (active and pending), counters, sticky errors, the
-       result FIFO, the stall, the core side of the update handshake; the array is flushed
+       result FIFO, the stall, the core side of both ring handshakes; the array is flushed
        with empty slots while ``rst_n`` is held
      - SRAM contents, which are never read before they are written again
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - the shift register (``ring_out`` low), the ring side of both handshakes, ``RING_BUSY``
+     - the shift register (``ring_out`` low), the ring side of both handshakes and its status copy
+       (a capture then reads zeros until the next copy), ``RING_BUSY``
      - the held update word; the core's configuration and everything in the ``clk`` domain
 
 ``rst_n`` is registered once inside the engine. From the edge at which that register asserts
@@ -350,8 +351,8 @@ The ring side behaves alike: while its registered reset is asserted, ``ring_shif
 ``ring_update`` are ignored.
 
 Both resets are applied together at power-up, because the ring side holds the update word
-and its handshake state until ``ring_rst_n`` clears them. The status handshake keeps running
-through a core reset, so a capture during it shows the core's reset state.
+and its handshake state until ``ring_rst_n`` clears them. A capture taken during a core reset
+may show any mix of the status before the reset and the reset status.
 
 ``rst_n`` alone leaves the engine without a configuration, so it runs nothing until the next
 update. ``ring_rst_n`` alone never changes the core's configuration. An update whose transfer

@@ -61,11 +61,22 @@ module result_fifo #(
   end
 
   // OUTPUT REGISTER
+  // The top bit is a flag (tlast) and is cleared by the reset, so that no control output is
+  // unknown after reset. The data bits need no reset.
   always @(posedge clk) begin
     if (pop)
-      out_q <= entry[read_pointer];
+      out_q[WIDTH-2:0] <= entry[read_pointer][WIDTH-2:0];
     else if (bypass)
-      out_q <= push_data;
+      out_q[WIDTH-2:0] <= push_data[WIDTH-2:0];
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      out_q[WIDTH-1] <= 1'b0;
+    else if (pop)
+      out_q[WIDTH-1] <= entry[read_pointer][WIDTH-1];
+    else if (bypass)
+      out_q[WIDTH-1] <= push_data[WIDTH-1];
   end
 
   always @(posedge clk) begin

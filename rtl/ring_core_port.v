@@ -51,16 +51,22 @@ module ring_core_port (
   end
 
   // STATUS HOLD
-  // The status loop runs through a core reset so that the ring keeps seeing the core's state. It is cleared
-  // from the ring side, and clearing it here could change status_hold while the ring still copies it.
+  // The core reset clears the loop's core side so that no unknown word reaches the ring after power-up. A
+  // ring copy that meets a core reset can take a mix of the old status and the reset status, which the
+  // specification allows for a capture during a core reset.
   wire status_start = ~status_request & ~status_ack_sync;
 
   always @(posedge clk) begin
-    status_request <= ~status_ack_sync;
+    if (rst)
+      status_request <= 1'b0;
+    else
+      status_request <= ~status_ack_sync;
   end
 
   always @(posedge clk) begin
-    if (status_start)
+    if (rst)
+      status_hold <= 25'd0;
+    else if (status_start)
       status_hold <= {status_word[25:10], status_word[8:0]};
   end
 

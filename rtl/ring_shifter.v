@@ -62,9 +62,12 @@ module ring_shifter (
 
   // STATUS COPY
   // The synchronized request is also the acknowledge, and the copy repeats while it is high because the core
-  // holds status_hold until it sees the acknowledge fall. The copy keeps its value through a ring reset.
+  // holds status_hold until it sees the acknowledge fall. The ring reset clears the copy, so that a capture
+  // before the first copy arrives shows zeros rather than an unknown word.
   always @(posedge ring_clk) begin
-    if (status_request_sync)
+    if (ring_rst_q)
+      status_q <= 25'd0;
+    else if (status_request_sync)
       status_q <= status_hold;
   end
 
