@@ -1,0 +1,167 @@
+# SETTINGS
+CI_DIR := build/ci
+CI_LEVELS := ssa_tile ssa_engine
+CI_THREADS ?= 8
+CI_FUNCTION ?= lock,design,bench,mutants
+CI_SIGNOFF_CORES ?= 4
+CI_TAIL ?= 15
+
+.PHONY: ci ci-selftest signoff
+
+# $(call missing,TARGET) in a recipe succeeds when no makefile defines TARGET. It is asked only
+# of the targets that other makefiles bring.
+missing = $(MAKE) --no-print-directory -n $(1) 2>&1 | grep -q "No rule to make target '$(1)'"
+
+# $(call step_runner,FOLDER,PREFIX) defines the shell function step NAME TARGET [VARIABLES]. It
+# runs make TARGET into FOLDER/logs/NAME.log, prints one line with the time taken, and adds the
+# outcome to FOLDER/results. A check target that no makefile defines fails as missing.
+define step_runner
+step() { \
+	name=$$1; target=$$2; shift 2; log=$(1)/logs/$$name.log; start=$$(date +%s); \
+	if [ "$${target#check-}" != "$$target" ] && $(call missing,$$target); then \
+		echo "$$target: FAIL, missing: no makefile defines it" > $$log; result=fail; \
+	elif $(MAKE) --no-print-directory $$target "$$@" > $$log 2>&1 < /dev/null; then \
+		result=pass; \
+	else \
+		result=fail; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$name $$seconds $$log" >> $(1)/results; \
+	printf '$(2): %-4s %-26s %6d s\n' $$result $$name $$seconds; \
+}; \
+tally() { \
+	passed=$$(grep -c '^pass' $(1)/results); failed=$$(grep -c '^fail' $(1)/results); \
+	grep '^fail' $(1)/results | while read result name seconds log; do \
+		echo "---- $$name ($$log)"; tail -n $(CI_TAIL) $$log; \
+	done; \
+	echo "$(2): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]; \
+};
+endef
+
+# CI
+# Every step runs even when an earlier one failed. The function checks run beside the flow, and
+# the tile's equivalence and early sign-off run while the top is placed and routed.
+ci:
+	@rm -rf $(CI_DIR)/logs $(CI_DIR)/results; mkdir -p $(CI_DIR)/logs; touch $(CI_DIR)/results; \
+	$(call step_runner,$(CI_DIR),ci) \
+	step function-ssa_tile ci-function-ssa_tile & \
+	step function-ssa_engine ci-function-ssa_engine & \
+	step selftest ci-selftest; \
+	step flow-ssa_tile ci-flow-ssa_tile; \
+	step gate-ssa_tile ci-gate-ssa_tile; \
+	( step equiv-ssa_tile ci-equiv-ssa_tile; step early-ssa_tile ci-early-ssa_tile ) & \
+	step handoff-ssa_tile ci-handoff-ssa_tile; \
+	step flow-ssa_engine ci-flow-ssa_engine; \
+	step gate-ssa_engine ci-gate-ssa_engine; \
+	step equiv-ssa_engine ci-equiv-ssa_engine; \
+	step early-ssa_engine ci-early-ssa_engine; \
+	step targets check-targets; \
+	wait; \
+	tally
+
+# FUNCTION
+# Coverage joins CI_FUNCTION at RTL freeze.
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_$*_bench
+
+# FLOW AT FULL SIZE
+# The top needs the tile's views and GDS, so the tile goes on to its hand-off.
+ci-flow-%:
+	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) droute
+
+ci-handoff-%:
+	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) handoff
+
+# FLOW GATE
+# The gate judges the routed database and writes its netlist for the equivalence check. It
+# passes only with exit 0 and its own PASS line.
+flow_gate = env LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_GATE_OUT=$(CI_DIR)/$(1) $(2) \
+	$(PNR) -no_init -no_splash -threads $(CI_THREADS) -exit checks/flow_gate.tcl
+
+ci-gate-%:
+	@mkdir -p $(CI_DIR)/$*; rm -f $(CI_DIR)/$*/droute.v; \
+	$(call flow_gate,$*,FLOW_GATE_DB=build/$*/droute.odb FLOW_GATE_NETLIST=$(CI_DIR)/$*/droute.v) \
+		> $(CI_DIR)/$*/gate.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|PENDING|flow_gate) |^\[ERROR' $(CI_DIR)/$*/gate.log; \
+	[ $$code -eq 0 ] && grep -q '^flow_gate $*: PASS' $(CI_DIR)/$*/gate.log
+
+# EQUIVALENCE
+# The check proves the netlist of the gated database, the last of the CI flow, against the RTL.
+ci-equiv-%:
+	@if $(call missing,check-equiv); then \
+		$(MAKE) --no-print-directory ci-equiv-missing; \
+	else \
+		$(MAKE) --no-print-directory check-equiv EQUIV_LEVELS=$* EQUIV_NETLIST_$*=$(CI_DIR)/$*/droute.v CHECKS_B=$(CI_DIR)/checks_b; \
+	fi
+
+# Stands in while no makefile defines check-equiv, and fails.
+ci-equiv-missing:
+	@echo "ci-equiv-missing: FAIL, the equivalence check (make check-equiv) is missing"; exit 1
+
+# EARLY SIGN-OFF ON THE PLACED DEF
+ci-early-%:
+	signoff run signoff/$*.toml --early build/$*/place.def --out build/signoff/ci_$*_early
+
+# FLOW GATE SELF-TEST
+# Each bad case must fail with its own line, and the clean and listed cases must pass. The cases
+# are small designs timed by their own SDC at the tile's corners.
+GATE_CASES := tests/cases/flow_gate
+GATE_SELFTEST := $(CI_DIR)/selftest
+
+# $(call gate_case,NAME,DEF,SDC,PENDING,pass or fail,LINE) runs one case; LINE must be printed.
+gate_case = log=$(GATE_SELFTEST)/$(1).log; \
+	$(call flow_gate,ssa_tile,BUILD_DIR=$(GATE_SELFTEST) FLOW_GATE_OUT=$(GATE_SELFTEST)/$(1) \
+		FLOW_GATE_DB=$(GATE_CASES)/$(2) FLOW_GATE_SDC=$(GATE_CASES)/$(3) FLOW_GATE_PENDING=$(GATE_CASES)/$(4) \
+		FLOW_GATE_LEFS=$(GATE_CASES)/gate_block.lef) > $$log 2>&1; code=$$?; \
+	line=$$(grep -m 1 -e '$(6)' $$log); \
+	if [ $(5) = fail ] && [ $$code -ne 0 ] && [ -n "$$line" ]; then \
+		echo "$(1): fails as it must: $$line"; \
+	elif [ $(5) = pass ] && [ $$code -eq 0 ] && [ -n "$$line" ]; then \
+		echo "$(1): passes as it must: $$line"; \
+	else \
+		echo "$(1): did not $(5) with '$(6)' (exit $$code)"; grep -E '^(PASS|FAIL|PENDING|flow_gate) ' $$log; status=1; \
+	fi;
+
+ci-selftest:
+	@rm -rf $(GATE_SELFTEST); mkdir -p $(GATE_SELFTEST); status=0; \
+	$(call gate_case,clean,good.def,case_func.sdc,pending_other,pass,^flow_gate ssa_tile: PASS) \
+	$(call gate_case,unrouted,unrouted.def,case_func.sdc,pending_other,fail,^FAIL routes: net n3 ) \
+	$(call gate_case,short,short.def,case_func.sdc,pending_other,fail,^FAIL drc: Short on M2) \
+	$(call gate_case,short_listed,short.def,case_func.sdc,pending_listed,pass,^PENDING drc: Short on M2) \
+	$(call gate_case,supply,supply.def,case_func.sdc,pending_other,fail,^FAIL supplies: r2/VDD ) \
+	$(call gate_case,macro_outside,macro.def,case_func.sdc,pending_other,fail,^FAIL macros: m0 .* outside the die) \
+	$(call gate_case,macro_overlap,macro.def,case_func.sdc,pending_other,fail,^FAIL macros: m1 overlaps m2) \
+	$(call gate_case,macro_track,macro.def,case_func.sdc,pending_other,fail,^FAIL macros: m2 pin A .* off the track grid) \
+	$(call gate_case,missing_object,good.def,missing_object_func.sdc,pending_other,fail,^FAIL constraints: port .act_in. not found) \
+	$(call gate_case,open_output,good.def,open_func.sdc,pending_other,fail,^FAIL constraints: dout: ) \
+	$(call gate_case,setup,good.def,slow_func.sdc,pending_other,fail,^FAIL slack: setup/func/SS ) \
+	$(call gate_case,setup_listed,good.def,slow_func.sdc,pending_listed,pass,^PENDING slack: setup/func/SS ) \
+	$(call gate_case,no_database,missing.def,case_func.sdc,pending_other,fail,cannot run: no file) \
+	if [ $$status -eq 0 ]; then echo "ci-selftest: PASS"; else echo "ci-selftest: FAIL"; fi; exit $$status
+
+# SIGN-OFF
+# Every level is rebuilt from an empty build folder, the tile first since the top takes its
+# views. Each configuration then gets one whole sign-off run at a time, and the project's own
+# checks follow.
+SIGNOFF_DIR := build/signoff_run
+SIGNOFF_LEVEL_CONFIGS := $(CI_LEVELS:%=signoff/%.toml)
+SIGNOFF_CONFIGS := $(SIGNOFF_LEVEL_CONFIGS) \
+	$(filter-out $(SIGNOFF_LEVEL_CONFIGS) %.limits.toml,$(sort $(wildcard signoff/*.toml)))
+SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
+	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-equiv
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)/logs; touch $(SIGNOFF_DIR)/results; \
+	$(call step_runner,$(SIGNOFF_DIR),signoff) \
+	$(foreach level,$(CI_LEVELS),step build-$(level) signoff-build-$(level);) \
+	$(foreach config,$(SIGNOFF_CONFIGS),step $(notdir $(basename $(config))) signoff-run-$(notdir $(basename $(config)));) \
+	$(foreach check,$(SIGNOFF_CHECKS),step $(check) $(check);) \
+	tally
+
+signoff-build-%:
+	$(MAKE) LEVEL=$* clean
+	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) handoff
+
+signoff-run-%:
+	signoff run signoff/$*.toml --out build/signoff/$*

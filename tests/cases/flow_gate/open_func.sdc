@@ -1,0 +1,5 @@
+create_clock -name clk -period 709 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_input_delay -clock clk -max 200 [get_ports din]
+set_input_delay -clock clk -min 60 [get_ports din]
