@@ -1,0 +1,90 @@
+{
+ "top": "ssa_engine",
+ "files": [
+  "rtl/ssa_tile.v",
+  "rtl/ssa_pe.v",
+  "rtl/booth_encode.v",
+  "rtl/clock_gate.v",
+  "rtl/sync_2ff.v",
+  "rtl/ring_shifter.v",
+  "rtl/ring_core_port.v",
+  "rtl/ssa_ring.v",
+  "rtl/result_fifo.v",
+  "rtl/sram_acc.v",
+  "rtl/ssa_accum.v",
+  "rtl/sram_act.v",
+  "rtl/sram_wgt.v",
+  "rtl/stream_skid.v",
+  "rtl/feeder_band.v",
+  "rtl/ssa_feeder.v",
+  "rtl/ssa_loader.v",
+  "rtl/tag_delay.v",
+  "rtl/ssa_sequencer.v",
+  "rtl/ssa_engine.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.709,
+   "target_ns": 0.709
+  },
+  {
+   "port": "ring_clk",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "more_resets": [
+  {
+   "port": "ring_rst_n",
+   "active": "low",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "ssa_engine_tb",
+  "files": [
+   "model/ssa_model_pkg.sv",
+   "tb/ssa_engine_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=boundaries",
+   "+test=saturate",
+   "+test=framing",
+   "+test=drain",
+   "+test=stalls",
+   "+test=resets",
+   "+test=transfer",
+   "+test=config"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/ssa_model_pkg.sv",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/ssa_engine_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_macs_per_cycle",
+  "claimed": 384
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
