@@ -185,6 +185,11 @@ cycle) in each of these cases:
 * passes of 32 to 128 vectors with a new streamed set for every pass, when the ``wgt`` stream
   delivers each set's 32 words at one word per cycle while the previous pass computes.
 
+These rates hold in steady state. When a stream starts from idle, a group can start only once
+one of its vectors is buffered, and the start takes two cycles to reach the loader, so the
+first group boundary of a stream that arrives just in time costs up to two empty slots. From
+then on the buffer runs that much ahead and no further slot is lost.
+
 An empty buffer, a late weight set or a pending group start never stalls the engine. The
 array then receives empty slots and keeps draining, so the results of every vector that has
 been accepted always appear without further input.
