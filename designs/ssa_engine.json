@@ -51,6 +51,7 @@
   "top": "ssa_engine_tb",
   "files": [
    "model/ssa_model_pkg.sv",
+   "tb/ssa_stimulus_pkg.sv",
    "tb/ssa_engine_tb.sv"
   ],
   "inc": [
@@ -67,11 +68,17 @@
    "+test=resets",
    "+test=transfer",
    "+test=config"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/ssa_model_pkg.sv",
- "macros": [],
+ "macros": [
+  "ssa_tile",
+  "fakeram7_256x256",
+  "fakeram_256x64",
+  "fakeregfile_128x64"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "Makefile",

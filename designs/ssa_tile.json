@@ -35,6 +35,7 @@
    "rtl/ssa_sequencer.v",
    "rtl/ssa_engine.v",
    "model/ssa_model_pkg.sv",
+   "tb/ssa_stimulus_pkg.sv",
    "tb/ssa_engine_tb.sv"
   ],
   "inc": [
@@ -52,7 +53,8 @@
    "+test=resets",
    "+test=transfer",
    "+test=config"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/ssa_model_pkg.sv",
