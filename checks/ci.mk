@@ -1,7 +1,7 @@
 # SETTINGS
 CI_DIR := build/ci
 CI_LEVELS := ssa_tile ssa_engine
-CI_THREADS ?= 8
+CI_THREADS ?= 4
 CI_FUNCTION ?= lock,design,bench,mutants
 CI_SIGNOFF_CORES ?= 4
 CI_TAIL ?= 15
