@@ -162,7 +162,8 @@ set by the configuration field ``SETS``:
   is active. When another configuration takes effect, the K resident sets are freed.
 
 A pass starts only once its set is available, so in resident mode the first pass waits for
-K sets. A set that is written while another pass computes is loaded in that time, and a set
+K sets. The sets of a previous resident configuration are freed just before a new
+configuration takes effect, so a resident configuration of any K fits the store. A set that is written while another pass computes is loaded in that time, and a set
 that is still arriving may be loaded word by word as it arrives. The writer accepts a word
 whenever a slot is free, so at most eight sets are held, the one being loaded included.
 
@@ -173,7 +174,8 @@ The engine frames passes by counting ``N`` vectors and sets by counting 32 words
 ``tlast`` inputs do not change the framing. ``act_tlast`` is expected high on the last
 vector of each pass and low elsewhere, and ``wgt_tlast`` high on word 31 of each set and low
 elsewhere. Every mismatch sets a sticky status bit (``ACT_TLAST_ERR`` or ``WGT_TLAST_ERR``),
-and the data are used as counted.
+and the data are used as counted. ``ACT_TLAST_ERR`` is set when the feeder reads the
+vector, and ``WGT_TLAST_ERR`` when the word is written into the weight store.
 
 Throughput
 ~~~~~~~~~~
@@ -228,7 +230,10 @@ rising edge of ``ring_clk``.
 A host therefore shifts the configuration in least significant bit first, 32 edges an
 engine, and gives the update on the edge right after the last shift. The status word that
 was captured before shifting began comes out on ``ring_out``, least significant bit first.
-An update that is sent to the core is held, unchanged, until the core has taken it. A second
+An update that is sent to the core is held, unchanged, until the core has taken it. The core
+takes it within two ``ring_clk`` cycles and four ``clk`` cycles of the update edge, and
+``RING_BUSY`` is high on every capture until the handshake has completed, at most eight
+``ring_clk`` cycles after the update edge. A second
 update issued before the transfer is complete (``RING_BUSY`` high) is ignored.
 
 Configuration word
