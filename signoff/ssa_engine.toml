@@ -92,3 +92,9 @@ reason = "held by the ring while update_request is high, taken on the enable tha
 scheme = "qualified"
 from = ["u_ring.u_core_port.status_hold"]
 reason = "held by the core while status_request is high, taken on the enable that follows the ring's status request synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["wgt_tdata[120]", "wgt_tdata[121]", "wgt_tdata[122]", "wgt_tdata[123]", "wgt_tdata[124]", "wgt_tdata[125]", "wgt_tdata[126]", "wgt_tdata[127]"]
+reason = "a weight word uses 120 bits (12 columns of index and weight); the interface specification says bits 127 to 120 are ignored"
