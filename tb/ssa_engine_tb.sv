@@ -1,0 +1,688 @@
+module ssa_engine_tb;
+
+  import ssa_model_pkg::*;
+  import ssa_stimulus_pkg::*;
+
+  // CLOCKS
+  real period_ns = 0.709;
+  real clk_high_ns = 0.354;
+  real clk_low_ns = 0.355;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.709;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an offset that no multiple of the core period
+  // matches, so its edges walk across the core cycle.
+  real ring_half_ns = 2.5;
+
+  initial begin
+    #1.313;
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_half_ns);
+      ring_clk = 1'b0;
+      #(ring_half_ns);
+    end
+  end
+
+  // DUT PORTS
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [1023:0] act_tdata = '0;
+  logic act_tvalid = 1'b0;
+  logic act_tlast = 1'b0;
+  logic act_tready;
+  logic [127:0] wgt_tdata = '0;
+  logic wgt_tvalid = 1'b0;
+  logic wgt_tlast = 1'b0;
+  logic wgt_tready;
+  logic [383:0] res_tdata;
+  logic res_tvalid;
+  logic res_tlast;
+  logic res_tready = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_out;
+  logic scan_en = 1'b0;
+  logic [47:0] scan_in = '0;
+  logic [47:0] scan_out;
+
+  ssa_engine dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .act_tdata   (act_tdata),
+    .act_tvalid  (act_tvalid),
+    .act_tlast   (act_tlast),
+    .act_tready  (act_tready),
+    .wgt_tdata   (wgt_tdata),
+    .wgt_tvalid  (wgt_tvalid),
+    .wgt_tlast   (wgt_tlast),
+    .wgt_tready  (wgt_tready),
+    .res_tdata   (res_tdata),
+    .res_tvalid  (res_tvalid),
+    .res_tlast   (res_tlast),
+    .res_tready  (res_tready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_in     (ring_in),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .ring_out    (ring_out),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RANDOM NUMBERS
+  ssa_stimulus stimulus = new(1);
+
+  function automatic logic [31:0] rand32();
+    return stimulus.next();
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return stimulus.range(low, high);
+  endfunction
+
+  // CHECKING
+  ssa_model model = new();
+  int errors = 0;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  string test_name = "workload";
+
+  function automatic void finish_bench();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 12)
+      $display("ERROR cycle %0d (%0t ps): %s", cycle, $time, message);
+    if (errors >= 12)
+      finish_bench();
+  endfunction
+
+  // Loop bounds held in variables keep the simulator from unrolling these
+  // loops at every call site.
+  int ring_bits = 32;
+  int poll_limit = 6;
+  int set_size = SET_WORDS;
+
+  // STREAM SOURCES
+  int act_gap_percent = 0;
+  int wgt_gap_percent = 0;
+  int act_gap_left = 0;
+  int wgt_gap_left = 0;
+
+  // RESULT DRAIN
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_SWEEP = 3;
+  localparam int READY_CHOP = 4;
+  int ready_mode = READY_HIGH;
+  int stall_percent = 0;
+  int stall_max = 1;
+  int stall_left = 0;
+  int ready_left = 0;
+  int sweep_period = 35;
+  int sweep_count = 0;
+  int sweep_burst = 0;
+
+  // COUNTERS
+  longint act_accepted = 0;
+  longint wgt_accepted = 0;
+  longint results_accepted = 0;
+  longint groups_seen = 0;
+  bit group_open = 0;
+  result_t group_first_result = '0;
+  longint core_resets = 0;
+  longint last_act_cycle = 0;
+  bit measure = 0;
+  longint measure_first = -1;
+  longint measure_last = -1;
+  longint measure_beats = 0;
+  longint act_low_cycles = 0;
+  longint wgt_low_cycles = 0;
+  longint fill_checks = 0;
+
+  // HANDSHAKE HISTORY
+  bit reset_prev = 0;
+  bit reset_prev2 = 0;
+  bit res_wait_prev = 0;
+  logic [383:0] res_data_prev = '0;
+  bit res_last_prev = 0;
+  bit first_cycle_act = 0;
+  bit first_cycle_wgt = 0;
+
+  // ENGINE-SIDE PROCESS
+  always @(posedge clk) begin
+    bit reset_edge;
+    bit act_fire;
+    bit wgt_fire;
+    result_t expected_data;
+    bit expected_last;
+    cycle = cycle + 1;
+    reset_edge = !rst_n;
+    act_fire = act_tvalid && act_tready;
+    wgt_fire = wgt_tvalid && wgt_tready;
+
+    // outputs while the registered reset is asserted
+    if (reset_prev) begin
+      if (act_tready !== 1'b0)
+        fail("act_tready high while the registered reset is asserted");
+      if (wgt_tready !== 1'b0)
+        fail("wgt_tready high while the registered reset is asserted");
+      if (res_tvalid !== 1'b0)
+        fail("res_tvalid high while the registered reset is asserted");
+    end
+
+    // first cycle after the reset ends
+    if (reset_prev2 && !reset_prev && !reset_edge) begin
+      if (act_tready !== 1'b1 || wgt_tready !== 1'b1)
+        fail("act_tready or wgt_tready low in the first cycle after reset");
+      first_cycle_act = act_fire;
+      first_cycle_wgt = wgt_fire;
+    end
+
+    // result stability under back-pressure
+    if (res_wait_prev && !reset_prev) begin
+      if (res_tvalid !== 1'b1)
+        fail("res_tvalid fell before the beat was taken");
+      else if (res_tdata !== res_data_prev || res_tlast !== res_last_prev)
+        fail("res_tdata or res_tlast changed while the beat waited");
+    end
+    res_wait_prev = res_tvalid === 1'b1 && res_tready === 1'b0;
+    res_data_prev = res_tdata;
+    res_last_prev = res_tlast;
+
+    // result beat
+    if (res_tvalid === 1'b1 && res_tready) begin
+      if (!model.next_result(expected_data, expected_last)) begin
+        fail($sformatf("result beat %0d with no result expected (%0d vectors taken, %0d waiting in the model, %0d groups planned)",
+                       results_accepted, act_accepted, model.vectors.size(), model.planned_groups()));
+      end else begin
+        if (res_tdata !== expected_data)
+          fail($sformatf("result %0d data mismatch: got %h expected %h",
+                         results_accepted, res_tdata, expected_data));
+        if (res_tlast !== expected_last)
+          fail($sformatf("result %0d tlast %b, expected %b", results_accepted, res_tlast, expected_last));
+      end
+      results_accepted++;
+      if (!group_open)
+        group_first_result = res_tdata;
+      group_open = !res_tlast;
+      if (res_tlast)
+        groups_seen++;
+      if (measure) begin
+        if (measure_first >= 0 && cycle - measure_last > 1)
+          $display("result gap of %0d cycles before beat %0d of the window", cycle - measure_last - 1, measure_beats);
+        if (measure_first < 0)
+          measure_first = cycle;
+        measure_last = cycle;
+        measure_beats++;
+      end
+    end else if (res_tvalid !== 1'b0 && res_tvalid !== 1'b1 && !reset_edge && !reset_prev) begin
+      fail("res_tvalid unknown");
+    end
+
+    // input beats, discarded on the edge that enters reset
+    if (act_fire) begin
+      if (!reset_edge) begin
+        model.push_vector(act_tdata, act_tlast);
+        act_accepted++;
+        last_act_cycle = cycle;
+      end
+      void'(stimulus.act_queue.pop_front());
+    end
+    if (wgt_fire) begin
+      if (!reset_edge) begin
+        model.push_word(wgt_tdata, wgt_tlast);
+        wgt_accepted++;
+      end
+      void'(stimulus.wgt_queue.pop_front());
+    end
+    if (act_tvalid && !act_tready && !reset_edge)
+      act_low_cycles++;
+    if (wgt_tvalid && !wgt_tready && !reset_edge)
+      wgt_low_cycles++;
+
+    if (reset_edge && !reset_prev) begin
+      model.reset();
+      stimulus.flush();
+      group_open = 0;
+      act_gap_left = 0;
+      wgt_gap_left = 0;
+      core_resets++;
+    end
+
+    // next activation beat
+    if (reset_edge) begin
+      act_tvalid <= 1'b0;
+    end else if (!(act_tvalid && !act_tready)) begin
+      if (act_gap_left > 0) begin
+        act_gap_left--;
+        act_tvalid <= 1'b0;
+      end else if (stimulus.act_queue.size() == 0) begin
+        act_tvalid <= 1'b0;
+      end else if (stimulus.act_queue[0].gap > 0) begin
+        act_gap_left = stimulus.act_queue[0].gap - 1;
+        stimulus.act_queue[0].gap = 0;
+        act_tvalid <= 1'b0;
+      end else if (act_gap_percent > 0 && rand_range(0, 99) < act_gap_percent) begin
+        act_gap_left = rand_range(0, 3);
+        act_tvalid <= 1'b0;
+      end else begin
+        act_tvalid <= 1'b1;
+        act_tdata <= stimulus.act_queue[0].data;
+        act_tlast <= stimulus.act_queue[0].last;
+      end
+    end
+
+    // next weight beat
+    if (reset_edge) begin
+      wgt_tvalid <= 1'b0;
+    end else if (!(wgt_tvalid && !wgt_tready)) begin
+      if (wgt_gap_left > 0) begin
+        wgt_gap_left--;
+        wgt_tvalid <= 1'b0;
+      end else if (stimulus.wgt_queue.size() == 0) begin
+        wgt_tvalid <= 1'b0;
+      end else if (stimulus.wgt_queue[0].gap > 0) begin
+        wgt_gap_left = stimulus.wgt_queue[0].gap - 1;
+        stimulus.wgt_queue[0].gap = 0;
+        wgt_tvalid <= 1'b0;
+      end else if (wgt_gap_percent > 0 && rand_range(0, 99) < wgt_gap_percent) begin
+        wgt_gap_left = rand_range(0, 3);
+        wgt_tvalid <= 1'b0;
+      end else begin
+        wgt_tvalid <= 1'b1;
+        wgt_tdata <= stimulus.wgt_queue[0].data;
+        wgt_tlast <= stimulus.wgt_queue[0].last;
+      end
+    end
+
+    // drain pattern
+    case (ready_mode)
+      READY_HIGH: res_tready <= 1'b1;
+      READY_LOW: res_tready <= 1'b0;
+      READY_RANDOM: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          res_tready <= 1'b0;
+        end else if (rand_range(0, 99) < stall_percent) begin
+          stall_left = rand_range(0, stall_max - 1);
+          res_tready <= 1'b0;
+        end else begin
+          res_tready <= 1'b1;
+        end
+      end
+      READY_SWEEP: begin
+        // Bursts of 1 to 5 cycles every sweep_period cycles, so the burst
+        // start walks through every phase of a pass.
+        sweep_count++;
+        if (sweep_count >= sweep_period) begin
+          sweep_count = 0;
+          sweep_burst = sweep_burst % 5 + 1;
+          stall_left = sweep_burst;
+        end
+        if (stall_left > 0) begin
+          stall_left--;
+          res_tready <= 1'b0;
+        end else begin
+          res_tready <= 1'b1;
+        end
+      end
+      READY_CHOP: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          res_tready <= 1'b0;
+        end else if (ready_left > 0) begin
+          ready_left--;
+          res_tready <= 1'b1;
+        end else begin
+          stall_left = rand_range(1, 4);
+          ready_left = rand_range(0, 2);
+          res_tready <= 1'b0;
+        end
+      end
+      default: res_tready <= 1'b1;
+    endcase
+
+    reset_prev2 = reset_prev;
+    reset_prev = reset_edge;
+
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %0d cycles", cycle_limit));
+      finish_bench();
+    end
+  end
+
+  // QUEUEING
+  function automatic void queue_set(int kind, int tlast_mode = TLAST_GOOD, int gap = 0);
+    stimulus.queue_set(kind, tlast_mode, gap);
+  endfunction
+
+  function automatic void queue_vector(vector_t data, bit last, int gap = 0);
+    stimulus.queue_vector(data, last, gap);
+  endfunction
+
+  function automatic void queue_pass(int n, int tlast_mode = TLAST_GOOD);
+    stimulus.queue_pass(n, tlast_mode);
+  endfunction
+
+  function automatic void queue_random_sets(int count);
+    repeat (count)
+      queue_set(SET_RANDOM);
+  endfunction
+
+  function automatic void queue_passes(int count, int n);
+    repeat (count)
+      queue_pass(n);
+  endfunction
+
+  function automatic void plan_groups(int count);
+    repeat (count)
+      if (!model.begin_group())
+        fail("bench: group planned with no configuration");
+  endfunction
+
+  // Streamed groups with one new set per pass.
+  function automatic void stream_groups(int count, int n, int passes);
+    plan_groups(count);
+    repeat (count * passes) begin
+      queue_set(SET_RANDOM);
+      queue_pass(n);
+    end
+  endfunction
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_act_drained();
+    while (stimulus.act_queue.size() != 0 || act_tvalid)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_settled(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!(model.settled() && stimulus.act_queue.size() == 0 && stimulus.wgt_queue.size() == 0
+             && !act_tvalid && !wgt_tvalid)) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("results missing after %0d cycles: %0d planned groups, %0d expected beats queued",
+                       limit, model.planned_groups(), model.expected.size()));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Input beats held back until the engine has had time to take every
+  // buffered vector and return every finished group.
+  task automatic wait_drained(int extra = 160);
+    wait_act_drained();
+    while (model.expected.size() != 0)
+      @(negedge clk);
+    wait_cycles(extra);
+  endtask
+
+  task automatic wait_groups(longint count);
+    while (groups_seen < count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_queue_below(int beats);
+    while (stimulus.act_queue.size() >= beats)
+      @(negedge clk);
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles = 64);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles = 4);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge ring_clk);
+      if (i >= 2 && ring_out !== 1'b0)
+        fail("ring_out not low during the ring reset");
+    end
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset(64);
+      ring_reset(4);
+    join
+  endtask
+
+  // RING
+  // Shifts one word in, least significant bit first, and returns the word
+  // that came out. Without skip_capture the shift follows a capture edge, so
+  // the word out is the status.
+  task automatic ring_exchange(input logic [31:0] word_in, output logic [31:0] word_out,
+                               input bit skip_capture = 0);
+    if (!skip_capture) begin
+      ring_shift = 1'b0;
+      ring_update = 1'b0;
+      @(negedge ring_clk);
+    end
+    for (int i = 0; i < ring_bits; i++) begin
+      word_out[i] = ring_out;
+      ring_shift = 1'b1;
+      ring_in = word_in[i];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  task automatic ring_write(input logic [31:0] word, output logic [31:0] status, input bit skip_capture = 0);
+    ring_exchange(word, status, skip_capture);
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  task automatic ring_read(output logic [31:0] status);
+    ring_exchange(32'h0, status);
+  endtask
+
+  task automatic ring_wait(int cycles);
+    repeat (cycles)
+      @(negedge ring_clk);
+  endtask
+
+  // STATUS
+  // The expected word comes from the model. With may_take set, a pending
+  // configuration may already have taken effect, because the engine can
+  // schedule a group as soon as its set is present.
+  function automatic void check_status_word(logic [31:0] got, string where, bit may_take = 0);
+    logic [31:0] want;
+    logic [31:0] taken;
+    logic [31:0] mask;
+    want = model.status(1'b0);
+    mask = 32'hffff_fdff;
+    taken = want;
+    if (may_take && model.pending_valid) begin
+      taken[4] = 1'b0;
+      taken[5] = 1'b1;
+      taken[3:0] = want[3:0] + 4'd1;
+    end
+    if ((got & mask) !== (want & mask) && (got & mask) !== (taken & mask))
+      fail($sformatf("%s: status %h, expected %h (RING_BUSY not compared)", where, got, want));
+  endfunction
+
+  task automatic check_status(string where, bit may_take = 0);
+    logic [31:0] got;
+    ring_wait(14);
+    ring_read(got);
+    check_status_word(got, where, may_take);
+    if (got[9])
+      fail($sformatf("%s: RING_BUSY high with no update in progress", where));
+  endtask
+
+  // Writes a configuration and, unless told not to, waits until the status
+  // shows that the core holds it.
+  task automatic configure(logic [31:0] word, bit wait_shown = 1, bit may_take = 0);
+    logic [31:0] shifted;
+    logic [31:0] got;
+    bit accepted;
+    int old_count;
+    old_count = model.cfg_count;
+    ring_write(word, shifted);
+    accepted = model.update(word);
+    if (!wait_shown)
+      return;
+    for (int attempt = 0; attempt < poll_limit; attempt++) begin
+      ring_wait(13);
+      ring_read(got);
+      if (!accepted && got[8])
+        break;
+      if (accepted && (got[4] || got[3:0] != 4'(old_count)))
+        break;
+    end
+    check_status_word(got, $sformatf("after update %h", word), may_take);
+  endtask
+
+  // Host procedure for an update that must apply to a known group. The
+  // update goes out once the last planned group has sent results, the new
+  // groups and their sets are queued, and their vectors wait until CFG_COUNT
+  // shows the configuration in effect.
+  task automatic configure_next(logic [31:0] word, int groups, int sets);
+    logic [31:0] got;
+    longint start;
+    start = cycle;
+    while (!model.last_group_reporting()) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("no results from the last planned group");
+        finish_bench();
+      end
+    end
+    configure(word, 0);
+    plan_groups(groups);
+    queue_random_sets(sets);
+    for (int attempt = 0; attempt < poll_limit; attempt++) begin
+      ring_wait(13);
+      ring_read(got);
+      if (got[3:0] == 4'(model.cfg_count))
+        break;
+    end
+    check_status_word(got, $sformatf("update %h taken", word));
+  endtask
+
+  task automatic power_up_reset();
+    fork
+      begin
+        rst_n = 1'b0;
+        repeat (64)
+          @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        ring_rst_n = 1'b0;
+        repeat (4)
+          @(posedge ring_clk);
+        @(negedge ring_clk);
+        if (ring_out !== 1'b0)
+          fail("ring_out not low during the ring reset");
+        ring_rst_n = 1'b1;
+      end
+    join
+    res_tready = 1'b1;
+    ready_mode = READY_HIGH;
+    wait_cycles(4);
+  endtask
+
+  // THROUGHPUT
+  function automatic real rate_of_window();
+    if (measure_beats < 2 || measure_last <= measure_first)
+      return 0.0;
+    return 384.0 * real'(measure_beats - 1) / real'(measure_last - measure_first);
+  endfunction
+
+  task automatic start_window();
+    measure_first = -1;
+    measure_last = -1;
+    measure_beats = 0;
+    measure = 1;
+  endtask
+
+  task automatic check_window(string what, bit print_figure = 0);
+    real rate;
+    measure = 0;
+    rate = rate_of_window();
+    if (print_figure)
+      $display("FIGURE macs_per_cycle %0.2f", rate);
+    else
+      $display("rate %s: %0.2f MACs per cycle over %0d result beats", what, rate, measure_beats);
+    if (measure_last - measure_first != measure_beats - 1)
+      fail($sformatf("%s: %0d result beats over %0d cycles, below one per cycle",
+                     what, measure_beats, measure_last - measure_first + 1));
+  endtask
+
+  // TESTS
+  `include "ssa_engine_tests.svh"
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      stimulus = new(64'(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s", test_name);
+    case (test_name)
+      "workload": test_workload();
+      "boundaries": test_boundaries();
+      "saturate": test_saturate();
+      "framing": test_framing();
+      "drain": test_drain();
+      "stalls": test_stalls();
+      "resets": test_resets();
+      "transfer": test_transfer();
+      "config": test_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    if (!model.settled())
+      fail("results still expected at the end of the run");
+    $display("cycles %0d, vectors %0d, words %0d, results %0d, groups %0d",
+             cycle, act_accepted, wgt_accepted, results_accepted, groups_seen);
+    finish_bench();
+  end
+
+endmodule
