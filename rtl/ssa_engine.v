@@ -202,9 +202,7 @@ module ssa_engine #(
       assign act_chain[row][0] = act_rows[272*row +: 272];
 
       for (side = 0; side < 2; side = side + 1) begin : gen_side
-        ssa_tile #(
-          .COLS (COLS)
-        ) u_tile (
+        ssa_tile u_tile (
           .clk      (clk),
           .stall    (stall_q_tile[2*row+side]),
           .scan_en  (scan_en),

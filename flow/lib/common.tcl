@@ -31,6 +31,7 @@ set scan_in scan_in
 set scan_out scan_out
 set scan_groups {}                      ;# one {clock_port first_chain chains} a clock, empty for no scan
 set scan_column_width 10.0
+set scan_end_exclude {}                 ;# instance patterns that must not end a chain
 set free_case_ports {}
 
 source $flow_dir/$level/setup.tcl

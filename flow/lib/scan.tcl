@@ -78,10 +78,29 @@ proc stitch_scan_chains {groups column_width} {
                 list $column [expr {$column % 2 ? -$y : $y}] $inst
             }]
             set index [expr {$first + $chain}]
-            stitch_chain $index [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+            set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+            stitch_chain $index [keep_off_chain_end $ordered]
         }
     }
     if {[dict size $domains] > 0} { error "scan: flops of [dict keys $domains] are in no chain" }
+}
+
+# A flop that matches scan_end_exclude (a synchronizer's first stage) must not drive the scan-out
+# port, so the nearest other flop from the end of the chain is moved behind it.
+proc keep_off_chain_end {flops} {
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![chain_end_excluded [[lindex $flops $index] getName]]} break
+    }
+    if {$index < 0 || $index == [llength $flops] - 1} { return $flops }
+    set moved [lindex $flops $index]
+    return [concat [lreplace $flops $index $index] [list $moved]]
+}
+
+proc chain_end_excluded {name} {
+    foreach pattern $::scan_end_exclude {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
 }
 
 proc stitch_chain {index flops} {

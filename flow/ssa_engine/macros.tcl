@@ -1,10 +1,48 @@
 # TILE ARRAY
-# Tile row 0 carries array rows 0 to 7 and sits on top, so partial sums run south.
+# Tile row 0 carries array rows 0 to 7 and sits on top, so partial sums run south. Tile pins lie on
+# the M4 and M5 tracks, so the tile steps are cut down to whole track pitches, which keeps every
+# channel at or under its width instead of rounding it up.
+set tech [ord::get_db_tech]
+set x_pitch [microns [[$tech findLayer M5] getPitch]]
+set y_pitch [microns [[$tech findLayer M4] getPitch]]
+set column_step [expr {floor(($tile_width + $tile_channel) / $x_pitch + 1e-6) * $x_pitch}]
+set row_step [expr {floor(($tile_height + $tile_channel) / $y_pitch + 1e-6) * $y_pitch}]
+set tile_x0 [expr {round($array_x0 / $x_pitch) * $x_pitch}]
+set tile_y0 [expr {round(($array_y1 - $tile_height) / $y_pitch) * $y_pitch}]
 foreach inst $tiles {
     regexp $tile_pattern [$inst getName] -> tile_row tile_column
-    set x [expr {$array_x0 + $tile_column * ($tile_width + $tile_channel)}]
-    set y [expr {$array_y1 - $tile_height - $tile_row * $row_pitch}]
+    set x [expr {$tile_x0 + $tile_column * $column_step}]
+    set y [expr {$tile_y0 - $tile_row * $row_step}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+}
+foreach inst $tiles {
+    regexp $tile_pattern [$inst getName] -> tile_row tile_column
+    set tile_at($tile_row,$tile_column) [$inst getBBox]
+}
+for {set tile_row 0} {$tile_row < 4} {incr tile_row} {
+    set gaps [list [expr {[$tile_at($tile_row,1) xMin] - [$tile_at($tile_row,0) xMax]}]]
+    if {$tile_row > 0} {
+        foreach tile_column {0 1} {
+            lappend gaps [expr {[$tile_at([expr {$tile_row - 1}],$tile_column) yMin] - [$tile_at($tile_row,$tile_column) yMax]}]
+        }
+    }
+    foreach gap $gaps {
+        if {[microns $gap] > $tile_channel + 1e-6} {
+            error [format "floorplan: a channel of tile row %d is %.3f um wide" $tile_row [microns $gap]]
+        }
+    }
+}
+
+# CHANNELS BETWEEN TILE ROWS
+# Above the tiles only M7 runs, so every top-level wire to the east tiles goes through these
+# channels. The placer filled their west ends with the bands' skew registers, and the global
+# route overflowed there. Soft blockages keep global placement out of them and still let the
+# repairs put buffers on the straight tile-to-tile wires.
+for {set tile_row 1} {$tile_row < 4} {incr tile_row} {
+    set below $tile_at($tile_row,0)
+    set above $tile_at([expr {$tile_row - 1}],1)
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [$below xMin] [$below yMax] [$above xMax] [$above yMin]]
+    $blockage setSoft
 }
 
 # ACTIVATION BUFFER
@@ -23,45 +61,46 @@ foreach inst $act_srams {
 }
 
 # WEIGHT STORE
-# The pair faces the loader channel above the gap between the tile columns, which is where the
-# west and east top tiles take their weights.
+# The pair stands above the gap between the tile columns, back to back around the loader
+# channel. Each half turns its pin edge out towards the tile column whose weights it holds: the
+# low half (R0, pins west) feeds the west tiles and the high half (MY, pins east) the east tiles.
 set array_center [expr {$array_x0 + $tile_width + $tile_channel / 2.0}]
 set wgt_y [expr {$array_y1 + $north_gap}]
 foreach inst $wgt_srams {
     regexp $wgt_sram_pattern [$inst getName] -> half
     if {$half eq "low"} {
         set x [expr {$array_center - $wgt_channel / 2.0 - $wgt_width}]
-        set orientation MY
+        set orientation R0
     } else {
         set x [expr {$array_center + $wgt_channel / 2.0}]
-        set orientation R0
+        set orientation MY
     }
     place_macro -macro_name [$inst getName] -location [list $x $wgt_y] -orientation $orientation
 }
 
 # ACCUMULATOR
-# SRAM j holds columns 2j and 2j+1. Pair p (SRAMs 2p and 2p+1) faces its own channel and is
-# centered under columns 4p to 4p+3, taken from the bottom tiles' psum_out pins.
+# SRAM j holds columns 2j and 2j+1 and stands at the east end of their span, in R0, so that its
+# pin edge faces the adders and result registers under those two columns. The last SRAM of the
+# west tile column also takes the result handshake between the tile columns, so it stands at the
+# west end of its span in MY, back to back with its neighbour, and faces east. Column positions
+# come from the bottom tiles' psum_out pins.
+set acc_middle_sram 2
 for {set column 0} {$column < 12} {incr column} {
     set names {}
     for {set bit 0} {$bit < 24} {incr bit} {
         lappend names "psum_out\[[expr {24 * ($column % 6) + $bit}]\]"
     }
-    set tile_x [expr {$array_x0 + ($column / 6) * ($tile_width + $tile_channel)}]
+    set tile_x [expr {$tile_x0 + ($column / 6) * $column_step}]
     set column_x($column) [expr {$tile_x + [pin_center $tile_master_db $names x]}]
 }
+set column_pitch [expr {$tile_width / 6.0}]
 foreach inst $acc_srams {
     regexp $acc_sram_pattern [$inst getName] -> index
-    set pair [expr {$index / 2}]
-    set pair_x 0.0
-    for {set column [expr {4 * $pair}]} {$column < 4 * $pair + 4} {incr column} {
-        set pair_x [expr {$pair_x + $column_x($column) / 4.0}]
-    }
-    if {$index % 2 == 0} {
-        set x [expr {$pair_x - $acc_channel / 2.0 - $acc_width}]
+    if {$index == $acc_middle_sram} {
+        set x [expr {$column_x([expr {2 * $index}]) - $column_pitch / 2.0 + 1.0}]
         set orientation MY
     } else {
-        set x [expr {$pair_x + $acc_channel / 2.0}]
+        set x [expr {$column_x([expr {2 * $index + 1}]) + $column_pitch / 2.0 - $acc_width}]
         set orientation R0
     }
     place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y0 + $south_gap}]] -orientation $orientation

@@ -18,12 +18,15 @@ add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch
 # fail.
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
-add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-# M7 straps over each tile cross its M6 supply pins and meet the M8 mesh.
-define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo {0 0 0 0}
+# M7 straps over each tile cross its M6 supply pins and meet the M8 mesh. The engine's own
+# straps stop a micron short of the tiles, because an M8 strap that crosses a tile edge
+# otherwise gets an M5 via stack right where the tile's south pins leave, and the router
+# shorted those pins' wires against it.
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_strap_pitch -offset 2.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
@@ -34,4 +37,4 @@ define_pdn_grid -name srams -macro -cells [list $act_sram_master $wgt_sram_maste
     -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 2

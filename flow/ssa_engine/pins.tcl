@@ -48,7 +48,6 @@ set_io_pin_constraint -pin_names [port_names wgt_*] -region [edge_span top $wgt_
 
 # SOUTH: res_
 # Column c's result leaves under column c.
-set column_pitch [expr {$tile_width / 6.0}]
 for {set column 0} {$column < 12} {incr column} {
     set_io_pin_constraint -pin_names [bus_slice res_tdata [expr {32 * $column}] 32] \
         -region [edge_span bottom [expr {$column_x($column) - $column_pitch / 2.0}] [expr {$column_x($column) + $column_pitch / 2.0}]]
@@ -57,10 +56,13 @@ set_io_pin_constraint -pin_names {res_tvalid res_tlast res_tready} \
     -region [edge_span bottom [expr {$column_x(5) + $column_pitch / 2.0}] [expr {$column_x(6) - $column_pitch / 2.0}]]
 
 # EAST: ring_, scan_
-# The ring takes the top 30 um of the array's east edge and the scan ports the rest.
+# The ring takes the top 30 um of the array's east edge and the chains the rest. The scan
+# enable reaches every flop, so it enters at mid-height, where its tree is shortest.
 set_io_pin_constraint -pin_names [port_names ring_*] \
     -region [edge_span right [expr {$array_y1 - 30}] $array_y1]
-set_io_pin_constraint -pin_names [port_names scan_*] \
+set middle [expr {($array_y0 + $array_y1) / 2.0}]
+set_io_pin_constraint -pin_names scan_en -region [edge_span right [expr {$middle - 2}] [expr {$middle + 2}]]
+set_io_pin_constraint -pin_names [concat [port_names scan_in*] [port_names scan_out*]] \
     -region [edge_span right $array_y0 [expr {$array_y1 - 30}]]
 
 place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance $pin_min_distance -min_distance_in_tracks

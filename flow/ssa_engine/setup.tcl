@@ -52,12 +52,11 @@ set north_margin 1.0
 set wgt_channel 16.0
 set south_gap 2.0
 set accumulator_channel 10.0
-set acc_channel 12.0
 
 # PINS
 set pin_horizontal_layers M6
 set pin_vertical_layers M5
-set pin_min_distance 2                  ;# tracks
+set pin_min_distance 5                  ;# tracks
 
 # POWER GRID
 set m5_strap_pitch 4.32
@@ -69,6 +68,10 @@ set mesh_pitch 10.8
 # on clk and one on ring_clk.
 set place_density 0.60
 set scan_groups {{clk 32 15} {ring_clk 47 1}}
+
+# A synchronizer's first stage may feed only its second stage, so it never ends a chain on a
+# scan-out port.
+set scan_end_exclude {*sync_stage1*}
 
 # CLOCK TREE AND REPAIR
 set clock_skew 40
@@ -84,7 +87,7 @@ set hold_cells {HB*}
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-set route_adjustment 0.25
+set route_adjustment 0.15
 
 # The flow times shift and functional paths in one session, so the scan enable is left free and
 # shift paths get hold repair. Sign-off holds it by case analysis in each mode.
