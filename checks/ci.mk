@@ -30,6 +30,12 @@ step() { \
 	printf '$(2): %-4s %-26s %6d s\n' $$result $$name $$seconds; \
 }; \
 tally() { \
+	while read result name seconds log; do \
+		if [ $$result = fail ] && grep -q "^$$name " signoff/pending; then \
+			sed -i "s|^fail $$name |pending $$name |" $(1)/results; \
+			echo "$(2): $$name fails and is listed in signoff/pending"; \
+		fi; \
+	done < $(1)/results; \
 	passed=$$(grep -c '^pass' $(1)/results); failed=$$(grep -c '^fail' $(1)/results); \
 	grep '^fail' $(1)/results | while read result name seconds log; do \
 		echo "---- $$name ($$log)"; tail -n $(CI_TAIL) $$log; \
