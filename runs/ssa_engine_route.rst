@@ -1,12 +1,12 @@
 ssa_engine routing, finish and sign-off
 =======================================
 
-The engine was taken from its floorplan to GDS, with the tile's views of its routed build (the
-LEF, GDS and Liberty that the tile's own sign-off run read). Setup and hold are met at every
-corner and mode on extracted wires, the router leaves no violation, and the sign-off decks pass.
-The sign-off run still fails on the RTL comparison of 52 registers, on power and IR drop, which
-cannot run until the testbench builds, and on the levels check, because the tile's own run is not
-yet a pass.
+The engine was taken from synthesis to GDS, with the tile's views of its routed build (the LEF,
+GDS and Liberty that the tile's own sign-off run read). Setup and hold are met at every corner
+and mode on extracted wires, the router leaves no violation, and the netlist is proved equal to
+the RTL. The static IR drop fails badly at the accumulator SRAMs (13.2% on VDD against 2.0%),
+because of a power grid change made for routing, and the levels check fails while the tile's own
+run is not a pass.
 
 .. image:: ssa_engine_route.png
    :width: 320
@@ -28,8 +28,10 @@ Five SRAMs had most of their logic on the side away from their pins. Each accumu
 stands at the east end of the two columns that it serves, in R0, so that its pins face their
 adders. SRAM 2 also serves the result handshake between the tile columns and drew its logic
 east, so it stands at the west end of its span in MY, back to back with SRAM 1. The two weight
-SRAMs now turn their pins outwards, the low half towards the west tiles and the high half towards
-the east tiles.
+SRAMs first stood back to back in the middle of the north strip, and the low half's logic split
+about evenly between its two sides, so the check passed or failed with each placement. They now
+stand at the outer ends of the strip, over the outer edges of the tile columns, and face inwards,
+so that all of their logic lies between their pins and the loader in the middle.
 
 No scan chain may end on the first stage of a synchronizer, whose output may feed only its
 second stage. The stitch now moves such a flop away from the end of a chain. It was not needed in
@@ -105,10 +107,20 @@ the routed database and the final check all end with no violation and no antenna
 Routed repair
 -------------
 
-The routed database met hold with 7.1 ps at FF, over the 6 ps margin, yet the hold repair still
-padded 951 ends that met it narrowly. That raised the engine's delay cells from 6.89% to 7.40% of
-its cell area, over the specification's 7%. Hold repair now runs on the routed database only if
-an end misses the margin, and in this build it does not run.
+On one build the routed database met hold with 7.1 ps at FF, over the 6 ps margin, yet the hold
+repair still padded 951 ends that met it narrowly, and on the final build one end at 4.6 ps
+brought 1,903 buffers. Either put the engine's delay cells over the specification's 7% of cell
+area (7.40% and 7.56%). On extracted wires the flow's hold had come within 0.3 ps of sign-off's
+(+7.1 against +7.4 ps), so the routed repair now keeps a margin of 2 ps and runs only if an end
+misses it. In the final build it does not run, and the delay cells take 6.55%.
+
+Netlist
+-------
+
+The first routed builds came from a netlist synthesized before the RTL cleared ``res_tlast`` and
+the ring's status path at reset. Sign-off found 52 registers whose next states differ from the
+RTL, all of them in those two places. The engine was synthesized again (46,565 cells against
+46,306) and the whole layout rebuilt, and the comparison then passed.
 
 Results
 -------
@@ -130,10 +142,10 @@ typical views scaled to each corner, and every figure that rests on an SRAM path
      - 0
    * - placed WNS at SS, ideal clocks
      - +39.8
-     - +53.2
+     - +47.9
    * - WNS at SS / hold at FF after the tree
      - +14.3 / +5.6
-     - +21.8 / +5.9
+     - +17.6 / +6.0
    * - global route overflow
      - 38 edges
      - 0
@@ -142,59 +154,61 @@ typical views scaled to each corner, and every figure that rests on an SRAM path
      - 0
    * - routed WNS / TNS at SS, hold at FF (flow)
      -
-     - +40.0 / 0 / +7.1
+     - +35.1 / 0 / +4.6
    * - sign-off setup at SS / hold at FF
      -
-     - +35.8 / +7.4
+     - +40.9 / +3.4
    * - cells, fill left out / with fill
      - 73,079 after the tree
-     - 85,357 / 195,593
+     - 85,261 / 196,607
    * - delay cells, share of the engine's cell area
      - 7.40%
-     - 6.89%
+     - 6.55%
    * - SLVT share, engine's own / whole engine
      - 3.3%
-     - 6.6% / 15.7%
+     - 6.7% / 15.8%
+   * - static IR drop, VDD / VSS (sign-off)
+     -
+     - 13.2% / 9.1%
 
-The die stays at 256.6 x 412.0 um (105,730 um2), with 10,200 um2 of standard cells and
+The die stays at 256.6 x 412.0 um (105,730 um2), with 10,146 um2 of standard cells and about
 605 mm of signal wire. The worst setup path at every corner runs from ``res_tready`` to the
 result FIFO's output register, within the port's 355 ps budget. The paths that were expected to
-be weak all meet at SS: the loader's SRAM address by 88 ps, the buffer SRAMs' enables by 108 ps
-and the sequencer's registers by 43 ps.
+be weak all meet at SS on the final build: the loader's SRAM address by 77 ps, the buffer SRAMs'
+enables by 90 ps and the sequencer's registers by 42 ps.
 
 Sign-off
 --------
 
-The sign-off run on the final layout (logic, timing, layout, decks and levels) gives:
+On the build before the resynthesis, the run of logic, timing, layout, decks and levels passed
+everything but the RTL comparison, power, IR and levels. Setup was +35.8 ps at SS and hold +7.4 ps
+at FF, DRC passed the flow's deck outside the kit's stock rules, and LVS found no open, short or
+missing label. On the final build, equivalence, the RTL comparison, structure, crossings, slack
+(setup +40.9 ps at SS, hold +3.4 ps at FF), clocks, constraints, electrical limits, routing, LVS
+and power pass:
 
 ::
 
-    PASS  equiv        6 of 6 items passed
-    PASS  crossings    6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
     PASS  slack        36 of 36 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  routing      6 of 6 items passed
     PASS  lvs          7 of 7 items passed
-    PASS  drc          3 of 3 items passed
-    FAIL  rtl          5 of 6 items passed
-    ERROR power        0 of 1 items passed
-    ERROR ir           0 of 1 items passed
-    FAIL  levels       0 of 1 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 13.232 % (at most 2), 92.6 mV at u_accum.bank_sram[5].u_sram.u_macro
+            fail drop/VSS: 9.1157 % (at most 2), 63.8 mV at u_accum.bank_sram[4].u_sram.u_macro
+
+The workload takes 242 mW. The drop is worst at the accumulator SRAMs, whose current climbs from
+their M4 pins to the mesh through M5 to M8 via stacks of two cuts a layer, about 14 ohm each, at
+3 mA a stack. Those stacks were cut to two rows to open M6 for routing. The next step is full
+stacks over the SRAMs and more of them (M5 straps at a finer pitch there), with the M6 capacity
+checked again at global route.
 
 What failed or was not checked:
 
-- ``rtl``: 52 registers' next states differ from the RTL. They are the status handshake between
-  the core and the ring (``status_request``, ``status_hold`` and the ring's ``status_q``) and
-  the tlast bit of the result FIFO's output register (``out_q[384]``). The netlist is proved equal
-  to the synthesized netlist, so the difference lies between synthesis and the RTL, and is not
-  yet explained.
-- ``power`` and ``ir``: the testbench does not build, so there is no workload and no drop.
-  With a uniform input activity of 0.2 at TT, the layout tool puts the standard cells at 152 mW
-  and the static drop at 4.3% on VDD with feeds under 16 um pads on a 50 um grid (3.6% with a
-  feed every 10 um on every M9 strap), against the specification's 2.0% at this level. The worst
-  drop lies in the short rows between the buffer SRAMs and the tiles. M5 straps at half the
-  pitch brought the estimate to 2.7% at global route, but overflowed two edges and were not
-  taken on. SRAM power is left out of these figures.
-- ``levels``: the tile's own sign-off run fails on power and IR for the same reason.
-- Function, coverage, mutants and gate simulation belong to the testbench's run and were not
-  run here. Flat timing across the tiles was not run.
+- ``ir``: 13.2% on VDD and 9.1% on VSS against the specification's 2.0% at this level.
+- ``levels``: the tile's own sign-off run fails on power and IR, which it takes from the
+  engine's workload.
+- The DRC deck of the final build was still running when this record was written. The DRC figure
+  above is from the build before the resynthesis.
+- Function, coverage, mutants and gate simulation belong to the testbench's run and were not run
+  here. Flat timing across the tiles was not run.

@@ -61,19 +61,20 @@ foreach inst $act_srams {
 }
 
 # WEIGHT STORE
-# The pair stands above the gap between the tile columns, back to back around the loader
-# channel. Each half turns its pin edge out towards the tile column whose weights it holds: the
-# low half (R0, pins west) feeds the west tiles and the high half (MY, pins east) the east tiles.
-set array_center [expr {$array_x0 + $tile_width + $tile_channel / 2.0}]
+# The two halves stand at the outer ends of the north strip, over the outer edges of the tile
+# columns, and face inwards. The low half (MY, pins east) feeds the west tiles and the high half
+# (R0, pins west) the east tiles, so each half's logic lies between its pins and the loader in
+# the middle. Placed back to back in the middle, the low half's logic split about evenly between
+# its two sides.
 set wgt_y [expr {$array_y1 + $north_gap}]
 foreach inst $wgt_srams {
     regexp $wgt_sram_pattern [$inst getName] -> half
     if {$half eq "low"} {
-        set x [expr {$array_center - $wgt_channel / 2.0 - $wgt_width}]
-        set orientation R0
-    } else {
-        set x [expr {$array_center + $wgt_channel / 2.0}]
+        set x $tile_x0
         set orientation MY
+    } else {
+        set x [expr {$tile_x0 + $column_step + $tile_width - $wgt_width}]
+        set orientation R0
     }
     place_macro -macro_name [$inst getName] -location [list $x $wgt_y] -orientation $orientation
 }

@@ -49,7 +49,6 @@ set tile_channel 10.0
 set east_strip 6.0
 set north_gap 6.0
 set north_margin 1.0
-set wgt_channel 16.0
 set south_gap 2.0
 set accumulator_channel 10.0
 
@@ -78,6 +77,7 @@ set clock_skew 40
 set clock_slew 50
 set sram_clock_levels 2                 ;# tree levels above the leaf buffer
 set hold_margin 6
+set routed_hold_margin 2                 ;# ps; extracted hold came within 0.3 ps of sign-off's
 set setup_margin 10
 
 # The kit's delay cells are freed for hold. The input ports and the SRAM inputs need most of the
