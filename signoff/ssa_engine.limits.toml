@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 94000
 
 [limits]
 ir_drop_pct = 2.0
@@ -59,3 +59,7 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 384
+
+[[goal]]
+figure = "die_area_um2"
+max = 106800
