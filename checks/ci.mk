@@ -2,6 +2,7 @@
 CI_DIR := build/ci
 CI_LEVELS := ssa_tile ssa_engine
 CI_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
 CI_FUNCTION ?= lock,design,bench,mutants
 CI_SIGNOFF_CORES ?= 4
 CI_TAIL ?= 15
@@ -167,7 +168,7 @@ signoff:
 
 signoff-build-%:
 	$(MAKE) LEVEL=$* clean
-	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) handoff
+	$(MAKE) LEVEL=$* THREADS=$(SIGNOFF_THREADS) handoff
 
 signoff-run-%:
 	signoff run signoff/$*.toml --out build/signoff/$*

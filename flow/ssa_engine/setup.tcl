@@ -58,7 +58,8 @@ set pin_vertical_layers M5
 set pin_min_distance 5                  ;# tracks
 
 # POWER GRID
-set m5_strap_pitch 4.32
+set m5_strap_pitch 2.16
+set sram_m5_strap_pitch 2.16
 set m7_strap_pitch 10.8
 set mesh_pitch 10.8
 
