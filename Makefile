@@ -13,6 +13,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/checks_b.mk
 -include checks/ci.mk
+-include checks/handoff.mk
 
 STAGES := floorplan place cts groute droute eco finish
 
@@ -103,10 +104,14 @@ picture: $(BUILD)/$(STAGE).odb
 		-exit flow/lib/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/picture_$(STAGE).log; exit 1)
 
 # HAND-OFF
+# The views stage writes the abstract that is handed off, and a SPEF for the slow and the fast corner.
+SPEF_CORNERS := SS FF
 handoff: views gds
-	@mkdir -p $(BUILD)/handoff
-	cp $(BUILD)/$(LEVEL).gds $(BUILD)/$(LEVEL).lef $(BUILD)/final.v $(BUILD)/$(LEVEL).spef $(BUILD)/handoff/
-	cp $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) $(SDC) $(BUILD)/handoff/
+	rm -rf $(BUILD)/handoff
+	mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/$(LEVEL).gds $(BUILD)/final.v $(BUILD)/handoff/
+	cp $(BUILD)/$(LEVEL)_abstract.lef $(BUILD)/handoff/$(LEVEL).lef
+	cp $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) $(SPEF_CORNERS:%=$(BUILD)/$(LEVEL)_%.spef) $(SDC) $(BUILD)/handoff/
 
 # PER-LEVEL TARGETS
 # make ssa_tile-place is make LEVEL=ssa_tile place.

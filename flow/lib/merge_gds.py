@@ -8,7 +8,7 @@ flavours = ["L", "SL", "R"]
 # Given by klayout -rd
 def_file = globals()["def"]
 out_file = globals()["out"]
-extra_lefs = globals().get("lefs", "").split()
+extra_lefs = [os.path.abspath(path) for path in globals().get("lefs", "").split()]
 extra_gds = globals().get("gds", "").split()
 allowed_empty = globals().get("empty", "").split()
 
@@ -16,6 +16,9 @@ allowed_empty = globals().get("empty", "").split()
 technology = pya.Technology()
 technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
+# The reader would also take every LEF in the DEF's folder, the level's own abstracts among
+# them, and it looks for relative paths there, so only the files named here are read.
+options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = (
     [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")]
     + [os.path.join(kit, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours]

@@ -5,6 +5,9 @@ set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 set free_case_ports {}
 
+# The SDC scales the SRAMs' typical view by the role of the corner, as sign-off does.
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+
 # The view must not count a driving cell into its arcs, so those lines are left out of the SDC.
 set source [open $sdc]
 set lines [split [read $source] \n]
@@ -15,5 +18,54 @@ puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\
 close $out
 
 open_stage finish
+
+# LIBERTY AND PARASITICS
+# The kit's extraction rules hold one model, so the slow and the fast SPEF rest on the same
+# nominal RC.
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 write_timing_model -corner $corner -library_name ${top}_$corner $build/${top}_$corner.lib
+if {$corner in {SS FF}} {
+    write_spef $build/${top}_$corner.spef
+}
+
+# ABSTRACT
+# Written once, from the slow session, for the hand-off alone. The level above keeps reading the
+# finish stage's LEF, so its stamps do not change. Clock ports are marked as clocks for the
+# integrator's tree, and every cut layer between two blocked metals is blocked too, since the
+# abstract leaves the cut layers open.
+if {$corner eq "SS"} {
+    set block [ord::get_db_block]
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            [$block findBTerm [get_full_name $port]] setSigType CLOCK
+        }
+    }
+    set lef $build/${top}_abstract.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    set source [open $lef]
+    set text [read $source]
+    close $source
+    set blocked [regexp -all -inline {LAYER (\S+) ;\n\s+RECT} [lindex [regexp -inline {\n  OBS\n.*\n  END\n} $text] 0]]
+    set blocked [lmap {match layer} $blocked { set layer }]
+    set die [$block getDieArea]
+    set unit [$block getDbUnitsPerMicron]
+    set rect [format "RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap side {xMin yMin xMax yMax} { expr {double([$die $side]) / $unit} }]]
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        set below [$layer getLowerLayer]
+        set above [$layer getUpperLayer]
+        if {$below eq "NULL" || $above eq "NULL"} continue
+        if {[$below getName] in $blocked && [$above getName] in $blocked} {
+            append cuts "    LAYER [$layer getName] ;\n     $rect\n"
+        }
+    }
+    if {![regsub {\n  END\nEND } $text "\n$cuts  END\nEND " text]} {
+        error "views: no obstruction section in $lef"
+    }
+    set out [open $lef w]
+    puts -nonewline $out $text
+    close $out
+    puts "views: abstract blocks [llength $blocked] layers and [regexp -all {LAYER} $cuts] cut layers"
+}
