@@ -67,14 +67,20 @@ scan_level = folder=$(CHECKS_B)/scan_$(1); mkdir -p $$folder && \
 check-scan-shift: $(CELL_MODELS)
 	@status=0; $(foreach level,$(SCAN_LEVELS),( $(call scan_level,$(level)) ) || status=1;) exit $$status
 
-# FOUR-STATE RESET OF THE RTL
+# FOUR-STATE RESET OF THE RTL AND OF THE FINAL NETLISTS
 XPROP_FILES ?= $(sort $(wildcard rtl/*.v)) $(sort $(wildcard sim/*.v))
+XPROP_NETLISTS ?= build/ssa_engine/final.v build/ssa_tile/final.v
+XPROP_NETLIST_FILES ?= $(NETLIST_SIM_OPTIONS) $(CELL_MODELS) $(SCAN_MODELS_ssa_engine) $(XPROP_NETLISTS)
 
-check-xprop-reset:
-	@mkdir -p $(CHECKS_B)/xprop; \
-	$(call check_sim,xprop_reset_tb,$(XPROP_FILES) checks/xprop_reset_tb.sv,$(CHECKS_B)/xprop/sim.log); code=$$?; \
-	grep -h '^xprop_reset' $(CHECKS_B)/xprop/sim.log; \
-	[ $$code -eq 0 ] && grep -q '^xprop_reset: PASS' $(CHECKS_B)/xprop/sim.log
+# $(call xprop_run,NAME,FILES) runs the reset check on one view of the engine.
+xprop_run = mkdir -p $(CHECKS_B)/xprop_$(1); \
+	$(call check_sim,xprop_reset_tb,$(2) checks/xprop_reset_tb.sv,$(CHECKS_B)/xprop_$(1)/sim.log); code=$$?; \
+	grep -h '^xprop_reset' $(CHECKS_B)/xprop_$(1)/sim.log | sed 's/^/$(1) /'; \
+	[ $$code -eq 0 ] && grep -q '^xprop_reset: PASS' $(CHECKS_B)/xprop_$(1)/sim.log
+
+check-xprop-reset: $(CELL_MODELS)
+	@status=0; ( $(call xprop_run,rtl,$(XPROP_FILES)) ) || status=1; \
+	( $(call xprop_run,netlist,$(XPROP_NETLIST_FILES)) ) || status=1; exit $$status
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
 EQUIV_LEVELS ?= ssa_tile ssa_engine
