@@ -129,10 +129,19 @@ threshold covers the two-cycle reaction of the registered stall.
 Sizes
 -----
 
-The plan estimates 36,000 cells a tile and 25,000 at the top, about 310,000 placed cells in
-all. ``COLS``, the PE columns per tile, is the sizing parameter. A weight row needs
-``20 x COLS`` bits of the 128-bit word, so ``COLS`` = 6 is the largest value that fits it and
-the 16 SRAMs of the mission, and we build at 6. The measured counts are in ``runs/``.
+``COLS``, the PE columns per tile, is the sizing parameter, and we build at 6. It cannot go
+higher. Two tile columns of ``COLS`` PEs need ``20 x COLS`` bits of a weight row (an 8-bit
+weight and a 2-bit index each), and the weight port is 128 bits wide, so 7 would need 140. The
+twelve array columns also fill the 384-bit result port and the six 128x64 accumulator SRAMs
+exactly, two INT32 columns to a 64-bit SRAM word.
+
+The plan estimated about 36,000 cells a tile and 25,000 at the top, about 310,000 placed cells
+in all. The synthesized netlists have 19,868 cells a tile and 46,565 at the top. After placement,
+the tree, repair and taps, and with fill and decap cells left out, a tile holds 24,323 cells and
+the top 85,549, so the engine has 280,133 placed cells (``make signoff`` build of the grid rework,
+recorded in ``runs/``). The tile came out at about two thirds of the estimate. The top holds
+about 14,400 flops, most of them the feeder's row-skew registers, and 25,254 buffers and delay
+cells from repair and the clock tree.
 
 Floorplan
 ---------
@@ -150,22 +159,24 @@ Floorplan
         | accumulator strip, 3 SRAM pairs (res_)   |
         +------------------------------------------+
 
-* Tile. About 4,400 um2 of cells at the 72% starting utilization give 6,100 um2, a tile of
-  about 78 x 78 um. Act pins are on the west and east edges at the same height, psum and
+* Tile. The synthesized tile has 3,065 um2 of cells, and with scan flops, taps and the room that
+  the tree and repair take it starts at 72% utilization in a core of 4,755 um2. The die is
+  70.956 x 71.280 um (5,058 um2). Act pins are on the west and east edges at the same height, psum and
   weight pins on the north and south edges at the same x, so tiles abut through straight
   channels. The tile routes on M1 to M6, with M1 and M2 rails, M5 and M6 straps and its
   supply pins on M6.
-* Array. Two tiles and a 10 um channel give 166 um, four tiles and three channels 342 um.
+* Array. Two tiles and a 10 um channel give 152 um, four tiles and three channels 315 um.
 * Activation buffer. Band ``k``'s pair of 33 x 84 um macros (A mirrored, B in R0) faces a
   20 to 25 um band channel that holds the band's capture, catch and skew registers, level with
   tile row ``k``. Data crosses the macros on M6, the only horizontal signal layer above their
-  M1 to M4 blockage, so the top keeps its power straps off M6 over them. Four macros at the
-  88 um tile-row pitch span 348 um, 6 um more than the array, which the strips absorb.
+  M1 to M4 blockage, so the top keeps its power straps off M6 over them. Four macros at an
+  86.2 um pitch span 342 um, 27 um more than the array at its 81.3 um tile-row pitch, which the
+  strips absorb.
 * Strips. The weight SRAM pair sits above the array and the six accumulator macros below the
   columns they serve. SRAM pins are all on one vertical edge on M4, so macros stay in R0 or MY
   with that edge facing their logic.
-* Outline. The first outline is about 280 x 430 um. It is tightened after the first
-  placement; the measured outline is in ``runs/``.
+* Outline. The first outline was about 280 x 430 um and was tightened after the first
+  placement to 256.608 x 412.020 um (105,730 um2).
 
 Clocks and modes
 ----------------
@@ -242,10 +253,84 @@ misses. Hold buffers stay under 7% of cell area.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The 3% static IR limit per rail is split as 1.0% (6.3 mV) in the tile and 2.0% (12.6 mV) at
-the top. For the top's analysis each SRAM draws 8, 3 and 4 mW (256x256, 256x64, 128x64) at
-full rate, and each tile its own power from the sustained workload, applied at its M6 supply
-pins. These SRAM figures are estimates.
+The 3% static IR limit per rail is split as 1.0% in the tile and 2.0% at the top. Sign-off
+computes the drop at the typical corner, 0.7 V, so the top may lose 14 mV and the tile 7 mV.
+The chip feeds the engine over its M9 straps, which are its supply pins, and the 3% ends there:
+none of it is left for the chip's own grid above the M9 pins.
+
+The grid is sized from the current that each part draws at the sustained workload. Sign-off adds
+the specification's SRAM estimates (8, 3 and 4 mW for the 256x256, 256x64 and 128x64 macros) to
+the power that their Liberty gives at the workload's activity, and each tile draws the power of
+its own run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - current (mA)
+     - outline (um)
+   * - tile (``ssa_tile`` sign-off run)
+     - 15.8
+     - 22.6
+     - 71.0 x 71.3
+   * - activation SRAM, 256x256
+     - 4.0 + 8 = 12.0
+     - 17.2
+     - 33.3 x 84.0
+   * - weight SRAM, 256x64
+     - 3.9 + 3 = 6.9
+     - 9.9
+     - 16.7 x 42.0
+   * - accumulator SRAM, 128x64
+     - 7.7 + 4 = 11.7
+     - 16.7
+     - 8.4 x 33.6
+   * - top's own cells
+     - 61
+     - 88
+     - 
+   * - engine
+     - about 370
+     - about 530
+     - 256.6 x 412.0
+
+The resistances are those of the sign-off analysis. An M5 strap of 0.12 um has 3.9 ohm/um, an M7
+strap of 0.544 um 0.74 ohm/um, and an M8 or M9 strap of 1.6 um 0.25 ohm/um. A cut has 11.8 ohm
+on V4 and V5, 8.2 ohm on V6 and V7 and 6.3 ohm on V8. A stack from an M5 strap to an M8 strap
+with two rows of cuts is therefore about 14 ohm, and a full stack, with about 20 rows under the
+1.6 um strap, about 1.4 ohm.
+
+Each macro reaches the M8 mesh through one stack at every crossing of its own M5 straps with an
+M8 strap of its rail, and we give each macro at most a quarter of the top's 14 mV in its
+stacks:
+
+* Accumulator SRAM. 16.7 mA and 3.5 mV need at most 0.21 ohm, which two-row stacks would reach
+  only with 67 of them. A full stack would be 1.4 ohm, but its M6 landing would be 1.6 um tall,
+  and M6 may be at most 0.64 um wide across its direction, so the stacks over the SRAMs have at
+  most seven rows (0.52 um, about 4.0 ohm). The macro is 8.4 um wide and 33.6 um tall, so M5
+  straps at a 1.08 um pitch (eight a rail) and three M8 straps give 24 crossings, 0.17 ohm and
+  2.8 mV. The first grid had M5 straps at 4.32 um and two-row stacks, 6 stacks and 2.4 ohm,
+  which is the 40 mV that sign-off found there.
+* Weight SRAM. 9.9 mA needs at most 0.35 ohm. Fifteen straps and four M8 straps give 60
+  crossings, and seven-row stacks give 0.07 ohm.
+* Activation SRAM. 17.2 mA needs at most 0.2 ohm. Fifteen straps and eight M8 straps give 120
+  crossings, and two-row stacks give 0.12 ohm and 2.0 mV. These keep two rows, because the
+  activation data crosses them on M6, and a full stack closes about 20 M6 tracks where a two-row
+  one closes 3.
+* Tile. 22.6 mA leaves the M8 mesh by M7 straps of 0.544 um at a 10.8 um pitch, which cross the
+  tile's 13 M6 supply straps of each rail. Six M7 straps a rail and 78 crossings with the M6
+  pins keep the vias below 1 mV, and the M7 straps carry under 4 mA each over 10.8 um.
+* Standard cells. The M1 and M2 rails reach the M5 straps every 2.16 um, and each crossing of
+  an M5 and an M8 strap has a two-row stack, which keeps the crossing of M6 open for the signal
+  wires in the channels.
+
+The M8 and M9 straps are 1.6 um wide at a 10.8 um pitch, one of each rail. Fed over every M9
+strap, the mesh adds well under 1 mV. An analysis of grid variants on a copy of the routed
+engine, with the tiles' power loaded, gave 1.21% on VDD and 1.00% on VSS for this grid, against
+7.3% for the first one (``runs/ssa_engine_grid.rst``, which also has the sign-off figure). Fed instead at one point a rail
+every 50 um, as bumps would, this grid drops 7.3%, so the chip must reach every strap along its
+length.
 
 Test
 ----

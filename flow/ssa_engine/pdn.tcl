@@ -32,16 +32,17 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
 # SRAMS
-# M5 straps cross the M4 supply pins and climb to the mesh like the engine's own. Over the
-# accumulator and weight SRAMs the stacks are full, since these memories draw the most current
-# for their width. The activation SRAMs keep two rows of cuts, because the activation data
-# crosses them on M6, and their width gives them enough stacks.
+# M5 straps cross the M4 supply pins and climb to the mesh like the engine's own. The
+# accumulator and weight SRAMs draw the most current for their width, so their straps are
+# twice as dense and their stacks have seven rows, the most that keeps each M6 landing under
+# the 0.64 um maximum width of M6. The activation SRAMs keep two rows, because the activation
+# data crosses them on M6, and their size gives them enough stacks.
 define_pdn_grid -name act_srams -macro -cells [list $act_sram_master] -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid act_srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_strap_pitch -offset 1.0
+add_pdn_stripe -grid act_srams -layer M5 -width 0.12 -spacing 0.072 -pitch $act_sram_m5_strap_pitch -offset 1.0
 add_pdn_connect -grid act_srams -layers {M4 M5}
 add_pdn_connect -grid act_srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 define_pdn_grid -name srams -macro -cells [list $wgt_sram_master $acc_sram_master] -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_strap_pitch -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 7

@@ -59,7 +59,8 @@ set pin_min_distance 5                  ;# tracks
 
 # POWER GRID
 set m5_strap_pitch 2.16
-set sram_m5_strap_pitch 2.16
+set act_sram_m5_strap_pitch 2.16
+set sram_m5_strap_pitch 1.08            ;# accumulator and weight SRAMs
 set m7_strap_pitch 10.8
 set mesh_pitch 10.8
 
