@@ -3,7 +3,7 @@ CI_DIR := build/ci
 CI_LEVELS := ssa_tile ssa_engine
 CI_THREADS ?= 4
 SIGNOFF_THREADS ?= 8
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 4
 CI_TAIL ?= 15
 
@@ -68,7 +68,7 @@ ci:
 	tally
 
 # FUNCTION
-# Coverage joins CI_FUNCTION at RTL freeze.
+# Lock, design, bench, coverage and mutant checks of each level
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_$*_bench
 

@@ -52,7 +52,8 @@
    "+test=stalls",
    "+test=resets",
    "+test=transfer",
-   "+test=config"
+   "+test=config",
+   "+test=throughput"
   ],
   "timescale": "1ns/1ps"
  },

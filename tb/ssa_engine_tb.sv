@@ -10,6 +10,14 @@ module ssa_engine_tb;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
+  // The ring clock keeps its own period from an offset that no multiple of the core
+  // period matches, so its edges walk across the core cycle. Each ring edge is moved to the
+  // falling core edge between the two rising core edges around it. Both domains act on
+  // rising edges, so the design sees the same order of events, and the ring edge shares a
+  // time step with the core instead of costing the simulator an evaluation of the array.
+  real ring_half_ns = 2.5;
+  real ring_edge_ns = 1.313;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.709;
@@ -20,20 +28,10 @@ module ssa_engine_tb;
       clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
-    end
-  end
-
-  // The ring clock starts at an offset that no multiple of the core period
-  // matches, so its edges walk across the core cycle.
-  real ring_half_ns = 2.5;
-
-  initial begin
-    #1.313;
-    forever begin
-      ring_clk = 1'b1;
-      #(ring_half_ns);
-      ring_clk = 1'b0;
-      #(ring_half_ns);
+      if (ring_edge_ns < $realtime + clk_low_ns) begin
+        ring_clk = ~ring_clk;
+        ring_edge_ns = ring_edge_ns + ring_half_ns;
+      end
     end
   end
 
@@ -160,6 +158,7 @@ module ssa_engine_tb;
   longint measure_first = -1;
   longint measure_last = -1;
   longint measure_beats = 0;
+  longint window_cycles[$];
   longint act_low_cycles = 0;
   longint wgt_low_cycles = 0;
   longint fill_checks = 0;
@@ -239,6 +238,7 @@ module ssa_engine_tb;
           measure_first = cycle;
         measure_last = cycle;
         measure_beats++;
+        window_cycles.push_back(cycle);
       end
     end else if (res_tvalid !== 1'b0 && res_tvalid !== 1'b1 && !reset_edge && !reset_prev) begin
       fail("res_tvalid unknown");
@@ -545,24 +545,34 @@ module ssa_engine_tb;
       fail($sformatf("%s: status %h, expected %h (RING_BUSY not compared)", where, got, want));
   endfunction
 
+  function automatic void check_captured(logic [31:0] got, string where, bit may_take = 0);
+    check_status_word(got, where, may_take);
+    if (got[9])
+      fail($sformatf("%s: RING_BUSY high with no update in progress", where));
+  endfunction
+
   task automatic check_status(string where, bit may_take = 0);
     logic [31:0] got;
     ring_wait(14);
     ring_read(got);
-    check_status_word(got, where, may_take);
-    if (got[9])
-      fail($sformatf("%s: RING_BUSY high with no update in progress", where));
+    check_captured(got, where, may_take);
   endtask
 
   // Writes a configuration and, unless told not to, waits until the status
-  // shows that the core holds it.
-  task automatic configure(logic [31:0] word, bit wait_shown = 1, bit may_take = 0);
+  // shows that the core holds it. A check named by check_where is made on the
+  // status that leaves the ring while the word goes in, as check_status would
+  // make it, so that it needs no read of its own.
+  task automatic configure(logic [31:0] word, bit wait_shown = 1, bit may_take = 0, string check_where = "");
     logic [31:0] shifted;
     logic [31:0] got;
     bit accepted;
     int old_count;
+    if (check_where != "")
+      ring_wait(14);
     old_count = model.cfg_count;
     ring_write(word, shifted);
+    if (check_where != "")
+      check_captured(shifted, check_where);
     accepted = model.update(word);
     if (!wait_shown)
       return;
@@ -636,6 +646,7 @@ module ssa_engine_tb;
   endfunction
 
   task automatic start_window();
+    window_cycles.delete();
     measure_first = -1;
     measure_last = -1;
     measure_beats = 0;
@@ -653,6 +664,43 @@ module ssa_engine_tb;
     if (measure_last - measure_first != measure_beats - 1)
       fail($sformatf("%s: %0d result beats over %0d cycles, below one per cycle",
                      what, measure_beats, measure_last - measure_first + 1));
+  endtask
+
+  // A stream that starts from idle runs at one vector per cycle, less up to two
+  // empty slots at its first group boundary. The rate counts the vectors consumed
+  // from the first result of the stream to its last, so that boundary is in it.
+  task automatic measure_stream(string figure, int n, int passes, int groups);
+    longint consumed;
+    longint span;
+    longint lost;
+    longint first_lost;
+    real rate;
+    start_window();
+    wait_settled();
+    measure = 0;
+    if (window_cycles.size() != n * groups) begin
+      fail($sformatf("%s: %0d result beats, expected %0d", figure, window_cycles.size(), n * groups));
+      return;
+    end
+    first_lost = 0;
+    for (int g = 0; g < groups; g++) begin
+      for (int i = 1; i < n; i++)
+        if (window_cycles[g * n + i] != window_cycles[g * n + i - 1] + 1)
+          fail($sformatf("%s: gap before result %0d of group %0d", figure, i, g));
+      if (g == 0)
+        continue;
+      lost = window_cycles[g * n] - window_cycles[g * n - 1] - 1 - (passes - 1) * n;
+      if (g == 1)
+        first_lost = lost;
+      if (lost < 0 || lost > (g == 1 ? 2 : 0))
+        fail($sformatf("%s: %0d empty slots before group %0d", figure, lost, g));
+    end
+    consumed = n + (groups - 1) * passes * n;
+    span = window_cycles[n * groups - 1] - window_cycles[0] + 1;
+    rate = 384.0 * real'(consumed) / real'(span);
+    $display("FIGURE %s %0.2f", figure, rate);
+    $display("%s: %0d vectors over %0d cycles, %0d empty slots at the first group boundary, %0.2f promised at least",
+             figure, consumed, span, first_lost, 384.0 * real'(consumed) / real'(consumed + 2));
   endtask
 
   // TESTS
@@ -675,6 +723,7 @@ module ssa_engine_tb;
       "resets": test_resets();
       "transfer": test_transfer();
       "config": test_config();
+      "throughput": test_throughput();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

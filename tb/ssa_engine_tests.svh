@@ -31,6 +31,24 @@ task automatic test_workload();
   check_status("end of workload");
 endtask
 
+// THROUGHPUT AT N = 128
+// Each configuration is written while the engine is idle, and then both
+// streams start at full rate with the drain at full rate: first a new set for
+// every pass, then two resident sets that alternate over the passes.
+task automatic test_throughput();
+  cycle_limit = 12000;
+  power_up_reset();
+
+  configure(encode_config(128, 1, 0));
+  stream_groups(6, 128, 1);
+  measure_stream("macs_per_cycle_n128_streamed", 128, 1, 6);
+
+  configure(encode_config(128, 2, 2));
+  resident_groups(128, 2, 2, 4, 0);
+  measure_stream("macs_per_cycle_n128_resident", 128, 2, 4);
+  check_status("end of throughput");
+endtask
+
 // PASS BOUNDARIES AND PASS LENGTHS
 // Queues the groups of a resident configuration. With hold_last the last pass
 // is held back, so that the next update arrives while the last group runs.
@@ -59,37 +77,24 @@ task automatic test_boundaries();
   end
   wait_settled();
 
-  // streamed sets at N = 48 and N = 128
+  // streamed sets at N = 48 (N = 128 is measured by the throughput run)
   configure(encode_config(48, 1, 0));
   stream_groups(12, 48, 1);
   wait_groups(groups_seen + 1);
   start_window();
   wait_settled();
   check_window("N=48 streamed");
-  configure(encode_config(128, 1, 0));
-  stream_groups(5, 128, 1);
-  wait_groups(groups_seen + 1);
-  start_window();
-  wait_settled();
-  check_window("N=128 streamed");
   configure(encode_config(48, 3, 0));
   stream_groups(2, 48, 3);
   wait_settled();
-  check_status("after streamed groups");
 
-  // resident sets at full rate, measured from the second group of each
-  configure(encode_config(32, 1, 1));
+  // resident sets at full rate, measured from the second group
+  configure(encode_config(32, 1, 1), 1, 0, "after streamed groups");
   resident_groups(32, 1, 1, 12, 0);
   wait_groups(groups_seen + 1);
   start_window();
   wait_settled();
   check_window("N=32 resident");
-  configure_next(encode_config(128, 1, 1), 5, 1);
-  queue_passes(5, 128);
-  wait_groups(groups_seen + 1);
-  start_window();
-  wait_settled();
-  check_window("N=128 resident");
   held_n = 0;
 
   // One to eight resident sets, reused across passes and groups. After a
@@ -140,18 +145,12 @@ task automatic test_saturate();
   configure(encode_config(32, PASSES, 1), 0);
   plan_groups(1);
   queue_set(SET_FULL_SCALE);
-
-  // The ring is idle while the group runs, so its clock slows to a tenth of
-  // its rate. Every ring edge costs the simulator a full evaluation of the
-  // array.
-  ring_half_ns = 25.0;
   for (int p = 0; p < PASSES; p++) begin
     wait_queue_below(96);
     for (int v = 0; v < 32; v++)
       queue_vector(stimulus.full_scale_vector(p >= PASSES - 6), v == 31);
   end
   wait_act_drained();
-  ring_half_ns = 2.5;
   wait_settled(2000);
   first = group_first_result;
   $display("saturated group: column 0 %0d, column 4 %0d", $signed(first[31:0]), $signed(first[159:128]));
@@ -190,8 +189,7 @@ task automatic test_framing();
     framing_group(TLAST_GOOD, TLAST_GOOD);
     check_status($sformatf("tlast case %0d", i));
     core_reset();
-    check_status($sformatf("reset after tlast case %0d", i));
-    configure(encode_config(40, 2, 0), 0);
+    configure(encode_config(40, 2, 0), 0, 0, $sformatf("reset after tlast case %0d", i));
   end
 
   // both kinds together, and the weight tlast on every word
@@ -212,11 +210,10 @@ task automatic test_drain();
   configure(encode_config(128, 2, 0));
   stream_groups(1, 128, 2);
   wait_settled(1500);
-  check_status("after single groups");
 
   // one-cycle gaps at pass boundaries and mid-pass, then two and three
   // cycles, with resident sets so that only the buffer sets the pace
-  configure(encode_config(32, 1, 1));
+  configure(encode_config(32, 1, 1), 1, 0, "after single groups");
   plan_groups(16);
   queue_set(SET_RANDOM);
   wait_cycles(100);
@@ -371,8 +368,7 @@ task automatic test_resets();
   ready_mode = READY_HIGH;
   check_first_cycle("rst_n alone");
   wait_cycles(400);
-  check_status("after rst_n alone");
-  configure(encode_config(40, 1, 0), 0);
+  configure(encode_config(40, 1, 0), 0, 0, "after rst_n alone");
   plan_groups(2);
   wait_settled();
 
@@ -387,8 +383,7 @@ task automatic test_resets();
   core_reset_end();
   check_first_cycle("rst_n with a full array");
   wait_cycles(300);
-  check_status("after rst_n with a full array");
-  configure(encode_config(40, 1, 0), 0);
+  configure(encode_config(40, 1, 0), 0, 0, "after rst_n with a full array");
   plan_groups(1);
   wait_settled();
 
@@ -424,8 +419,7 @@ task automatic test_resets();
   join
   check_first_cycle("both resets");
   wait_cycles(200);
-  check_status("after both resets");
-  configure(encode_config(48, 1, 0), 0);
+  configure(encode_config(48, 1, 0), 0, 0, "after both resets");
   plan_groups(1);
   wait_settled();
 
@@ -443,8 +437,7 @@ task automatic test_resets();
     end
   join
   check_first_cycle("overlapping resets");
-  check_status("after overlapping resets");
-  configure(encode_config(32, 1, 0), 0);
+  configure(encode_config(32, 1, 0), 0, 0, "after overlapping resets");
   plan_groups(2);
   wait_settled();
   check_status("end of resets");
@@ -453,46 +446,77 @@ endtask
 // RING TRANSFERS UNDER RESET
 // An update is written to an idle engine and a reset lands in one cycle of
 // its transfer. The status then shows the word pending or nothing, and a
-// group run afterwards shows which configuration the engine holds. The next
-// word is shifted in while that group runs, and its update waits until the
-// engine is idle again.
-task automatic transfer_outcome(logic [31:0] word, string where);
+// group run afterwards shows which configuration the engine holds. The status
+// leaves the ring while the next word goes in, and the group starts as soon as
+// the pending bit is out. The update of the next word waits until the engine
+// is idle again.
+task automatic transfer_outcome(input logic [31:0] word, input logic [31:0] next_word,
+                                input string where, output bit next_held);
   logic [31:0] got;
+  logic [31:0] want;
+  bit decided;
   ring_wait(20);
-  ring_read(got);
-  if (got[4])
-    void'(model.update(word));
-  check_status_word(got, where);
+  ring_shift = 1'b0;
+  ring_update = 1'b0;
+  @(negedge ring_clk);
+  decided = 0;
+  for (int i = 0; i < ring_bits; i++) begin
+    got[i] = ring_out;
+    ring_shift = 1'b1;
+    ring_in = next_word[i];
+    @(negedge ring_clk);
+    if (i == 4) begin
+      if (got[4])
+        void'(model.update(word));
+      want = model.status(1'b0);
+      if (model.active_valid || model.pending_valid) begin
+        plan_groups(1);
+        queue_set(SET_RANDOM);
+        queue_pass(model.pending_valid ? model.pending.n : model.active.n);
+        decided = 1;
+      end
+    end
+  end
+  ring_shift = 1'b0;
+  ring_in = 1'b0;
+  if ((got & 32'hffff_fdff) !== (want & 32'hffff_fdff))
+    fail($sformatf("%s: status %h, expected %h (RING_BUSY not compared)", where, got, want));
   if (got[9])
     fail($sformatf("%s: RING_BUSY still high", where));
-  if (!model.active_valid && !model.pending_valid)
+  next_held = decided;
+  if (!decided) begin
     configure(encode_config(32, 1, 0), 0);
-  plan_groups(1);
-  queue_set(SET_RANDOM);
-  queue_pass(model.pending_valid ? model.pending.n : model.active.n);
+    plan_groups(1);
+    queue_set(SET_RANDOM);
+    queue_pass(32);
+  end
 endtask
 
-task automatic shift_when_idle(logic [31:0] word);
+task automatic update_when_idle(logic [31:0] word, bit held);
   logic [31:0] shifted;
   fork
     wait_settled();
-    ring_exchange(word, shifted);
+    if (!held)
+      ring_exchange(word, shifted);
   join
+  ring_update = 1'b1;
 endtask
 
+function automatic logic [31:0] transfer_word(int step);
+  return encode_config(36 + 4 * (step % 3), 1, 0);
+endfunction
+
 task automatic test_transfer();
+  bit held;
   cycle_limit = 60000;
   power_up_reset();
   configure(encode_config(32, 1, 0), 0);
   stream_groups(1, 32, 1);
-  wait_settled();
+  held = 0;
 
   // ring reset in each ring cycle of the transfer, the update edge included
   for (int delay = -1; delay < 10; delay++) begin
-    logic [31:0] word;
-    word = encode_config(36 + 4 * ((delay + 1) % 3), 1, 0);
-    shift_when_idle(word);
-    ring_update = 1'b1;
+    update_when_idle(transfer_word(delay + 1), held);
     if (delay < 0) begin
       ring_rst_n = 1'b0;
       @(negedge ring_clk);
@@ -507,20 +531,19 @@ task automatic test_transfer();
       ring_wait(4);
       ring_rst_n = 1'b1;
     end
-    transfer_outcome(word, $sformatf("ring reset %0d cycles after the update", delay));
+    transfer_outcome(transfer_word(delay + 1), transfer_word(delay < 9 ? delay + 2 : 0),
+                     $sformatf("ring reset %0d cycles after the update", delay), held);
   end
 
   // core reset at steps of three core cycles through the transfer
   for (int delay = 0; delay < 45; delay += 3) begin
-    logic [31:0] word;
-    word = encode_config(36 + 4 * ((delay / 3) % 3), 1, 0);
-    shift_when_idle(word);
-    ring_update = 1'b1;
+    update_when_idle(transfer_word(delay / 3), held);
     @(negedge ring_clk);
     ring_update = 1'b0;
     wait_cycles(delay);
     core_reset();
-    transfer_outcome(word, $sformatf("core reset %0d cycles after the update", delay));
+    transfer_outcome(transfer_word(delay / 3), transfer_word(delay / 3 + 1),
+                     $sformatf("core reset %0d cycles after the update", delay), held);
   end
   wait_settled();
   check_status("end of transfers");
@@ -557,15 +580,14 @@ task automatic test_config();
   wait_drained();
 
   // a newer pending word replaces an older one, and the resident sets retire
-  configure(encode_config(48, 1, 0));
-  configure(encode_config(100, 2, 3));
+  configure(encode_config(48, 1, 0), 0);
+  configure(encode_config(100, 2, 3), 1, 0, "after update 48");
   queue_pass(64);
   resident_groups(100, 2, 3, 2, 1);
   wait_drained();
-  check_status("after the newer pending word");
 
   // eight resident sets fill the store, so a further set waits
-  configure(encode_config(32, 9, 8));
+  configure(encode_config(32, 9, 8), 1, 0, "after the newer pending word");
   queue_pass(100);
   resident_groups(32, 9, 8, 1, 1);
   wait_drained();
@@ -582,15 +604,14 @@ task automatic test_config();
   check_status("after eight resident sets");
 
   // out-of-range words change nothing but CFG_ERR
-  configure(encode_config(31, 1, 0));
-  configure(encode_config(129, 1, 0));
-  configure(encode_config(64, 0, 0));
-  configure(encode_config(64, 1, 9));
-  check_status("after rejected words");
+  configure(encode_config(31, 1, 0), 0);
+  configure(encode_config(129, 1, 0), 0, 0, "after rejected N = 31");
+  configure(encode_config(64, 0, 0), 0, 0, "after rejected N = 129");
+  configure(encode_config(64, 1, 9), 1, 0, "after rejected P = 0");
 
   // a rejected word leaves the pending one in place
-  configure(encode_config(64, 2, 2));
-  configure(encode_config(255, 1, 0));
+  configure(encode_config(64, 2, 2), 0, 0, "after rejected words");
+  configure(encode_config(255, 1, 0), 1, 0, "after update 64, 2, 2");
   queue_set(SET_RANDOM);
   queue_set(SET_RANDOM);
   wait_cycles(200);
@@ -598,8 +619,7 @@ task automatic test_config();
   plan_groups(1);
   queue_pass(64);
   wait_drained();
-  check_status("resident group started");
-  configure(encode_config(32, 2, 0) | 32'hf000_0000);
+  configure(encode_config(32, 2, 0) | 32'hf000_0000, 1, 0, "resident group started");
   queue_pass(64);
   stream_groups(1, 32, 2);
   wait_settled();
