@@ -33,7 +33,9 @@ First round
        which halves the rate.
      - serious
      - Loader priority, and a word written in the cycle the loader needs it is forwarded.
-     - ``workload`` (FIGURE ``macs_per_cycle``), ``boundaries`` (N = 48 and 128, resident sets).
+     - ``workload`` (FIGURE ``macs_per_cycle``, N = 32, a new set every pass), ``throughput``
+       (N = 128 with streamed and with resident sets, each rate a FIGURE and held to the
+       interface specification's startup cost), ``boundaries`` (N = 48).
    * - R3
      - A stall drops read data that is in flight, since the kit's SRAM models do not hold
        their output and the unfrozen writer may write the bank.
@@ -76,17 +78,21 @@ First round
        hold would cost about 4% of the top's area in buffers.
      - minor
      - SRAM derates of 1.4 late at SS and 0.7 early at FF; SRAMs clocked about 25 ps early.
-     - Top constraints and clock tree; top run records in ``runs/``.
+     - ``constraints/ssa_engine_func.sdc`` and ``flow/ssa_engine/clock.tcl``; sign-off of the
+       engine, ``runs/ssa_engine_signoff.rst`` (delay cells 6.55% of cell area in
+       ``runs/ssa_engine_route.rst``).
    * - R10
      - Data crosses the buffer SRAMs on M6 only.
      - minor
-     - No power straps on M6 over those macros.
-     - Top power grid script; top run records in ``runs/``.
+     - No power straps on M6 over those macros, and only two-row via stacks through M6 there.
+     - ``flow/ssa_engine/pdn.tcl``; global route with no overflow in
+       ``runs/ssa_engine_route.rst`` and ``runs/ssa_engine_signoff.rst``.
    * - R11
      - Four 84 um SRAMs at the 88 um tile-row pitch are 6 um taller than the array.
      - minor
      - The strips above and below absorb it.
-     - Top floorplan; top run records in ``runs/``.
+     - ``flow/ssa_engine/floorplan.tcl``; the SRAM column spans 342 um against the array's
+       315 um (``doc/plan.rst``, floorplan).
    * - R12
      - INT32 saturation is unreachable with a short pass count.
      - minor
@@ -138,4 +144,5 @@ Second round
      - serious
      - The top's analysis adds each tile's power from the sustained workload at its supply
        pins, and the IR sum of both levels is checked against 3%.
-     - Top sign-off configuration and the IR sum check in ``checks/``.
+     - The engine's sign-off run takes each tile's power from the tile's own run;
+       ``make check-ir`` sums both levels per rail (``runs/ssa_engine_signoff.rst``).

@@ -192,6 +192,12 @@ one of its vectors is buffered, and the start takes two cycles to reach the load
 first group boundary of a stream that arrives just in time costs up to two empty slots. From
 then on the buffer runs that much ahead and no further slot is lost.
 
+A set that is already stored when the first vector of a stream arrives is shifted into the
+array only once that vector has started its group, so in that case the first pass waits for the
+32 cycles of the set's load, and the first group boundary costs 32 empty slots. This holds for
+streamed and resident sets alike. A host that must apply a configuration to a known group, and
+so writes the set before the vectors, sees that cost once per stream.
+
 An empty buffer, a late weight set or a pending group start never stalls the engine. The
 array then receives empty slots and keeps draining, so the results of every vector that has
 been accepted always appear without further input.
