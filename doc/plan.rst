@@ -348,3 +348,11 @@ invalid weight words from the first cycle of reset, and the longest pipe that mu
 is the weight pipe through 32 rows and the east tile's extra stage (33 cycles); the tag delay
 line and the ring handshake's core side clear in fewer. ``ring_rst_n`` must be held for 4
 ``ring_clk`` cycles, which clears its two-flop synchronizers and the shift register.
+
+RTL freeze
+----------
+
+The RTL and the SRAM and clock-gate models were frozen at commit 81600af, the last commit that
+changed ``rtl/`` or ``sim/``. Every later change to them needs a reason from a sign-off report, a
+review finding or a failing test, stated in its commit message. The testbench, the constraints
+and the flow may change without that.

@@ -53,3 +53,39 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      -
      - 0
      - 5,058 die
+   * - ``ssa_engine``, first placement and tree
+     - ``ssa_engine_place.rst``
+     - clock tree
+     - +14.3
+     - 0
+     - +5.6
+     - not run
+     -
+     - 105,730 die
+   * - ``ssa_engine``, first global and detailed route
+     - ``ssa_engine_route.rst``
+     - detailed route
+     -
+     -
+     -
+     - 38 edges
+     - 124
+     - 105,730 die
+   * - ``ssa_engine``, routed with tile-edge keep-outs and two-row via stacks
+     - ``ssa_engine_route.rst``
+     - GDS and views
+     - +35.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 105,730 die, 10,146 cells
+   * - ``ssa_engine`` sign-off of that build, logic, timing, layout, power and IR
+     - ``ssa_engine_route.rst``
+     - sign-off, IR 13.2% / 9.1% fails
+     - +40.9
+     - 0
+     - +3.4
+     -
+     -
+     - 105,730 die
