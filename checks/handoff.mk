@@ -8,7 +8,7 @@ HANDOFF_MODES ?= func shift
 HANDOFF_CORNER ?= SS
 HANDOFF_CASES := tests/cases/handoff
 
-.PHONY: check-handoff check-handoff-selftest handoff-cases
+.PHONY: check-handoff check-handoff-all check-handoff-selftest handoff-cases
 
 check-handoff:
 	@python3 checks/handoff.py --level $(LEVEL) --dir $(HANDOFF_DIR) --tile-dir $(HANDOFF_TILE_DIR) \
@@ -45,3 +45,10 @@ handoff-cases:
 	HANDOFF_CASES=$(HANDOFF_CASES) HANDOFF_OUT=$(HANDOFF_SELFTEST) $(call pnr_run,$(HANDOFF_CASES)/case_views.tcl,$(HANDOFF_SELFTEST)/case_views.log) \
 		|| (tail -20 $(HANDOFF_SELFTEST)/case_views.log; exit 1)
 	python3 $(HANDOFF_CASES)/shift_arc.py $(HANDOFF_SELFTEST)/case_SS.lib 'act_in[0]' -10 > $(HANDOFF_CASES)/shifted_SS.lib
+
+# BOTH LEVELS AT BOTH CORNERS
+check-handoff-all:
+	@status=0; for level in ssa_tile ssa_engine; do for corner in SS FF; do \
+		$(MAKE) --no-print-directory check-handoff LEVEL=$$level HANDOFF_CORNER=$$corner \
+			HANDOFF_WORK=build/checks_handoff/$${level}_$$corner || status=1; \
+	done; done; exit $$status
