@@ -138,8 +138,8 @@ exactly, two INT32 columns to a 64-bit SRAM word.
 The plan estimated about 36,000 cells a tile and 25,000 at the top, about 310,000 placed cells
 in all. The synthesized netlists have 19,868 cells a tile and 46,565 at the top. After placement,
 the tree, repair and taps, and with fill and decap cells left out, a tile holds 24,323 cells and
-the top 85,549, so the engine has 280,133 placed cells (``make signoff`` build of the grid rework,
-recorded in ``runs/``). The tile came out at about two thirds of the estimate. The top holds
+the top 84,902, so the engine has 279,486 placed cells (``make signoff`` build of commit 5de4a10,
+``runs/ssa_engine_signoff.rst``). The tile came out at about two thirds of the estimate. The top holds
 about 14,400 flops, most of them the feeder's row-skew registers, and 25,254 buffers and delay
 cells from repair and the clock tree.
 

@@ -89,3 +89,39 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      -
      -
      - 105,730 die
+   * - ``ssa_engine``, grid rework with full stacks over the SRAMs (``make signoff`` of af4a642)
+     - ``ssa_engine_grid.rst``
+     - sign-off, DRC fails (54 markers)
+     - +28.4
+     - 0
+     - +5.8
+     - 0
+     - 54
+     - 105,728 die
+   * - ``ssa_engine``, seven-row stacks, whole run with ``--record``
+     - ``ssa_engine_grid.rst``
+     - sign-off, all but levels pass
+     - +31.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 105,728 die, 10,223 cells
+   * - ``ssa_tile``, ``make signoff`` of 5de4a10
+     - ``ssa_engine_signoff.rst``
+     - SIGNOFF PASS, release PASS
+     - +12.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,058 die, 3,727 cells
+   * - ``ssa_engine``, ``make signoff`` of 5de4a10
+     - ``ssa_engine_signoff.rst``
+     - SIGNOFF PASS
+     - +31.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 105,728 die, 10,223 cells

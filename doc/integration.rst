@@ -1,0 +1,417 @@
+Integration notes
+=================
+
+``ssa_engine`` is delivered as an ASAP7 hard macro that the chip places 64 times. Each copy is a
+rectangle of 256.608 x 412.020 um with its signal pins on all four edges, its supplies on M9
+straps, a core clock (``clk``, 709 ps) and an asynchronous configuration ring clock
+(``ring_clk``, 5 ns). It holds eight hardened ``ssa_tile`` partitions and 16 SRAMs of the kit.
+The ports and their behaviour are in the interface specification. These notes give what the chip
+needs to place, power, clock, time and test the macro.
+
+Unless a figure says otherwise, it comes from the ``make signoff`` run of commit 5de4a10 on a
+clean checkout (``runs/ssa_engine_signoff.rst``): the sign-off command's reports of both levels
+and the project's checks in that run, the hand-off check (``make check-handoff-all``) among them.
+
+Views
+-----
+
+``make LEVEL=ssa_engine handoff`` leaves these in ``build/ssa_engine/handoff/``. The tile's own set
+lies in ``build/ssa_tile/handoff/`` and is needed only for flat timing across the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``ssa_engine.gds``
+     - the layout, with the tile's layout merged into the ``ssa_tile`` cell, placed eight times
+   * - ``ssa_engine.lef``
+     - abstract: pins, supply straps, and obstructions over the whole outline on M1 to M9 and V1
+       to V8. ``clk`` and ``ring_clk`` are marked ``USE CLOCK``.
+   * - ``ssa_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, each written alone in its session from the functional SDC without
+       ``set_driving_cell``, so that no arc carries a port driver's delay
+   * - ``final.v``
+     - the final netlist, with ``ssa_tile`` and the SRAMs as instances
+   * - ``ssa_engine_SS.spef``, ``ssa_engine_FF.spef``
+     - extracted parasitics of the top level, see below
+   * - ``ssa_engine_func.sdc``, ``ssa_engine_shift.sdc``
+     - the constraints of both modes, as the sign-off configuration reads them
+
+The kit ships no layout for its SRAMs (``fakeram7_256x256``, ``fakeram_256x64``,
+``fakeregfile_128x64``), so their cells are empty in the GDS. The chip team merges the SRAM layouts
+by cell name. We read the GDS back and found the eight tiles drawn at their DEF locations in R0,
+and the three SRAM cells empty.
+
+The SPEF of each corner comes from the kit's extraction rules, which hold a single model. The SS
+file therefore rests on the same nominal RC as the FF file, and no maximum or minimum RC exists for
+ASAP7. Sign-off uses that one set at every corner too.
+
+The Liberty's clock-to-output arcs are written without the SDC's 5% derate, while its setup arcs
+already carry it. Timed with the same 5% cell derates, the views reproduce flat timing (see
+Checks). The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, which counts each port budget from the mean clock arrival at the engine's
+registers once ``::clock_tree_built`` is set, and from the clock port before that.
+
+Outline and pins
+----------------
+
+The outline and the pin sides follow the engine plan (*Floorplan*, *Clocks and modes*).
+Positions are along the edge, from the south-west corner, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span
+   * - west
+     - ``act_tdata[1023:0]``, 256 bits level with each buffer band
+     - M6
+     - 35.2 to 375.4
+   * - west
+     - ``act_tvalid``, ``act_tlast``, ``act_tready``, ``clk``, ``rst_n``
+     - M6
+     - 203.2 to 205.1
+   * - north
+     - ``wgt_tdata[127:0]``, ``wgt_tvalid``, ``wgt_tlast``, ``wgt_tready``
+     - M5
+     - 97.7 to 249.4
+   * - south
+     - ``res_tdata[383:0]``, 32 bits under each result column
+     - M5
+     - 97.9 to 247.7
+   * - south
+     - ``res_tvalid``, ``res_tlast``, ``res_tready``
+     - M5
+     - 169.9 to 170.9
+   * - east
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_out``
+     - M6
+     - 360.0 to 361.6
+   * - east
+     - ``scan_en``
+     - M6
+     - 202.3
+   * - east
+     - ``scan_in[47:0]``, ``scan_out[47:0]``
+     - M6
+     - 46.7 to 331.5
+
+There are 1,650 signal pins: 1,029 on the west edge, 131 on the north, 103 on the east and 387 on
+the south (hand-off check, LEF part). ``wgt_tdata[127:120]`` are not read, as the interface
+specification says.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9 only. Each has 24 vertical straps, 1.6 um wide at a 10.8 um
+pitch, running from 1.071 to 410.949 um, with each ``VSS`` strap 2.6 um west of its ``VDD`` strap.
+The engine's drop budget ends at these pins, so the chip must hold every strap at the supply
+along its whole length, for example with a via to the pad layer over each strap at a short pitch.
+Fed only at one point a rail every 50 um, as bumps of that pitch would, the same grid drops 7.3%
+on VDD (grid analysis in the engine's grid record), well over the 3% that the tile and the top
+share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - workload power, TT, 0.70 V
+     - 369 mW (estimate), eight tiles at 15.8 mW each and the SRAMs with the specification's 8, 3
+       and 4 mW added to their Liberty power
+     - engine sign-off run recorded in the engine sign-off record
+   * - supply current per rail
+     - 528 mA
+     - the power above over 0.70 V
+   * - static IR drop, engine's own grid
+     - 1.21% on VDD, 1.00% on VSS (limit 2.0%)
+     - the same run
+   * - static IR drop inside a tile
+     - 0.52% on VDD, 0.41% on VSS (limit 1.0%)
+     - the tile's sign-off run
+   * - static IR drop, both levels
+     - 1.73% on VDD, 1.41% on VSS (limit 3%)
+     - ``make check-ir`` on those two runs
+   * - share left for the chip above the M9 pins
+     - none
+     - the split of the 3% in the engine plan (*Power and IR drop*)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - pin
+   * - ``clk``
+     - 709 ps
+     - 10 ns
+     - west, 203.5 um
+   * - ``ring_clk``
+     - 5 ns
+     - 10 ns
+     - east, 361.6 um
+
+The chip's tree must reach the engine's ``clk`` pin early by the engine's insertion delay, so that
+the engine's registers are clocked with the chip's. The figures are the arrival at the
+register clock pins (51,872 pins of both levels' flops and the SRAMs for ``clk``, 91 flops for
+``ring_clk``), midway between early and late, from the hand-off check's flat timing with 20 ps at
+the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flat, mean (range)
+   * - ``clk``
+     - SS
+     - 291.1 ps (277.0 to 316.4)
+   * - ``clk``
+     - FF
+     - 177.0 ps (163.5 to 190.9)
+   * - ``ring_clk``
+     - SS
+     - 59.1 ps (58.0 to 59.8)
+   * - ``ring_clk``
+     - FF
+     - 38.2 ps (37.5 to 39.0)
+
+The TT arrival was not measured.
+
+``ring_clk`` is asynchronous to ``clk``, and the chip needs no phase relation between them. The
+ring reaches the core only through the configuration update and the status handshakes, each a
+four-phase level handshake into two-flop synchronizers with the data held. The SDC bounds the
+wires of those crossings to 709 ps with ``set_max_delay -ignore_clock_latency`` and drops their
+hold checks. The Liberty leaves these bounds out (it keeps no exception with ``-to``), which can
+make the views tighter than the SDC but touches no port arc.
+
+Port budgets
+------------
+
+Each budget is the external share of the path, counted from the mean clock arrival at the
+engine's registers. Every port gets a minimum of 0, and the SDC drives each input with
+``BUFx4_ASAP7_75t_L`` and loads each output with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - ``func`` in / out
+     - ``shift`` in / out
+   * - ``act_``
+     - ``act_tdata``, ``act_tvalid``, ``act_tlast`` / ``act_tready``
+     - ``clk``
+     - 320 / 320 ps
+     - 3.0 / 3.0 ns
+   * - ``wgt_``
+     - ``wgt_tdata``, ``wgt_tvalid``, ``wgt_tlast`` / ``wgt_tready``
+     - ``clk``
+     - 285 / 285 ps
+     - 3.0 / 3.0 ns
+   * - ``res_``
+     - ``res_tready`` / ``res_tdata``, ``res_tvalid``, ``res_tlast``
+     - ``clk``
+     - 355 / 355 ps
+     - 3.0 / 3.0 ns
+   * - ``ring_``
+     - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_update`` / ``ring_out``
+     - ``ring_clk``
+     - 2.0 / 2.0 ns
+     - 3.0 / 3.0 ns
+   * - reset
+     - ``rst_n``
+     - ``clk``
+     - 355 ps
+     - 3.0 ns
+   * - scan enable
+     - ``scan_en``
+     - ``clk``
+     - held low (0 ps)
+     - held high (3.0 ns)
+   * - scan chains 0 to 46
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 70 / 70 ps
+     - 3.0 / 3.0 ns
+   * - scan chain 47
+     - ``scan_in[47]``, ``scan_out[47]``
+     - ``ring_clk``
+     - 500 / 500 ps
+     - 3.0 / 3.0 ns
+
+No setup, hold or clock-to-output arc of the engine's views passes through an SRAM. OpenSTA finds
+no path from an input port or to an output port that crosses an SRAM pin on the final
+netlists of the build before the power grid rework.
+
+Resets
+------
+
+Both resets are synchronous and active low, so their clocks must run while they are held. They
+are asserted together at power-up, because the ring side holds the update word and its handshake
+state until ``ring_rst_n`` clears them. After power-up either may be asserted alone, with the
+outcome that the interface specification gives (*Resets*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - what it needs to clear
+   * - ``rst_n``
+     - ``clk``
+     - 64 cycles
+     - the weight pipe through 32 rows and the east tile's extra stage (33 cycles), with the
+       array flushed by empty slots
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 cycles
+     - the ring's two-flop synchronizers and the shift register
+
+Scan
+----
+
+There are 48 chains, each on its own ``scan_in`` and ``scan_out`` bit. Every chain stays in one
+clock domain and shifts at 100 MHz with ``scan_en`` held high, and the tester drives and samples
+every port at 30% of the shift period. ``scan_en`` is also the test enable of every clock gate,
+which holds the gates open in shift. It enters at mid-height on the east edge and must be low in
+functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - clock
+     - flops a chain
+     - output
+   * - 0 to 31
+     - four in each tile
+     - ``clk``
+     - 1,172
+     - equal to the bit shifted in
+   * - 32 to 45
+     - the top's own flops
+     - ``clk``
+     - 957
+     - inverted
+   * - 46
+     - the top's own flops
+     - ``clk``
+     - 954
+     - equal to the bit shifted in
+   * - 47
+     - the ring's flops
+     - ``ring_clk``
+     - 91
+     - inverted
+
+The chains hold 51,947 flops. Lengths and inversion were traced in the final netlists by the scan
+chain script of the project's scan shift check, and the shift simulation passed through all 48
+chains on the final netlists (1,236 cycles).
+
+SRAM views and estimates
+------------------------
+
+The kit's SRAMs have a typical Liberty view only. The SDC scales their cell delays by the role of
+the corner, as sign-off does, and the views stage sets the role from the corner it writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - role
+     - early derate
+     - late derate
+   * - SS
+     - slow
+     - 0.90
+     - 1.40
+   * - TT
+     - typical
+     - 0.90
+     - 1.10
+   * - FF
+     - fast
+     - 0.70
+     - 1.10
+
+These figures rest on the SRAMs' typical view and are estimates:
+
+- the ``minimum_period`` arc of ``clk`` in the engine's Liberty (669.6 ps at SS, 482.6 ps at TT,
+  390.2 ps at FF, read on the build before the power grid rework), which includes the paths into and out of the SRAMs;
+- the SRAMs' share of the workload power (8, 3 and 4 mW for each 256x256, 256x64 and 128x64 SRAM,
+  the specification's figures) and any IR drop computed from it.
+
+No port arc of the Liberty is an estimate, since none crosses an SRAM (see Port budgets). The
+tile's views hold no SRAM.
+
+Checks
+------
+
+``make check-handoff`` (with ``LEVEL``, and ``HANDOFF_DIR`` for another folder) reads a level's
+hand-off folder and fails unless all of these hold:
+
+- Each mode's SDC reads on the final netlist (the engine's with the tile's) with no warning or
+  error, so no object is left unmatched.
+- At SS, every setup and clock-to-output arc of the Liberty agrees with OpenSTA's flat timing of
+  the final netlists and SPEF, port by port and edge by edge, with 20 ps at every input and
+  5.76 fF on every output (points of the tables). ``HANDOFF_CORNER=FF`` does the same with the
+  fast views. The Liberty may be at most 2 ps optimistic (under flat timing) and at most 12 ps
+  pessimistic. The views come from the layout tool's timer, whose delay for some cells on routed
+  wires (AO32x1 rising) reads up to 6 ps a cell more than OpenSTA's, and two of them lie on the
+  ``act_`` and ``wgt_`` skid inputs. On the worst arc of each level the layout tool's own timing
+  of the routed level reads within 1.3 ps of the Liberty. A port driver counted into every arc
+  (25 ps on ASAP7, by the sign-off command's notes), a lost derate (12 to 14 ps at the tile's
+  outputs) or a view that took the slow clock-to-output would each fail.
+- Every signal pin of the LEF lies on the edge that the plan gives its port. For ``rst_n``, the
+  scan ports and the tile's ``stall``, which the plan leaves open, the edge is the one that the
+  level's pin script uses.
+
+``make check-handoff-selftest`` runs the check on a bad SDC, Liberty and LEF and passes only when
+each fails with its own line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SDC, ``func`` and ``shift``
+     - Liberty SS, worst difference
+     - Liberty FF, worst difference
+     - LEF
+   * - ``ssa_engine``
+     - pass
+     - fail, +12.6 ps (``act_tdata[47]`` setup, rising), 4 arcs over +12 ps
+     - pass, +6.6 ps (``act_tdata[47]`` setup, rising)
+     - pass, 1,650 pins
+   * - ``ssa_tile``
+     - pass
+     - pass, +5.8 ps (``psum_in[57]`` setup, rising)
+     - pass, +3.2 ps (``psum_in[57]`` setup, rising)
+     - pass, 975 pins
+
+The engine's slow view is therefore up to 12.6 ps pessimistic at four ``act_tdata`` inputs, which
+is safe for the chip's timing but over the check's bound, which was set after the first
+measurement (11.6 ps, before the power grid rework). The miss is listed as open.
+
+All 3,278 arcs of the engine's 1,639 timed ports and all 1,946 arcs of the tile's 973 were
+compared. The clock ports, ``scan_en`` (held by case analysis) and the eight unread weight bits
+have no such arc.
+
+What was not checked
+--------------------
+
+- Hold arcs, the TT views, ``minimum_period``, pulse widths and the clock tree arcs were not
+  compared with flat timing.
+- The LEF was not compared with the GDS, and the abstract holds no antenna figures (the kit's
+  technology LEF has no antenna rules).
