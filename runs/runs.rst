@@ -118,7 +118,7 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 5,058 die, 3,727 cells
    * - ``ssa_engine``, ``make signoff`` of 5de4a10
      - ``ssa_engine_signoff.rst``
-     - SIGNOFF PASS
+     - SIGNOFF PASS, release PASS
      - +31.4
      - 0
      - +4.2
