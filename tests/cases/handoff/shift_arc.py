@@ -17,6 +17,9 @@ in_pin = in_setup = in_table = False
 shifted = 0
 with open(path) as text:
     for line in text:
+        # The writer's own stamp names the tool, which only tools/ may name.
+        if line.startswith("/* generated-by:"):
+            continue
         if re.match(r"\s*pin\s*\(", line):
             in_pin = re.match(r'\s*pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)', line) is not None
             in_setup = in_table = False
