@@ -7,3 +7,10 @@ proc hook_report {stage} {
 proc hook_tracks {} {
     align_tracks
 }
+
+# Timing views are written with set_joint_inputs 0. By default laypnr times two inputs of one gate
+# that carry the same signal as switching together, up to 6 ps a gate slower, and the sign-off
+# timer times each input alone, so a view would be pessimistic against sign-off by that much.
+proc hook_views {} {
+    set_joint_inputs 0
+}
