@@ -19,11 +19,86 @@ close $out
 
 open_stage finish
 
+# A gate whose inputs share one signal is timed one input at a time, as in sign-off.
+hook views
+
 # LIBERTY AND PARASITICS
 # The kit's extraction rules hold one model, so the slow and the fast SPEF rest on the same
 # nominal RC.
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 write_timing_model -corner $corner -library_name ${top}_$corner $build/${top}_$corner.lib
+
+# MACRO PERIODS
+# The written minimum_period covers the paths between this level's own registers and through its
+# macros' arcs, but not the paths inside a hardened block, which its own view states as a
+# minimum_period group. Each clock port takes the largest such figure of the blocks it clocks.
+set block_periods [dict create]
+if {[dict exists $macro_libs $corner]} {
+    foreach file [dict get $macro_libs $corner] {
+        set source [open $file]
+        set cell ""
+        set pin ""
+        set kind ""
+        foreach line [split [read $source] \n] {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} continue
+            if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} { set kind ""; continue }
+            regexp {^\s*timing_type\s*:\s*(\w+)} $line -> kind
+            if {$kind eq "minimum_period" && [regexp {values\s*\(\s*"([-\d.eE+]+)"} $line -> value]} {
+                dict set block_periods $cell $pin $value
+            }
+        }
+        close $source
+    }
+}
+
+set port_periods [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $block_periods $master]} continue
+    dict for {pin value} [dict get $block_periods $master] {
+        foreach clock [get_property [get_pins [$inst getName]/$pin] clocks] {
+            foreach port [get_property $clock sources] {
+                set name [get_full_name $port]
+                if {![dict exists $port_periods $name] || [dict get $port_periods $name] < $value} {
+                    dict set port_periods $name $value
+                }
+            }
+        }
+    }
+}
+
+if {[dict size $port_periods] > 0} {
+    set file $build/${top}_$corner.lib
+    set source [open $file]
+    set lines [split [read $source] \n]
+    close $source
+    set pin ""
+    set kind ""
+    set raised {}
+    set seen {}
+    set edited {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} { set kind "" }
+        regexp {^\s*timing_type\s*:\s*(\w+)} $line -> kind
+        if {$kind eq "minimum_period" && [dict exists $port_periods $pin]
+                && [regexp {^(.*values\s*\(\s*")([-\d.eE+]+)(".*)$} $line -> head value tail]} {
+            set block [dict get $port_periods $pin]
+            if {$block > $value} {
+                set line "$head$block$tail"
+                lappend raised "$pin $value to $block"
+            }
+            lappend seen $pin
+        }
+        lappend edited $line
+    }
+    foreach pin [dict keys $port_periods] {
+        if {$pin ni $seen} { error "views: $file has no minimum_period at clock port $pin" }
+    }
+    set out [open $file w]
+    puts -nonewline $out [join $edited \n]
+    close $out
+    puts "views: minimum_period raised to the blocks' own: [join [lsort -unique $raised] {, }]"
+}
 if {$corner in {SS FF}} {
     write_spef $build/${top}_$corner.spef
 }

@@ -16,8 +16,9 @@ if {[info exists ::env(TILE_VIEWS)]} {
 set sram_masters {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64}
 set macro_lefs [lmap master $sram_masters { format %s/lef/%s.lef $kit_dir $master }]
 lappend macro_lefs $tile_views/ssa_tile.lef
+# Every corner that has a view, since the typical one is written from these too.
 set macro_libs {}
-foreach corner $corners {
+foreach corner {SS TT FF} {
     set files [lmap master $sram_masters { format %s/lib/NLDM/%s.lib $kit_dir $master }]
     if {[file exists $tile_views/ssa_tile_$corner.lib]} {
         lappend files $tile_views/ssa_tile_$corner.lib
