@@ -36,19 +36,25 @@ check-handoff-selftest:
 	$(call handoff_case,sdc,sdc,case_tile.v:final.v missing_port_func.sdc:ssa_tile_func.sdc,^handoff ssa_tile sdc func: FAIL.*not found) \
 	$(call handoff_case,liberty,liberty,case_tile.v:final.v case_tile.spef:ssa_tile_SS.spef case_func.sdc:ssa_tile_func.sdc \
 		shifted_SS.lib:ssa_tile_SS.lib,^handoff ssa_tile liberty SS: FAIL.*worst act_in\[0\] setup) \
+	$(call handoff_case,hold,liberty,case_tile.v:final.v case_tile.spef:ssa_tile_SS.spef case_func.sdc:ssa_tile_func.sdc \
+		shifted_hold_SS.lib:ssa_tile_SS.lib,^handoff ssa_tile liberty SS: FAIL.*worst act_in\[0\] hold) \
+	$(call handoff_case,early_output,liberty,case_tile.v:final.v case_tile.spef:ssa_tile_SS.spef case_func.sdc:ssa_tile_func.sdc \
+		shifted_early_output_SS.lib:ssa_tile_SS.lib,^handoff ssa_tile liberty SS: FAIL.*worst act_out\[0\] clock-to-output min) \
 	$(call handoff_case,lef,lef,wrong_side.lef:ssa_tile.lef,^handoff ssa_tile lef: FAIL.*act_in\[0\] on east edge) \
 	if [ $$status -eq 0 ]; then echo "check-handoff-selftest: PASS"; else echo "check-handoff-selftest: FAIL"; fi; exit $$status
 
-# The shifted Liberty is generated: the case's own view, with one setup arc moved.
+# The shifted Liberty files are generated: the case's own view, with one arc moved.
 handoff-cases:
 	@mkdir -p $(HANDOFF_SELFTEST)
 	HANDOFF_CASES=$(HANDOFF_CASES) HANDOFF_OUT=$(HANDOFF_SELFTEST) $(call pnr_run,$(HANDOFF_CASES)/case_views.tcl,$(HANDOFF_SELFTEST)/case_views.log) \
 		|| (tail -20 $(HANDOFF_SELFTEST)/case_views.log; exit 1)
-	python3 $(HANDOFF_CASES)/shift_arc.py $(HANDOFF_SELFTEST)/case_SS.lib 'act_in[0]' -10 > $(HANDOFF_CASES)/shifted_SS.lib
+	python3 $(HANDOFF_CASES)/shift_arc.py $(HANDOFF_SELFTEST)/case_SS.lib 'act_in[0]' setup -10 > $(HANDOFF_CASES)/shifted_SS.lib
+	python3 $(HANDOFF_CASES)/shift_arc.py $(HANDOFF_SELFTEST)/case_SS.lib 'act_in[0]' hold -10 > $(HANDOFF_CASES)/shifted_hold_SS.lib
+	python3 $(HANDOFF_CASES)/shift_arc.py $(HANDOFF_SELFTEST)/case_SS.lib 'act_out[0]' early_output -10 > $(HANDOFF_CASES)/shifted_early_output_SS.lib
 
-# BOTH LEVELS AT BOTH CORNERS
+# BOTH LEVELS AT EVERY CORNER
 check-handoff-all:
-	@status=0; for level in ssa_tile ssa_engine; do for corner in SS FF; do \
+	@status=0; for level in ssa_tile ssa_engine; do for corner in SS TT FF; do \
 		$(MAKE) --no-print-directory check-handoff LEVEL=$$level HANDOFF_CORNER=$$corner \
 			HANDOFF_WORK=build/checks_handoff/$${level}_$$corner || status=1; \
 	done; done; exit $$status

@@ -23,6 +23,15 @@ SIDES = {
 
 SHOWN = 8                               # findings printed per part, the rest counted
 
+# The kit's extraction rules hold one RC model and the views stage writes no typical SPEF, so the
+# typical corner reads the slow file, which holds the same nominal RC.
+SPEF_CORNER = {"SS": "SS", "TT": "SS", "FF": "FF"}
+
+# Bound on a Liberty figure against flat timing, either way, in ps. A view's load tables can put
+# an output 1.8 ps off the kit's port buffers at the check's load, so a level's own view gets 2 ps.
+# The engine's view reads the tile's for its arcs and clock tree through a tile, and gets 2 ps more.
+BOUND = {"ssa_tile": 2.0, "ssa_engine": 4.0}
+
 
 class Check:
     def __init__(self, level):
@@ -251,14 +260,65 @@ def write_wrapper(path, netlist, top):
         out.write(f"  {top} u_model ({connections});\nendmodule\n")
 
 
+def liberty_periods(path):
+    """minimum_period of each clock pin, in the Liberty's time unit."""
+    periods = {}
+    pin = None
+    kind = None
+    with open(need(path)) as text:
+        for line in text:
+            found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+            if found:
+                pin, kind = found.group(1), None
+                continue
+            if re.match(r"\s*timing\s*\(", line):
+                kind = None
+            found = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
+            if found:
+                kind = found.group(1)
+            found = re.search(r'values\s*\(\s*"\s*([-\d.eE+]+)\s*"\s*\)', line)
+            if found and pin and kind == "minimum_period":
+                periods[pin] = max(periods.get(pin, float("-inf")), float(found.group(1)))
+    return periods
+
+
 def read_results(path):
     values = {}
     with open(path) as text:
         for line in text:
             words = line.split()
-            if len(words) == 4:
-                values[words[0].strip("{}")] = (words[1], words[2], words[3])
+            if len(words) == 6:
+                values[words[0].strip("{}")] = tuple(words[1:])
     return values
+
+
+def read_pairs(path):
+    pairs = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) == 2:
+                pairs[words[0].strip("{}")] = words[1]
+    return pairs
+
+
+def read_clock_sources(path):
+    sources = {}
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"\s*(\S+)\s+\S+\s+\{?([^}]*)\}?\s*$", line)
+            if found:
+                for port in found.group(2).split():
+                    sources[port.strip("{}")] = found.group(1)
+    return sources
+
+
+# Columns of a session's result line, the arc each pair stands for, and the sign that makes a
+# positive difference pessimism of the Liberty.
+ARCS = {
+    "input": (("setup", 0, +1), ("hold", 2, +1)),
+    "output": (("clock-to-output max", 0, +1), ("clock-to-output min", 2, -1)),
+}
 
 
 def check_liberty(check, args):
@@ -266,11 +326,12 @@ def check_liberty(check, args):
     part = f"liberty {corner}"
     try:
         liberty = need(os.path.join(args.dir, f"{args.level}_{corner}.lib"))
-        spef = need(os.path.join(args.dir, f"{args.level}_{corner}.spef"))
+        spef = need(os.path.join(args.dir, f"{args.level}_{SPEF_CORNER[corner]}.spef"))
         sdc = need(os.path.join(args.dir, f"{args.level}_func.sdc"))
         files = netlists(args, args.dir)
-        tile_spef = need(os.path.join(args.tile_dir, f"ssa_tile_{corner}.spef")) if args.level == "ssa_engine" else ""
+        tile_spef = need(os.path.join(args.tile_dir, f"ssa_tile_{SPEF_CORNER[corner]}.spef")) if args.level == "ssa_engine" else ""
         ports = liberty_ports(liberty)
+        liberty_period = liberty_periods(liberty)
     except (OSError, ValueError) as error:
         check.cannot_run(part, str(error))
         return
@@ -281,6 +342,7 @@ def check_liberty(check, args):
     # Shared inputs of both sessions
     ports_file = os.path.join(args.work, "ports.txt")
     clocks_file = os.path.join(args.work, "clocks.txt")
+    periods_file = os.path.join(args.work, "periods.txt")
     flat_sdc = os.path.join(args.work, "flat.sdc")
     wrapper = os.path.join(args.work, "wrapper.v")
     os.makedirs(args.work, exist_ok=True)
@@ -302,7 +364,7 @@ def check_liberty(check, args):
             if found:
                 derates.append(found.group(1))
     common = {"top": args.level, "corner": corner, "ports": ports_file, "clocks": clocks_file,
-              "transition": args.transition, "load": args.load}
+              "periods": periods_file, "transition": args.transition, "load": args.load}
 
     flat_out = os.path.join(args.work, "flat.txt")
     model_out = os.path.join(args.work, "model.txt")
@@ -312,10 +374,12 @@ def check_liberty(check, args):
         ("model", dict(common, part="model", top="handoff_wrapper", netlists=tcl_list([wrapper]), liberty=liberty,
                        derates=tcl_list(derates), out=model_out)),
     ):
-        if os.path.exists(settings["out"]):
-            os.remove(settings["out"])
+        for stale in (settings["out"], periods_file if name == "flat" else ""):
+            if stale and os.path.exists(stale):
+                os.remove(stale)
         code, lines, log = run_session(args, name, settings)
-        if code != 0 or not os.path.exists(settings["out"]):
+        missing = not os.path.exists(settings["out"]) or name == "flat" and not os.path.exists(periods_file)
+        if code != 0 or missing:
             tail = next((line for line in reversed(lines) if line.strip()), "no output")
             check.cannot_run(part, f"the {name} session ended with {code} ({tail}); see {log}")
             return
@@ -330,37 +394,56 @@ def check_liberty(check, args):
     faults = []
     worst = None
     compared = 0
+    counts = {}
+
+    def compare(what, kind, liberty_value, flat_value, sign):
+        nonlocal worst, compared
+        if liberty_value == "none" and flat_value == "none":
+            return
+        if liberty_value == "none" or flat_value == "none":
+            faults.append((float("inf"), f"{what}: Liberty {liberty_value}, flat {flat_value}"))
+            return
+        difference = sign * (float(liberty_value) - float(flat_value))
+        compared += 1
+        counts[kind] = counts.get(kind, 0) + 1
+        text = f"{what}: Liberty {float(liberty_value):.1f} ps, flat {float(flat_value):.1f} ps, difference {difference:+.1f} ps"
+        if worst is None or abs(difference) > abs(worst[0]):
+            worst = (difference, text)
+        if difference < -args.optimism or difference > args.pessimism:
+            faults.append((abs(difference), text))
+
     for name in sorted(ports):
         if name not in flat or name not in model:
             faults.append((float("inf"), f"{name} missing from a session's results"))
             continue
-        direction = flat[name][0]
-        what = "setup" if direction == "input" else "clock-to-output"
-        for index, edge in ((1, "rise"), (2, "fall")):
-            a, b = model[name][index], flat[name][index]
-            if a == "none" and b == "none":
-                continue
-            if a == "none" or b == "none":
-                faults.append((float("inf"), f"{name} {what} {edge}: Liberty {a}, flat {b}"))
-                continue
-            # A positive difference is pessimism of the Liberty, for setup and clock-to-output alike.
-            difference = float(a) - float(b)
-            compared += 1
-            text = f"{name} {what} {edge}: Liberty {float(a):.1f} ps, flat {float(b):.1f} ps, difference {difference:+.1f} ps"
-            if worst is None or abs(difference) > abs(worst[0]):
-                worst = (difference, text)
-            if difference < -args.optimism or difference > args.pessimism:
-                faults.append((abs(difference), text))
+        for what, first, sign in ARCS[flat[name][0]]:
+            for offset, edge in ((0, "rise"), (1, "fall")):
+                column = 1 + first + offset
+                compare(f"{name} {what} {edge}", what, model[name][column], flat[name][column], sign)
+
+    # The Liberty gives one minimum_period for each clock pin, from the paths between registers
+    # that the pin clocks. A positive difference is again pessimism.
+    flat_period = read_pairs(periods_file)
+    sources = read_clock_sources(clocks_file)
+    for pin, clock in sorted(sources.items()):
+        value = flat_period.get(clock, "none")
+        if value != "none" and float(value) <= 0:
+            value = "none"
+        compare(f"{pin} minimum_period of {clock}", "minimum_period", liberty_period.get(pin, "none"), value, +1)
+    for pin in sorted(set(liberty_period) - set(sources)):
+        faults.append((float("inf"), f"{pin} minimum_period: Liberty {liberty_period[pin]}, no clock at that port"))
+
     faults.sort(key=lambda fault: -fault[0])
     for _, text in faults[:SHOWN]:
         print(f"handoff {check.level} {part}: {text}")
     bounds = f"-{args.optimism:g} to +{args.pessimism:g} ps"
+    kinds = ", ".join(f"{counts[kind]} {kind}" for kind in sorted(counts))
     if compared == 0:
         check.cannot_run(part, "no arc could be compared")
     elif faults:
         check.result(part, False, f"{len(faults)} arcs outside {bounds}; worst {faults[0][1]}")
     else:
-        check.result(part, True, f"{compared} arcs of {len(ports)} ports within {bounds}; worst {worst[1]}")
+        check.result(part, True, f"{compared} arcs of {len(ports)} ports within {bounds} ({kinds}); worst {worst[1]}")
 
 
 def main():
@@ -372,16 +455,17 @@ def main():
     parser.add_argument("--sta", required=True, help="timer command line")
     parser.add_argument("--parts", default="sdc liberty lef")
     parser.add_argument("--modes", default="func shift")
-    # The Liberty comes from the layout tool's timer and the flat side from OpenSTA, whose delays
-    # for some cells on routed nets (AO32x1 rising) read up to 6 ps less a cell. The Liberty may
-    # be that much pessimistic, but barely optimistic.
-    parser.add_argument("--optimism", type=float, default=2.0, help="ps the Liberty may lie under flat timing")
-    parser.add_argument("--pessimism", type=float, default=12.0, help="ps the Liberty may lie over flat timing")
+    parser.add_argument("--optimism", type=float, help="ps the Liberty may lie under flat timing")
+    parser.add_argument("--pessimism", type=float, help="ps the Liberty may lie over flat timing")
     parser.add_argument("--transition", type=float, default=20.0, help="ps, at every input")
     parser.add_argument("--load", type=float, default=5.76, help="fF, at every output")
-    parser.add_argument("--corner", default="SS", choices=["SS", "FF"], help="corner of the Liberty part")
+    parser.add_argument("--corner", default="SS", choices=sorted(SPEF_CORNER), help="corner of the Liberty part")
     parser.add_argument("--timeout", type=int, default=1200, help="s, a session")
     args = parser.parse_args()
+    if args.optimism is None:
+        args.optimism = BOUND[args.level]
+    if args.pessimism is None:
+        args.pessimism = BOUND[args.level]
 
     check = Check(args.level)
     parts = args.parts.split()

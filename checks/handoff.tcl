@@ -2,7 +2,7 @@ source flow/lib/kit.tcl
 
 # SETTINGS
 # handoff.py writes them for each session: part, corner, top, netlists, tile_spef, spef, sdc,
-# liberty, derates, ports, clocks, out, transition, load.
+# liberty, derates, ports, clocks, periods, out, transition, load.
 source $::env(HANDOFF_SETTINGS)
 set role [dict get {SS slow TT typical FF fast} $corner]
 
@@ -29,13 +29,16 @@ foreach file $netlists { read_verilog $file }
 link_design $top
 
 # PARASITICS
-if {$part eq "flat"} {
-    read_spef $spef
+proc read_parasitics {} {
+    read_spef $::spef
     foreach cell [get_cells *] {
         if {[get_property $cell ref_name] eq "ssa_tile"} {
-            read_spef -path [get_full_name $cell] $tile_spef
+            read_spef -path [get_full_name $cell] $::tile_spef
         }
     }
+}
+if {$part eq "flat"} {
+    read_parasitics
 }
 
 # CONSTRAINTS
@@ -71,6 +74,19 @@ if {$part eq "flat"} {
     close $in_clocks
 }
 
+# MINIMUM PERIOD
+# The Liberty's minimum_period holds the SDC's setup uncertainty and was written with no slew at
+# the clock port, so the flat period is taken here, before either is changed below.
+if {$part eq "flat"} {
+    set_propagated_clock [all_clocks]
+    set out_periods [open $periods w]
+    foreach clock [all_clocks] {
+        set minimum [sta::time_sta_ui [sta::find_clk_min_period $clock 0]]
+        puts $out_periods [list [get_name $clock] [format %.3f $minimum]]
+    }
+    close $out_periods
+}
+
 # The model's delay arcs are nominal and take the integrator's global derates, which the
 # flat side has from its SDC. Its checks carry them already.
 if {$part eq "model"} {
@@ -81,6 +97,12 @@ set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set_input_transition $transition [all_inputs]
 set_load $load [all_outputs]
+
+# The timer has updated once for the minimum period, and a load set after that is timed wrongly
+# until the parasitics are read again.
+if {$part eq "flat"} {
+    read_parasitics
+}
 
 # PORTS
 # One line a port: name, direction and the clock of its Liberty arcs.
@@ -96,8 +118,9 @@ foreach line $compared {
     }
 }
 
-# An input's setup is the period less its worst slack, and an output's clock-to-output is its
-# latest arrival.
+# An input's setup is the period less its worst setup slack, and its hold is its worst hold slack
+# negated. An output's clock-to-output is its latest and its earliest arrival. Each comes for a
+# rising and a falling edge at the port.
 set period [dict create]
 foreach clock [all_clocks] { dict set period [get_name $clock] [get_property $clock period] }
 set out_file [open $out w]
@@ -105,13 +128,21 @@ foreach line $compared {
     lassign $line name direction clock
     set pin [sta::get_port_pin [get_ports $name]]
     set values {}
-    foreach edge {rise fall} {
-        if {$direction eq "input"} {
-            set slack [get_property $pin slack_max_$edge]
-            lappend values [expr {[timed $slack] ? [dict get $period $clock] - $slack : "none"}]
-        } else {
-            set arrival [get_property $pin arrival_max_$edge]
-            lappend values [expr {[timed $arrival] ? $arrival : "none"}]
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            if {$direction eq "input"} {
+                set slack [get_property $pin slack_${side}_$edge]
+                if {![timed $slack]} {
+                    lappend values none
+                } elseif {$side eq "max"} {
+                    lappend values [expr {[dict get $period $clock] - $slack}]
+                } else {
+                    lappend values [expr {-$slack}]
+                }
+            } else {
+                set arrival [get_property $pin arrival_${side}_$edge]
+                lappend values [expr {[timed $arrival] ? $arrival : "none"}]
+            }
         }
     }
     puts $out_file [list $name $direction {*}$values]

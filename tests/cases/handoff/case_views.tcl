@@ -23,5 +23,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # VIEW
+# The layout tool's additions for views, as in the views stage
 read_spef $cases/case_tile.spef
+source $::env(PNR_HOOKS)
+hook_views
 write_timing_model -library_name ssa_tile_SS $out/case_SS.lib
