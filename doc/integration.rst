@@ -30,7 +30,8 @@ lies in ``build/ssa_tile/handoff/`` and is needed only for flat timing across th
        to V8. ``clk`` and ``ring_clk`` are marked ``USE CLOCK``.
    * - ``ssa_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing views, each written alone in its session from the functional SDC without
-       ``set_driving_cell``, so that no arc carries a port driver's delay
+       ``set_driving_cell``, so that no arc carries a port driver's delay, and with each input of
+       a gate timed alone, as the sign-off timer does
    * - ``final.v``
      - the final netlist, with ``ssa_tile`` and the SRAMs as instances
    * - ``ssa_engine_SS.spef``, ``ssa_engine_FF.spef``
@@ -47,9 +48,23 @@ The SPEF of each corner comes from the kit's extraction rules, which hold a sing
 file therefore rests on the same nominal RC as the FF file, and no maximum or minimum RC exists for
 ASAP7. Sign-off uses that one set at every corner too.
 
-The Liberty's clock-to-output arcs are written without the SDC's 5% derate, while its setup arcs
-already carry it. Timed with the same 5% cell derates, the views reproduce flat timing (see
-Checks). The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
+The Liberty's clock-to-output arcs are written without the SDC's 5% derate, while its setup and
+hold arcs already carry it. Timed with the same 5% cell derates, the views reproduce flat timing
+(see Checks). The sign-off timer's own model writer does the reverse, with the derate in the delay
+arcs and none in the checks. We tried it, and its setup arcs came out 26 ps optimistic on the
+tile's ``psum_in`` ports, which is 5% of the data and clock paths together, so the views stay
+with the layout tool's writer.
+
+The layout tool times two inputs of one gate that carry the same signal as switching together,
+and the sign-off timer times each input alone. The views stage turns that off, because it read
+up to 5.8 ps a gate slower on the tile's ``psum_in`` adders and the engine's ``act_`` skids, and
+up to 17 ps more hold on ``psum_in``, none of which sign-off sees.
+
+The writer takes the ``minimum_period`` of a clock port from the paths between the level's own
+registers, and leaves out the paths inside a hardened block. At the engine that gave 671.4 ps at
+SS against 692.8 ps in flat timing, where the worst path lies inside a tile. The views stage
+therefore raises each clock port's figure to the largest ``minimum_period`` of the blocks that
+the clock reaches. The figure includes the SDC's 21 ps setup uncertainty. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
 ``at_mean_arrival``, which counts each port budget from the mean clock arrival at the engine's
 registers once ``::clock_tree_built`` is set, and from the clock port before that.
 
@@ -364,54 +379,88 @@ hand-off folder and fails unless all of these hold:
 
 - Each mode's SDC reads on the final netlist (the engine's with the tile's) with no warning or
   error, so no object is left unmatched.
-- At SS, every setup and clock-to-output arc of the Liberty agrees with OpenSTA's flat timing of
-  the final netlists and SPEF, port by port and edge by edge, with 20 ps at every input and
-  5.76 fF on every output (points of the tables). ``HANDOFF_CORNER=FF`` does the same with the
-  fast views. The Liberty may be at most 2 ps optimistic (under flat timing) and at most 12 ps
-  pessimistic. The views come from the layout tool's timer, whose delay for some cells on routed
-  wires (AO32x1 rising) reads up to 6 ps a cell more than OpenSTA's, and two of them lie on the
-  ``act_`` and ``wgt_`` skid inputs. On the worst arc of each level the layout tool's own timing
-  of the routed level reads within 1.3 ps of the Liberty. A port driver counted into every arc
-  (25 ps on ASAP7, by the sign-off command's notes), a lost derate (12 to 14 ps at the tile's
-  outputs) or a view that took the slow clock-to-output would each fail.
+- Every setup and hold arc of an input, every late and early clock-to-output arc of an output and
+  the ``minimum_period`` of every clock port agree with OpenSTA's flat timing of the final
+  netlists and SPEF, port by port and edge by edge, with 20 ps at every input and 5.76 fF on
+  every output. ``HANDOFF_CORNER`` is ``SS`` (the default), ``TT`` or ``FF``. The typical corner
+  reads the slow SPEF, since the kit has one RC model. The flat minimum period is taken with the
+  SDC's uncertainty and no slew at the clock port, as the view is written.
 - Every signal pin of the LEF lies on the edge that the plan gives its port. For ``rst_n``, the
   scan ports and the tile's ``stall``, which the plan leaves open, the edge is the one that the
   level's pin script uses.
 
-``make check-handoff-selftest`` runs the check on a bad SDC, Liberty and LEF and passes only when
-each fails with its own line.
+The bound is the same either way, 2 ps at the tile and 4 ps at the engine. It comes from these
+sources:
+
+- The check's input transition (20 ps) is a point of every slew axis that the writer uses, so
+  input arcs need no interpolation.
+- The check's load (5.76 fF) is a point of the writer's load axis, but the writer drops points
+  where it judges the line between their neighbours close enough, and keeps as few as 2.88 and
+  46.08 fF. Across that gap, linear interpolation of the kit's port buffers (``BUFx2``, ``BUFx3``,
+  ``HB1xp67``, LVT and SLVT, SS, TT and FF, any input slew) lies up to 1.8 ps off the table at
+  5.76 fF. We round that up to 2 ps.
+- Tables are written to 0.01 ps.
+- The engine's view reads the tile's view for the scan chains through the tiles and for the
+  tiles' clock pins, so the tile's own bound adds in once more.
+
+Anything beyond that is a fault of the view, such as a port driver counted into every arc (25 ps
+on ASAP7, by the sign-off command's notes), a lost derate (12 to 14 ps at the tile's outputs), a
+view that took the slow clock-to-output, or a timer that reads gates differently from sign-off.
+
+``make check-handoff-all`` runs both levels at SS, TT and FF. ``make check-handoff-selftest`` runs
+the check on a bad SDC, three bad Liberty files (a setup arc, a hold arc and an early
+clock-to-output arc, each moved by 10 ps) and a bad LEF, and passes only when each fails with its
+own line.
+
+The figures below are from ``make check-handoff-all`` on the rebuild recorded in the hand-off
+views record (``runs/handoff_views.rst``). Differences are the Liberty less flat timing, with
+positive values pessimistic.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - SDC, ``func`` and ``shift``
-     - Liberty SS, worst difference
-     - Liberty FF, worst difference
-     - LEF
-   * - ``ssa_engine``
-     - pass
-     - fail, +12.6 ps (``act_tdata[47]`` setup, rising), 4 arcs over +12 ps
-     - pass, +6.6 ps (``act_tdata[47]`` setup, rising)
-     - pass, 1,650 pins
-   * - ``ssa_tile``
-     - pass
-     - pass, +5.8 ps (``psum_in[57]`` setup, rising)
-     - pass, +3.2 ps (``psum_in[57]`` setup, rising)
-     - pass, 975 pins
+   * - level and corner
+     - setup
+     - hold
+     - clock-to-output, late and early
+     - ``minimum_period``
+   * - ``ssa_tile`` SS
+     - +1.0 (``psum_in[20]``)
+     - -7.3 (``psum_in[78]``), fail
+     - -0.0 to +0.5
+     - +0.1 (692.9 against 692.8)
+   * - ``ssa_tile`` TT, FF
+     - +0.6, +0.5
+     - -6.9, -6.6 (``psum_in``), fail
+     - not compared after the parasitics fix
+     - not recorded
+   * - ``ssa_engine`` SS
+     - -0.4 (``scan_in[11]``)
+     - +0.5 (``scan_in[31]``)
+     - -0.2 to +1.4 (``scan_out[16]``)
+     - -21.4 before the raise, not compared after
+   * - ``ssa_engine`` TT, FF
+     - not run
+     - not run
+     - not run
+     - not run
 
-The engine's slow view is therefore up to 12.6 ps pessimistic at four ``act_tdata`` inputs, which
-is safe for the chip's timing but over the check's bound, which was set after the first
-measurement (11.6 ps, before the power grid rework). The miss is listed as open.
-
-All 3,278 arcs of the engine's 1,639 timed ports and all 1,946 arcs of the tile's 973 were
-compared. The clock ports, ``scan_en`` (held by case analysis) and the eight unread weight bits
-have no such arc.
+The tile's ``psum_in`` hold arcs are up to 7.3 ps optimistic. The worst paths run from the port
+through a full adder's carry output (``CON``) into its sum output (``SN``), an arc between two
+outputs that the kit gives under state conditions only. The layout tool's timer and OpenSTA both
+read 61.4 ps of hold on ``psum_in[78]`` (rising), and the writer gives 54.1 ps on the same
+netlist and SPEF, with or without joint inputs. With the ``CON`` to ``SN`` arcs disabled, flat
+timing reads 52.3 ps and the writer 52.3 ps, so the writer takes those arcs but times them later
+than the timer. No option of the writer changes it. The miss is listed as open. At the top, the
+boundary between tiles is also timed flat by ``make check-flat-timing``, which reads hold there.
 
 What was not checked
 --------------------
 
-- Hold arcs, the TT views, ``minimum_period``, pulse widths and the clock tree arcs were not
-  compared with flat timing.
+- Pulse widths and the clock tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``) were
+  not compared with flat timing, and no arc was compared at a transition or load other than the
+  check's one point.
+- The case tile of the self-test reads its falling setup arcs 2.1 ps over flat timing with no
+  interpolation involved, just over the tile's bound. The cause was not found.
 - The LEF was not compared with the GDS, and the abstract holds no antenna figures (the kit's
   technology LEF has no antenna rules).

@@ -125,3 +125,12 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 0
      - 0
      - 105,728 die, 10,223 cells
+   * - ``ssa_engine`` on the tile's rebuilt views, timing checks
+     - ``handoff_views.rst``
+     - sign-off ``slack`` PASS, rest of the run not recorded
+     - +38.2
+     - 0
+     - +5.0
+     - not recorded
+     - not run
+     - not recorded
