@@ -125,6 +125,16 @@ build/so_engine_timing``) passed ``slack`` with these worst slacks, in ps:
      - +4.2
      - +5.0
 
+``make check-flat-timing`` on the rebuilt netlists and SPEF passed at both corners::
+
+    flat_timing SS: setup WNS 16.2 ps, TNS 0.0 ps, hold WNS 5.1 ps
+    flat_timing FF: setup WNS 165.9 ps, TNS 0.0 ps, hold WNS 0.0 ps
+    flat_timing FF: group stall hold slack 11.4 ps over 11837 endpoints
+
+The whole engine's flat hold at FF is 0.0 ps, against 4.0 ps on the release build, so it passes
+with no margin. The stall and broadcast groups keep 83.1 ps or more of setup and 11.3 ps or more
+of hold.
+
 The engine's flow changed with the tile's views, so its routed netlist differs from the release's
 (84,280 cells at the routed stage against 84,926).
 
