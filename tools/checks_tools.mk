@@ -9,6 +9,9 @@ FLAT_STA := sta -no_init -exit
 check_sim = poppy sim $(2) --top $(1) --seed 1 > $(3) 2>&1
 NETLIST_SIM_OPTIONS := -nospecify
 
+# The engine bench sets no timescale of its own.
+BENCH_SIM_OPTIONS := --timescale 1ns/1ps
+
 # EQUIVALENCE
 # $(call equiv_run,FOLDER,TOP,CLOCKS,BLACKBOXES,LIBERTY FILES,RTL FILES); FOLDER/in/net.v must exist.
 equiv_run = sh tools/equiv.sh $(1) $(2) "$(3)" "$(4)" "$(5)" $(6)
