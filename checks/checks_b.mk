@@ -3,10 +3,11 @@ include tools/checks_tools.mk
 CHECKS_B ?= build/checks_b
 CHECK_CASES_B := tests/cases/checks_b
 
-.PHONY: checks-b check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-equiv check-selftest-b
+.PHONY: checks-b check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports \
+	check-equiv check-selftest-b
 
 checks-b:
-	$(MAKE) -k check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-equiv
+	$(MAKE) -k check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-equiv
 
 # FLAT TIMING AND SKEW ACROSS THE HIERARCHY
 FLAT_TOP_NETLIST ?= build/ssa_engine/final.v
@@ -39,7 +40,7 @@ check-skew-hier:
 SCAN_LEVELS ?= ssa_tile ssa_engine
 SCAN_NETLISTS_ssa_tile ?= build/ssa_tile/final.v
 SCAN_NETLISTS_ssa_engine ?= build/ssa_engine/final.v build/ssa_tile/final.v
-SCAN_MODELS_ssa_engine := sim/fakeram7_256x256.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+SCAN_MODELS_ssa_engine := tb/ssa_backdoor_pkg.sv sim/fakeram7_256x256.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 SCAN_DEFINES_ssa_engine := -DSCAN_ENGINE
 
 # The kit ships cell models for RVT only. Run-time copies take the LVT and SLVT names, and the
@@ -68,7 +69,7 @@ check-scan-shift: $(CELL_MODELS)
 	@status=0; $(foreach level,$(SCAN_LEVELS),( $(call scan_level,$(level)) ) || status=1;) exit $$status
 
 # FOUR-STATE RESET OF THE RTL AND OF THE FINAL NETLISTS
-XPROP_FILES ?= $(sort $(wildcard rtl/*.v)) $(sort $(wildcard sim/*.v))
+XPROP_FILES ?= tb/ssa_backdoor_pkg.sv $(sort $(wildcard rtl/*.v)) $(sort $(wildcard sim/*.v))
 XPROP_NETLISTS ?= build/ssa_engine/final.v build/ssa_tile/final.v
 XPROP_NETLIST_FILES ?= $(NETLIST_SIM_OPTIONS) $(CELL_MODELS) $(SCAN_MODELS_ssa_engine) $(XPROP_NETLISTS)
 
@@ -81,6 +82,24 @@ xprop_run = mkdir -p $(CHECKS_B)/xprop_$(1); \
 check-xprop-reset: $(CELL_MODELS)
 	@status=0; ( $(call xprop_run,rtl,$(XPROP_FILES)) ) || status=1; \
 	( $(call xprop_run,netlist,$(XPROP_NETLIST_FILES)) ) || status=1; exit $$status
+
+# BENCH RUNS OUTSIDE THE SIGN-OFF BENCH
+# saturate_ports takes about 134,000 cycles, too long for the sign-off bench. It runs on the RTL.
+BENCH_RUN_FILES ?= tb/ssa_backdoor_pkg.sv model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv \
+	$(sort $(wildcard sim/*.v)) $(sort $(wildcard rtl/*.v)) tb/ssa_engine_tb.sv
+
+# $(call bench_run,TEST) passes only with exit 0, a BENCH PASS line and no BENCH FAIL line.
+bench_run = folder=$(CHECKS_B)/bench_$(1); mkdir -p $$folder; \
+	$(call check_sim,ssa_engine_tb,$(BENCH_SIM_OPTIONS) -I tb $(BENCH_RUN_FILES) +test=$(1) +period_ns=0.709,$$folder/sim.log); code=$$?; \
+	grep -h -e '^ERROR' -e '^BENCH' -e 'empty slots at the first' -e '^saturated' $$folder/sim.log | sed 's/^/$(1) /'; \
+	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$folder/sim.log && ! grep -q '^BENCH FAIL' $$folder/sim.log; then \
+		echo "bench_run $(1): PASS"; \
+	else \
+		echo "bench_run $(1): FAIL (exit $$code, $$folder/sim.log)"; exit 1; \
+	fi
+
+check-saturate-ports:
+	@$(call bench_run,saturate_ports)
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
 EQUIV_LEVELS ?= ssa_tile ssa_engine
@@ -106,6 +125,9 @@ check-equiv:
 SELFTEST_B := $(CHECKS_B)/selftest
 CASE_LIBS_B = $(call equiv_list,ssa_tile,libs)
 
+# The bench run takes the reset check's engine stand-in, which never sends a result.
+BENCH_CASE_FILES := tb/ssa_backdoor_pkg.sv model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv $(CHECK_CASES_B)/xprop_engine.v tb/ssa_engine_tb.sv
+
 selftest_case = if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(1) CHECKS_B=$(SELFTEST_B) $(2) > $(SELFTEST_B)/$(1).log 2>&1; then \
 		echo "$(1): passed its bad input"; status=1; \
 	elif grep -q -e '$(3)' $(SELFTEST_B)/$(1).log; then \
@@ -124,6 +146,7 @@ check-selftest-b:
 		FLAT_TILE_SPEF=$(CHECK_CASES_B)/flat_tile.spef FLAT_SDC=$(CHECK_CASES_B)/flat_engine.sdc,skew_hier SS: FAIL .clk skew) \
 	$(call selftest_case,check-scan-shift,SCAN_LEVELS=ssa_tile SCAN_NETLISTS_ssa_tile=$(CHECK_CASES_B)/scan_tile.v,scan_shift: FAIL) \
 	$(call selftest_case,check-xprop-reset,XPROP_FILES=$(CHECK_CASES_B)/xprop_engine.v,xprop_reset: FAIL) \
+	$(call selftest_case,check-saturate-ports,'BENCH_RUN_FILES=$(BENCH_CASE_FILES)',saturate_ports BENCH FAIL) \
 	$(call selftest_case,check-equiv,EQUIV_LEVELS=equiv_case EQUIV_CLOCKS_equiv_case=clk \
 		EQUIV_NETLIST_equiv_case=$(CHECK_CASES_B)/equiv_net.v EQUIV_RTL_equiv_case=$(CHECK_CASES_B)/equiv_rtl.v \
 		EQUIV_BOXES_equiv_case= 'EQUIV_LIBS_equiv_case=$(CASE_LIBS_B)',equiv equiv_case: NOT-EQUIVALENT) \

@@ -52,6 +52,7 @@
   "files": [
    "model/ssa_model_pkg.sv",
    "tb/ssa_stimulus_pkg.sv",
+   "tb/ssa_backdoor_pkg.sv",
    "tb/ssa_engine_tb.sv"
   ],
   "inc": [

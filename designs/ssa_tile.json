@@ -36,6 +36,7 @@
    "rtl/ssa_engine.v",
    "model/ssa_model_pkg.sv",
    "tb/ssa_stimulus_pkg.sv",
+   "tb/ssa_backdoor_pkg.sv",
    "tb/ssa_engine_tb.sv"
   ],
   "inc": [

@@ -112,6 +112,9 @@ package ssa_model_pkg;
     bit group_reporting;             // first result of a group taken, last not yet
     longint vectors_used;
     longint sets_used;
+    longint clamped_high;            // additions clamped to 2^31 - 1
+    longint clamped_low;             // additions clamped to -2^31
+    longint landed_on_limit;         // additions that end exactly on a limit unclamped
 
     function new();
       reset();
@@ -143,6 +146,9 @@ package ssa_model_pkg;
       group_reporting = 0;
       vectors_used = 0;
       sets_used = 0;
+      clamped_high = 0;
+      clamped_low = 0;
+      landed_on_limit = 0;
     endfunction
 
     // STREAM INPUTS
@@ -315,8 +321,24 @@ package ssa_model_pkg;
         for (int c = 0; c < COLUMNS; c++)
           sums[c] += longint'(channel_value[r][index_of(word, c)] * weight_of(word, c));
       end
-      for (int c = 0; c < COLUMNS; c++)
-        acc[entry][c] = first_pass ? sums[c] : sat32(acc[entry][c] + sums[c]);
+      for (int c = 0; c < COLUMNS; c++) begin
+        longint total;
+        total = acc[entry][c] + sums[c];
+        if (!first_pass && total > INT32_MAX)
+          clamped_high++;
+        if (!first_pass && total < INT32_MIN)
+          clamped_low++;
+        if (!first_pass && (total == INT32_MAX || total == INT32_MIN))
+          landed_on_limit++;
+        acc[entry][c] = first_pass ? sums[c] : sat32(total);
+      end
+    endfunction
+
+    // ACCUMULATOR PRELOAD
+    // The bench wrote the entry into the engine's accumulator SRAMs between two passes of the
+    // running group, and the next pass adds to it.
+    function void preload(int entry, int column, longint value);
+      acc[entry][column] = value;
     endfunction
 
     // RESULTS

@@ -25,12 +25,22 @@ module fakeregfile_128x64 (
   end
 
   // WRITE PORT
+  // A preload request from the bench replaces words after the port's own write. The bench only
+  // asks while the accumulator is idle, and the request reaches the model by its package, so it
+  // works the same in the RTL and in a netlist, whatever the instance is called there.
+  integer preload_done = 0;
+
   always @(posedge wclk) begin
     if (wen_in === 1'b1 && (^waddr_in !== 1'bx)) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end else if (wen_in !== 1'b0) begin
       for (word = 0; word < 128; word = word + 1)
         memory[word] <= {64{1'bx}};
+    end
+    if (ssa_backdoor_pkg::acc_preload_request != preload_done) begin
+      for (word = 0; word < ssa_backdoor_pkg::acc_preload_entries; word = word + 1)
+        memory[word] <= ssa_backdoor_pkg::acc_preload_word[word];
+      preload_done = ssa_backdoor_pkg::acc_preload_request;
     end
   end
 

@@ -703,6 +703,22 @@ module ssa_engine_tb;
              figure, consumed, span, first_lost, 384.0 * real'(consumed) / real'(consumed + 2));
   endtask
 
+  // ACCUMULATOR BACKDOOR
+  // Entry v of every accumulator SRAM takes {odd_value[v], even_value[v]}, and SRAM j holds
+  // columns 2j and 2j + 1, so every even column of the entry gets even_value[v] and every odd
+  // column odd_value[v]. The accumulator must be idle, between two passes of a group.
+  task automatic preload_accumulator(longint even_value[], longint odd_value[]);
+    @(negedge clk);
+    foreach (even_value[v]) begin
+      ssa_backdoor_pkg::acc_preload_word[v] = {odd_value[v][31:0], even_value[v][31:0]};
+      for (int c = 0; c < COLUMNS; c++)
+        model.preload(v, c, c % 2 == 0 ? even_value[v] : odd_value[v]);
+    end
+    ssa_backdoor_pkg::acc_preload_entries = even_value.size();
+    ssa_backdoor_pkg::acc_preload_request++;
+    @(negedge clk);
+  endtask
+
   // TESTS
   `include "ssa_engine_tests.svh"
 
@@ -717,6 +733,7 @@ module ssa_engine_tb;
       "workload": test_workload();
       "boundaries": test_boundaries();
       "saturate": test_saturate();
+      "saturate_ports": test_saturate_ports();
       "framing": test_framing();
       "drain": test_drain();
       "stalls": test_stalls();

@@ -133,11 +133,72 @@ task automatic test_boundaries();
 endtask
 
 // SATURATION
+// A group of seven passes at N = 32 with the full-scale set, in which columns 0
+// to 3 add +524,288 a pass and columns 4 to 7 add -520,192. Once the first pass
+// has been written back, the accumulator is preloaded near the limits: entries
+// 0 to 15 end the second pass d above 2^31 - 1 in columns 0 and 2 and d below
+// it in columns 1 and 3, and entries 16 to 31 end it d above -2^31 in columns 4
+// and 6 and d below it in columns 5 and 7, for d from -8 to 7. Every such column
+// is clamped again in the next two passes, and the last three passes turn the
+// sign of channel 0, so a clamp after every addition leaves them three passes
+// off the limit. Columns 8 to 11 add random sums to the same preloads.
+localparam longint FULL_SCALE_UP = 524288;
+localparam longint FULL_SCALE_DOWN = 520192;
+
+task automatic test_saturate();
+  localparam int PASSES = 7;
+  longint even_value[32];
+  longint odd_value[32];
+  cycle_limit = 8000;
+  power_up_reset();
+  configure(encode_config(32, PASSES, 1), 0);
+  plan_groups(1);
+  queue_set(SET_FULL_SCALE);
+  for (int v = 0; v < 32; v++)
+    queue_vector(stimulus.full_scale_vector(0), v == 31);
+
+  // The first pass reaches the accumulator well within 400 cycles of its last
+  // vector. A preload that came too early would be overwritten, and the results
+  // would then disagree with the model.
+  wait_act_drained();
+  wait_cycles(400);
+  for (int v = 0; v < 32; v++) begin
+    longint offset;
+    offset = v % 16 - 8;
+    if (v < 16) begin
+      even_value[v] = INT32_MAX - FULL_SCALE_UP + offset;
+      odd_value[v] = INT32_MAX - FULL_SCALE_UP - offset;
+    end else begin
+      even_value[v] = INT32_MIN + FULL_SCALE_DOWN + offset;
+      odd_value[v] = INT32_MIN + FULL_SCALE_DOWN - offset;
+    end
+  end
+  preload_accumulator(even_value, odd_value);
+
+  for (int p = 1; p < PASSES; p++)
+    for (int v = 0; v < 32; v++)
+      queue_vector(stimulus.full_scale_vector(p >= PASSES - 3), v == 31);
+  wait_settled(2000);
+  $display("saturated group: %0d additions clamped high, %0d low, %0d exactly on a limit",
+           model.clamped_high, model.clamped_low, model.landed_on_limit);
+  if (model.clamped_high == 0 || model.clamped_low == 0 || model.landed_on_limit == 0)
+    fail("saturate: a limit was not reached, or not met exactly");
+
+  // a short resident group after the long one
+  wait_drained();
+  configure(encode_config(64, 3, 2));
+  resident_groups(64, 3, 2, 1, 0);
+  wait_settled();
+  check_status("after saturation");
+endtask
+
+// SATURATION THROUGH THE PORTS
 // 4,140 passes of full-scale products at N = 32 drive columns 0 to 3 past
 // 2^31 - 1 and columns 4 to 7 past -2^31. The last six passes turn the sign
 // of channel 0, so a clamp after every addition leaves those columns off the
-// limit by six passes.
-task automatic test_saturate();
+// limit by six passes. The run takes about 134,000 cycles, so it is not in the
+// sign-off bench, and the project's own checks run it.
+task automatic test_saturate_ports();
   localparam int PASSES = 4140;
   result_t first;
   cycle_limit = 150000;
