@@ -3,11 +3,11 @@ include tools/checks_tools.mk
 CHECKS_B ?= build/checks_b
 CHECK_CASES_B := tests/cases/checks_b
 
-.PHONY: checks-b check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports \
+.PHONY: checks-b check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
 	check-equiv check-selftest-b
 
 checks-b:
-	$(MAKE) -k check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-equiv
+	$(MAKE) -k check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets check-equiv
 
 # FLAT TIMING AND SKEW ACROSS THE HIERARCHY
 FLAT_TOP_NETLIST ?= build/ssa_engine/final.v
@@ -84,7 +84,8 @@ check-xprop-reset: $(CELL_MODELS)
 	( $(call xprop_run,netlist,$(XPROP_NETLIST_FILES)) ) || status=1; exit $$status
 
 # BENCH RUNS OUTSIDE THE SIGN-OFF BENCH
-# saturate_ports takes about 134,000 cycles, too long for the sign-off bench. It runs on the RTL.
+# saturate_ports takes about 134,000 cycles, and stored_sets fails on a listed miss, which would
+# stop the sign-off command's mutant check. Both run on the RTL.
 BENCH_RUN_FILES ?= tb/ssa_backdoor_pkg.sv model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv \
 	$(sort $(wildcard sim/*.v)) $(sort $(wildcard rtl/*.v)) tb/ssa_engine_tb.sv
 
@@ -100,6 +101,9 @@ bench_run = folder=$(CHECKS_B)/bench_$(1); mkdir -p $$folder; \
 
 check-saturate-ports:
 	@$(call bench_run,saturate_ports)
+
+check-stored-sets:
+	@$(call bench_run,stored_sets)
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
 EQUIV_LEVELS ?= ssa_tile ssa_engine
@@ -125,7 +129,7 @@ check-equiv:
 SELFTEST_B := $(CHECKS_B)/selftest
 CASE_LIBS_B = $(call equiv_list,ssa_tile,libs)
 
-# The bench run takes the reset check's engine stand-in, which never sends a result.
+# The bench runs take the reset check's engine stand-in, which never sends a result.
 BENCH_CASE_FILES := tb/ssa_backdoor_pkg.sv model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv $(CHECK_CASES_B)/xprop_engine.v tb/ssa_engine_tb.sv
 
 selftest_case = if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(1) CHECKS_B=$(SELFTEST_B) $(2) > $(SELFTEST_B)/$(1).log 2>&1; then \
@@ -147,6 +151,7 @@ check-selftest-b:
 	$(call selftest_case,check-scan-shift,SCAN_LEVELS=ssa_tile SCAN_NETLISTS_ssa_tile=$(CHECK_CASES_B)/scan_tile.v,scan_shift: FAIL) \
 	$(call selftest_case,check-xprop-reset,XPROP_FILES=$(CHECK_CASES_B)/xprop_engine.v,xprop_reset: FAIL) \
 	$(call selftest_case,check-saturate-ports,'BENCH_RUN_FILES=$(BENCH_CASE_FILES)',saturate_ports BENCH FAIL) \
+	$(call selftest_case,check-stored-sets,'BENCH_RUN_FILES=$(BENCH_CASE_FILES)',stored_sets BENCH FAIL) \
 	$(call selftest_case,check-equiv,EQUIV_LEVELS=equiv_case EQUIV_CLOCKS_equiv_case=clk \
 		EQUIV_NETLIST_equiv_case=$(CHECK_CASES_B)/equiv_net.v EQUIV_RTL_equiv_case=$(CHECK_CASES_B)/equiv_rtl.v \
 		EQUIV_BOXES_equiv_case= 'EQUIV_LIBS_equiv_case=$(CASE_LIBS_B)',equiv equiv_case: NOT-EQUIVALENT) \

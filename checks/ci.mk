@@ -156,7 +156,7 @@ SIGNOFF_LEVEL_CONFIGS := $(CI_LEVELS:%=signoff/%.toml)
 SIGNOFF_CONFIGS := $(SIGNOFF_LEVEL_CONFIGS) \
 	$(filter-out $(SIGNOFF_LEVEL_CONFIGS) %.limits.toml,$(sort $(wildcard signoff/*.toml)))
 SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
-	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports \
+	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
 	check-equiv check-handoff-all
 
 signoff:

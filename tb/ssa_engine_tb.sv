@@ -666,10 +666,12 @@ module ssa_engine_tb;
                      what, measure_beats, measure_last - measure_first + 1));
   endtask
 
-  // A stream that starts from idle runs at one vector per cycle, less up to two
-  // empty slots at its first group boundary. The rate counts the vectors consumed
-  // from the first result of the stream to its last, so that boundary is in it.
-  task automatic measure_stream(string figure, int n, int passes, int groups);
+  // A stream that starts from idle runs at one vector per cycle, less first_least
+  // to first_most empty slots at its first group boundary. The rate counts the
+  // vectors consumed from the first result of the stream to its last, so that
+  // boundary is in it.
+  task automatic measure_stream(string figure, int n, int passes, int groups,
+                                int first_least = 0, int first_most = 2, bit figure_line = 1);
     longint consumed;
     longint span;
     longint lost;
@@ -692,15 +694,19 @@ module ssa_engine_tb;
       lost = window_cycles[g * n] - window_cycles[g * n - 1] - 1 - (passes - 1) * n;
       if (g == 1)
         first_lost = lost;
-      if (lost < 0 || lost > (g == 1 ? 2 : 0))
+      if (g == 1 && (lost < first_least || lost > first_most))
+        fail($sformatf("%s: %0d empty slots at the first group boundary, %0d to %0d allowed",
+                       figure, lost, first_least, first_most));
+      if (g > 1 && lost != 0)
         fail($sformatf("%s: %0d empty slots before group %0d", figure, lost, g));
     end
     consumed = n + (groups - 1) * passes * n;
     span = window_cycles[n * groups - 1] - window_cycles[0] + 1;
     rate = 384.0 * real'(consumed) / real'(span);
-    $display("FIGURE %s %0.2f", figure, rate);
+    if (figure_line)
+      $display("FIGURE %s %0.2f", figure, rate);
     $display("%s: %0d vectors over %0d cycles, %0d empty slots at the first group boundary, %0.2f promised at least",
-             figure, consumed, span, first_lost, 384.0 * real'(consumed) / real'(consumed + 2));
+             figure, consumed, span, first_lost, 384.0 * real'(consumed) / real'(consumed + first_most));
   endtask
 
   // ACCUMULATOR BACKDOOR
@@ -741,6 +747,7 @@ module ssa_engine_tb;
       "transfer": test_transfer();
       "config": test_config();
       "throughput": test_throughput();
+      "stored_sets": test_stored_sets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
