@@ -170,15 +170,10 @@ task automatic test_boundaries();
 endtask
 
 // SATURATION
-// A group of seven passes at N = 32 with the full-scale set, in which columns 0
-// to 3 add +524,288 a pass and columns 4 to 7 add -520,192. Once the first pass
-// has been written back, the accumulator is preloaded near the limits: entries
-// 0 to 15 end the second pass d above 2^31 - 1 in columns 0 and 2 and d below
-// it in columns 1 and 3, and entries 16 to 31 end it d above -2^31 in columns 4
-// and 6 and d below it in columns 5 and 7, for d from -8 to 7. Every such column
-// is clamped again in the next two passes, and the last three passes turn the
-// sign of channel 0, so a clamp after every addition leaves them three passes
-// off the limit. Columns 8 to 11 add random sums to the same preloads.
+// Seven passes at N = 32 with the full-scale set. After the first pass the
+// accumulator is preloaded so that the second pass ends up to 8 above or below
+// each limit, and the last three passes turn the sign of channel 0, so a clamp
+// after every addition leaves those columns three passes off the limit.
 localparam longint FULL_SCALE_UP = 524288;
 localparam longint FULL_SCALE_DOWN = 520192;
 
