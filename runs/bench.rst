@@ -1,11 +1,15 @@
-Bench, coverage and mutants before RTL freeze
-=============================================
+Bench, coverage and mutants
+===========================
 
 We ran the function checks of both sign-off configurations on the frozen RTL (commit 81600af),
 first with the bench of the first landing and then with the bench of commit 6b4be39. Each run
 was ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4``. All of
-lock, design, bench, coverage and mutants pass at both levels. The bench's ten runs take 43 to
-48 s together, over the command's guidance of 40 s, and that is listed as a miss below.
+lock, design, bench, coverage and mutants passed at both levels, but the bench's ten runs took
+43 to 48 s together, over the command's guidance of 40 s.
+
+The bench of commit c5da56a reaches saturation through an accumulator preload and asserts the
+startup cost of a stream whose sets are stored first. Its ten runs take 18.9 s at the engine and
+15.9 s at the tile, and the same checks pass at both levels.
 
 Throughput
 ----------
@@ -31,9 +35,87 @@ that the interface specification allows or a later boundary costs any.
      - 384.00
      - 383.14
 
-In scratch runs where the sets were stored before the first vector arrived, the first boundary
-cost 32 empty slots, streamed or resident, at N = 32 and 128. The specification did not state
-that case, and now does (interface specification, *Throughput*). The bench does not assert it.
+Since commit c5da56a the throughput run also writes every set of a stream into the store
+before its first vector, and asserts that the first group boundary then costs exactly 32 empty
+slots, as the interface specification states (*Throughput*). Streamed sets stored 8 cycles
+ahead and resident sets stored 64 cycles ahead cost 32 at N = 128 and at N = 32.
+
+A resident set stored closer to the stream costs less. The ``stored_sets`` run offers the first
+vector 0 to 32 cycles after the last word of the sets was taken, in both modes at N = 32, and
+asserts 32 at every lead. Its figures, from ``make check-stored-sets`` at commit c5da56a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lead (cycles)
+     - streamed
+     - resident
+   * - 0
+     - 32
+     - 4
+   * - 4, 8, 12, 16, 20, 24
+     - 32
+     - 8, 12, 16, 20, 24, 28
+   * - 28, 32
+     - 32
+     - 32
+
+So the design does not meet the specification's statement for resident sets stored fewer than
+28 cycles ahead, which cost the lead plus 4 slots. The RTL is frozen, and the specification was
+not changed here. The run fails, so it stays out of the sign-off bench, whose mutant check needs
+every run to pass. It runs in ``make signoff`` as ``check-stored-sets`` and is listed in
+``signoff/pending``.
+
+Saturation
+----------
+
+The saturate run used to reach the limits through the ports, which takes 4,129 passes and 28 s.
+It now preloads the accumulator. The first pass of a group adds to zero without reading the
+SRAMs, so a preload only counts between two passes of a group. The run sends the first of seven
+passes at N = 32 with the full-scale set, in which columns 0 to 3 add +524,288 a pass and
+columns 4 to 7 add -520,192, waits 400 cycles for that pass to be written back, and then writes
+entries 0 to 31 of all six accumulator SRAMs. The words go through a package of the bench
+(``tb/ssa_backdoor_pkg.sv``) that the SRAM model (``sim/fakeregfile_128x64.v``) reads on its
+next write clock, and the reference model is given the same values (``preload``). Because no
+hierarchical path is used, the preload works in the RTL and in a netlist, where the SRAM
+instances have other names.
+
+SRAM ``j`` holds columns ``2j`` and ``2j+1`` of an entry, and every SRAM takes the same word, so
+the even columns of an entry share one value and the odd columns another. With ``d`` = (``v``
+mod 16) - 8 for entry ``v``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - even columns
+     - odd columns
+     - after the second pass, in columns 0 to 7
+   * - 0 to 15
+     - 2^31 - 1 - 524,288 + ``d``
+     - 2^31 - 1 - 524,288 - ``d``
+     - ``d`` above and ``d`` below 2^31 - 1 in columns 0 to 3
+   * - 16 to 31
+     - -2^31 + 520,192 + ``d``
+     - -2^31 + 520,192 - ``d``
+     - ``d`` above and ``d`` below -2^31 in columns 4 to 7
+
+Every such column is clamped, lands exactly on the limit or stops up to 8 short of it, and is
+then clamped again in the next two passes. The last three passes turn the sign of channel 0, so
+a clamp after every addition, which is all that the specification states (*Function*), leaves
+those columns three passes off the limit. Columns 8 to 11 add random sums to the same preloads.
+The run fails if the model saw no clamp at either limit or no exact landing. At commit c5da56a
+it reports 158 additions clamped high, 158 clamped low and 8 exactly on a limit, in 2,381
+cycles.
+
+We also ran it with a copy of the SRAM model that drops the preload write, and it failed at the
+first result, and in the simulator on the final netlists of the release build, where it passed.
+Neither run is committed.
+
+The port-level run is kept as ``saturate_ports``. It is not in the sign-off bench, and
+``make check-saturate-ports`` runs it on the RTL in ``make signoff`` (134,299 cycles, 2.5 s in
+the simulator, ``BENCH PASS``). ``make check-selftest-b`` runs both new checks on the reset
+check's engine stand-in, and both fail there with ``BENCH FAIL``, as they must.
 
 Coverage
 --------
@@ -52,14 +134,27 @@ Mutants
      - all mutants
      - control logic
      - run time
-   * - ``ssa_engine``
+   * - ``ssa_engine``, commit 6b4be39
      - 28 of 30 (93.3%)
      - 19 of 20 (95%, 18 of 20 before)
      - 584 s
-   * - ``ssa_tile``
+   * - ``ssa_tile``, commit 6b4be39
      - 29 of 30 (96.7%)
      - 16 of 20 (80%)
      - 220 s
+   * - ``ssa_engine``, commit c5da56a, ``build/so_mutants``
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 579 s
+   * - ``ssa_tile``, commit c5da56a, ``build/so_mutants_tile``
+     - 29 of 30 (96.7%)
+     - 16 of 20 (80%)
+     - 199 s
+
+At commit c5da56a the same mutants survive as before, and the short saturate run now catches
+most of the others first (38 at the engine, 41 in the tile). The mutant check hardly got faster,
+because each mutant stops at the first run that fails and the old saturate run was seldom
+reached.
 
 The sequencer's parity reset, inverted (engine mutant 92), survived before and is now killed by
 the ``throughput`` run, which sees four empty slots where two are allowed. The survivors below
@@ -98,52 +193,82 @@ Run time
    * - run (s)
      - first bench
      - commit 6b4be39
+     - commit c5da56a, ``build/so_bench``
+     - commit c5da56a, tile, ``build/so_bench_tile``
    * - workload
      - 0.81
      - 0.89
+     - 0.91
+     - 0.86
    * - boundaries
      - 3.47
      - 3.87
+     - 4.52
+     - 3.33
    * - saturate
      - 27.27
      - 27.59
+     - 0.52
+     - 0.46
    * - framing
      - 1.26
      - 1.18
+     - 1.21
+     - 1.09
    * - drain
      - 0.72
      - 0.80
+     - 0.87
+     - 0.85
    * - stalls
      - 1.53
      - 1.53
+     - 1.80
+     - 1.21
    * - resets
      - 1.39
      - 1.03
+     - 0.97
+     - 0.87
    * - transfer
      - 3.97
+     - 3.30
+     - 3.93
      - 3.30
    * - config
      - 3.20
      - 2.17
+     - 2.61
+     - 2.35
    * - throughput
      -
      - 0.85
+     - 1.61
+     - 1.60
    * - total
      - 43.6
      - 43.2
+     - 18.9
+     - 15.9
 
-Ring clock edges now fall on the core's falling edge, which the design sees in the same order,
-and status reads share ring exchanges with configuration writes. That cut the simulator's
-evaluations by 19% in the eight shorter runs and 8% over the bench, but the total hardly moved.
-The saturate run dominates, and it cannot be shortened through the ports. A group's accumulator
-starts at zero and nothing preloads it, a pass has at least 32 vectors, and a column sum is at
-most 524,288 a pass, so reaching -2^31 takes 4,129 passes and 132,320 cycles at least (the run
-takes 134,299). The simulator spends about 200 us a cycle whatever the engine does, and the bench
-and model take 2.4% of that.
+The last two columns are from ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage -j 4`` with the out folder named, and the times are the simulator's
+wall time of each run. Other jobs shared the machine, so a run's time moves by up to 30% from
+one measurement to the next (an earlier engine run of the same sources gave 17.7 s). The total
+is now well under the command's guidance of 40 s. The throughput run grew by 0.8 s with its four
+stored-set cases, which need a configuration update each.
+
+Before the preload, the saturate run dominated and could not be shortened through the ports. A
+group's accumulator starts at zero, a pass has at least 32 vectors, and a column sum is at most
+524,288 a pass, so reaching -2^31 takes 4,129 passes and 132,320 cycles at least. Ring clock
+edges had already been moved onto the core's falling edge, which the design sees in the same
+order, and status reads share ring exchanges with configuration writes. That cut the
+simulator's evaluations by 19% in the eight shorter runs but hardly moved the total.
 
 What failed or was not run:
 
-- The bench's runs take 43 to 48 s together against the command's guidance of 40 s. The bench
-  check passes, and gate simulation and mutants take that much longer.
-- Gate simulation and power were not part of these runs. They ran in the whole sign-off runs
-  (``runs/ssa_engine_signoff.rst``).
+- ``check-stored-sets`` fails on resident sets stored fewer than 28 cycles ahead (see
+  Throughput), and is listed in ``signoff/pending``.
+- The sign-off command's gate simulation was not run on these sources, since it needs a full
+  build. The preload was run on the release build's final netlists in the simulator only.
+- The lock check had nothing to compare in this worktree, which has no locked copies beside it.
