@@ -64,7 +64,9 @@ The writer takes the ``minimum_period`` of a clock port from the paths between t
 registers, and leaves out the paths inside a hardened block. At the engine that gave 671.4 ps at
 SS against 692.8 ps in flat timing, where the worst path lies inside a tile. The views stage
 therefore raises each clock port's figure to the largest ``minimum_period`` of the blocks that
-the clock reaches. The figure includes the SDC's 21 ps setup uncertainty. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
+the clock reaches. The figure includes the SDC's 21 ps setup uncertainty.
+
+The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
 ``at_mean_arrival``, which counts each port budget from the mean clock arrival at the engine's
 registers once ``::clock_tree_built`` is set, and from the clock port before that.
 
