@@ -46,6 +46,7 @@ expect hold_buffers fail "^FAIL ssa_tile" python3 checks/hold_buffers.py $cases/
 expect ir_sum pass "" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_ok.json
 expect ir_sum fail "^FAIL VDD" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_high.json
 expect ir_sum fail "cannot run" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_no_figure.json
+expect ir_sum fail "supply voltage is unknown" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_no_mv.json
 
 if [ $status -ne 0 ]; then
     echo "check-selftest: FAIL"
