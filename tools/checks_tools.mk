@@ -4,6 +4,13 @@
 # OpenSTA times the flat engine. It reads Liberty alone and needs no LEF.
 FLAT_STA := sta -no_init -exit
 
+# GRID ANALYSIS OF THE FEED PITCH
+# laypnr's analyze_power_grid gives 2.43% on VDD fed at the engine's M9 pins, where sign-off gives
+# 1.21%. It puts about twice sign-off's drop on the accumulator SRAMs and half on the tiles.
+# OpenROAD, which sign-off runs for its IR check, gives sign-off's figure, so it runs the feed
+# study on the DEF. Four sessions, two a rail, run side by side.
+IR_FEED_TOOL := openroad -no_init -no_splash -threads 1 -exit
+
 # SIMULATION
 # $(call check_sim,TOP,FILES AND OPTIONS,LOG) exits non-zero on $error or a failed assertion.
 check_sim = poppy sim $(2) --top $(1) --seed 1 > $(3) 2>&1
