@@ -4,7 +4,7 @@
 CHECK_LEVELS ?= ssa_tile ssa_engine
 CHECK_STAGE ?= place
 
-.PHONY: check-layout check-targets check-utilization check-channels check-slvt check-hold check-ir check-selftest
+.PHONY: check-layout check-targets check-utilization check-channels check-slvt check-hold check-ir check-selftest ir-feed
 
 # $(call layout_check,LEVEL,DATABASE,SCRIPT) runs a check script in the layout tool, with the
 # tool's own banner and read messages left out of the output.
@@ -39,6 +39,27 @@ check-hold:
 SIGNOFF_REPORTS ?= build/signoff
 check-ir:
 	@python3 checks/ir_sum.py $(SIGNOFF_REPORTS)/ssa_tile/report.json $(SIGNOFF_REPORTS)/ssa_engine/report.json
+
+# FEED PITCH OF THE ENGINE'S M9 STRAPS
+# Drop of the engine's grid with feed points at each pitch along every M9 strap, from a grid
+# analysis on the routed DEF, not from sign-off. The feed pins feeds each strap over its whole
+# length, as sign-off does, and must give sign-off's figure. bumps50 is a 50 um bump grid, P is a
+# point every P um, P@O the same moved O um along, and cK a point on every Kth crossing with an M8
+# strap of the rail (cK@J from crossing J).
+IR_FEED_LAYOUT ?= build/ssa_engine/final.def
+IR_FEED_TILE_VIEWS ?= build/ssa_tile
+IR_FEED_POWER ?= $(SIGNOFF_REPORTS)/ssa_engine/power/instances.tsv
+IR_FEED_ENGINE_REPORT ?= $(SIGNOFF_REPORTS)/ssa_engine/report.json
+IR_FEED_TILE_REPORT ?= $(SIGNOFF_REPORTS)/ssa_tile/report.json
+IR_FEED_FEEDS ?= pins bumps50 50 40 30 25 25@6.25 25@12.5 25@18.75 20 20@5 20@10 20@15 15 15@3.75 15@7.5 15@11.25 \
+	10 10@2.5 10@5 10@7.5 5 5@2.5 c1 c2 c2@1 c3 c3@1 c3@2 c4 c4@1 c4@2 c4@3 c5
+IR_FEED_OUT ?= build/ir_feed
+
+ir-feed:
+	@rm -rf $(IR_FEED_OUT)
+	@python3 checks/ir_feed.py --tool "$(IR_FEED_TOOL)" --layout $(IR_FEED_LAYOUT) --tile-views $(IR_FEED_TILE_VIEWS) \
+		--power $(IR_FEED_POWER) --engine-report $(IR_FEED_ENGINE_REPORT) --tile-report $(IR_FEED_TILE_REPORT) \
+		--limits signoff/ssa_engine.limits.toml --feeds "$(IR_FEED_FEEDS)" --out $(IR_FEED_OUT)
 
 # Every check must fail on its bad case in tests/cases/checks and pass on its clean one.
 check-selftest:

@@ -48,6 +48,11 @@ expect ir_sum fail "^FAIL VDD" python3 checks/ir_sum.py $cases/ir_tile.json $cas
 expect ir_sum fail "cannot run" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_no_figure.json
 expect ir_sum fail "supply voltage is unknown" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_no_mv.json
 
+# FEED PITCH
+expect ir_feed fail "cannot run: no file $cases/missing_power.tsv" make --no-print-directory ir-feed \
+    IR_FEED_LAYOUT=$cases/engine_channels.def IR_FEED_POWER=$cases/missing_power.tsv \
+    IR_FEED_ENGINE_REPORT=$cases/ir_engine_ok.json IR_FEED_TILE_REPORT=$cases/ir_tile.json IR_FEED_OUT=build/selftest/ir_feed
+
 if [ $status -ne 0 ]; then
     echo "check-selftest: FAIL"
     exit 1
