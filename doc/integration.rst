@@ -108,11 +108,20 @@ Power
 
 ``VDD`` and ``VSS`` are pins on M9 only. Each has 24 vertical straps, 1.6 um wide at a 10.8 um
 pitch, running from 1.071 to 410.949 um, with each ``VSS`` strap 2.6 um west of its ``VDD`` strap.
-The engine's drop budget ends at these pins, so the chip must hold every strap at the supply
-along its whole length, for example with a via to the pad layer over each strap at a short pitch.
-Fed only at one point a rail every 50 um, as bumps of that pitch would, the same grid drops 7.3%
-on VDD (grid analysis in the engine's grid record), well over the 3% that the tile and the top
-share.
+The engine's drop budget ends at these pins, and sign-off feeds each strap over its whole
+length. The chip must therefore feed every strap at short intervals along it, for example with a
+via to the pad layer. Each M9 strap sits on a V8 array wherever it crosses an M8 strap of its own
+rail, at 6.68 um plus multiples of 10.8 um from the south edge for ``VDD`` and at 4.08 um plus
+multiples of 10.8 um for ``VSS``. The chip must do one of these on every strap of both rails:
+
+- put a feed point over the crossings, leaving out at most two crossings in a row, the south end
+  included (every third crossing, 32.4 um apart);
+- or, where its points cannot be aligned with the crossings, put them at most 15 um apart.
+
+The accumulator SRAMs on the south edge set both figures. Fed only at one point every 50 um, as
+bumps of that pitch would, the grid drops 7.4% on VDD. The figures below come from the grid
+analysis of the feed pitch study, OpenROAD's static analysis of the release DEF with the power of
+the sign-off run, and are not sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -133,12 +142,21 @@ share.
    * - static IR drop inside a tile
      - 0.52% on VDD, 0.41% on VSS (limit 1.0%)
      - the tile's sign-off run
-   * - static IR drop, both levels
-     - 1.73% on VDD, 1.41% on VSS (limit 3%)
+   * - static IR drop, both levels, fed over the whole straps
+     - 1.73% (12.1 mV) on VDD, 1.41% (9.9 mV) on VSS (limit 3%)
      - ``make check-ir`` on those two runs
    * - share left for the chip above the M9 pins
      - none
      - the split of the 3% in the engine plan (*Power and IR drop*)
+   * - static IR drop, both levels, fed at every third crossing, worst start
+     - 2.72% on VDD, 2.21% on VSS (limit 3%, estimate)
+     - ``make ir-feed``, recorded in the feed pitch record
+   * - static IR drop, both levels, fed every 15 um, worst of four placements
+     - 2.61% on VDD, 2.00% on VSS (limit 3%, estimate)
+     - the same run
+   * - static IR drop, both levels, fed every 20 um, worst of four placements
+     - 4.29% on VDD (over the limit)
+     - the same run
 
 Clocks
 ------

@@ -329,8 +329,8 @@ The M8 and M9 straps are 1.6 um wide at a 10.8 um pitch, one of each rail. Fed o
 strap, the mesh adds well under 1 mV. An analysis of grid variants on a copy of the routed
 engine, with the tiles' power loaded, gave 1.21% on VDD and 1.00% on VSS for this grid, against
 7.3% for the first one (``runs/ssa_engine_grid.rst``, which also has the sign-off figure). Fed instead at one point a rail
-every 50 um, as bumps would, this grid drops 7.3%, so the chip must reach every strap along its
-length.
+every 50 um, as bumps would, this grid drops 7.4%, so the chip must reach every strap along its
+length (``runs/ssa_engine_feed.rst`` gives the feed pitch).
 
 Test
 ----

@@ -125,3 +125,13 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 0
      - 0
      - 105,728 die, 10,223 cells
+   * - ``ssa_engine`` release 1.0, grid analysis with the chip's feed points on the M9 straps
+     - ``ssa_engine_feed.rst``
+     - grid analysis on the routed DEF, both levels within 3% at every third M8 crossing or every
+       15 um
+     -
+     -
+     -
+     -
+     -
+     - 105,728 die
