@@ -138,6 +138,36 @@ of hold.
 The engine's flow changed with the tile's views, so its routed netlist differs from the release's
 (84,280 cells at the routed stage against 84,926).
 
+Rebuilt engine
+--------------
+
+Both levels were rebuilt with all the fixes above at 8 threads (the thread count of ``make
+signoff``), and ``make check-handoff-all`` ran on that build. The engine passes at every corner,
+and the tile fails only on its ``psum_in`` hold arcs::
+
+    handoff ssa_tile liberty SS: FAIL, 19 arcs outside -2 to +2 ps; worst psum_in[78] hold rise: Liberty 54.1 ps, flat 61.4 ps, difference -7.3 ps
+    handoff ssa_tile liberty TT: FAIL, 42 arcs outside -2 to +2 ps; worst psum_in[78] hold rise: Liberty 43.0 ps, flat 49.9 ps, difference -6.9 ps
+    handoff ssa_tile liberty FF: FAIL, 49 arcs outside -2 to +2 ps; worst psum_in[81] hold rise: Liberty 33.9 ps, flat 40.5 ps, difference -6.6 ps
+    handoff ssa_engine liberty SS: PASS, 6558 arcs of 1639 ports within -4 to +4 ps; worst scan_out[16] clock-to-output max fall: difference +1.4 ps
+    handoff ssa_engine liberty TT: PASS, 6558 arcs of 1639 ports within -4 to +4 ps; worst scan_out[29] clock-to-output max fall: difference +1.2 ps
+    handoff ssa_engine liberty FF: PASS, 6558 arcs of 1639 ports within -4 to +4 ps; worst scan_out[2] clock-to-output max rise: difference +1.1 ps
+
+The sign-off command's gate simulation passed at both levels on this build with the bench of the
+same commit (20 of 20 items each).
+
+Joint inputs in every stage
+---------------------------
+
+Since the layout tool's timer reads gates with joint inputs slower than sign-off does, its hold
+repair could miss what sign-off sees. We also turned joint inputs off in every stage of the flow
+and rebuilt both levels. The tile's sign-off setup slack rose from +12.2 to +26.1 ps, and the
+engine's sign-off passed with +42.8 ps of setup and +4.7 ps of hold at FF. Flat timing, however,
+failed at SS with -0.3 ps of hold on ``act_tdata[227]`` into the stream skid, an input whose
+budget flat timing counts from the mean clock arrival over every register of the engine, the
+tiles' included. The flow was therefore left as it was, and only the views stage turns joint
+inputs off. This build's flat hold on the same kind of input is 0.0 ps at FF and +5.1 ps at SS,
+so it passes with no margin at FF.
+
 What failed or was not run
 --------------------------
 
@@ -146,10 +176,5 @@ What failed or was not run
   paths run through a full adder's ``CON`` to ``SN`` arc, which the kit gives between two outputs
   under state conditions only. With those arcs disabled both read 52.3 ps, so the writer uses them
   but times them later. Joint inputs on or off made no difference there.
-- The engine was not rebuilt with the last two fixes (its typical macros and the raised minimum
-  period), and ``make check-handoff-all`` was not run on a final engine build. Both fixes were run
-  in a views session of their own on the engine's database (the log lines above), and that
-  session's TT view had all 1,202 setup and 874 clock-to-output arcs.
-- The engine's TT and FF views were not compared with the new check.
 - The case tile of the self-test reads its falling setup arcs 2.1 ps over flat timing, just over
   the tile's bound, with no interpolation involved. The cause was not found.
