@@ -134,6 +134,15 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - not recorded
      - not run
      - not recorded
+   * - both levels, joint inputs off in every stage of the flow (not taken)
+     - ``handoff_views.rst``
+     - finish, sign-off timing checks and flat timing; flat hold -0.3 ps at SS
+     - +26.1 tile, +42.8 engine
+     - 0
+     - +7.9 tile, +4.7 engine
+     - not recorded
+     - not run
+     - not recorded
    * - ``ssa_engine`` release 1.0, grid analysis with the chip's feed points on the M9 straps
      - ``ssa_engine_feed.rst``
      - grid analysis on the routed DEF, both levels within 3% at every third M8 crossing or every
