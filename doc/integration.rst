@@ -135,6 +135,10 @@ multiples of 10.8 um for ``VSS``. The chip must do one of these on every strap o
   included (every third crossing, 32.4 um apart);
 - or, where its points cannot be aligned with the crossings, put them at most 15 um apart.
 
+The crossing rule is the safer one. Every start was tried for it, while only four placements were
+tried at each plain pitch, and the drop does not fall steadily with the pitch (one placement at
+10 um gave 2.97% on VDD).
+
 The accumulator SRAMs on the south edge set both figures. Fed only at one point every 50 um, as
 bumps of that pitch would, the grid drops 7.4% on VDD. The figures below come from the grid
 analysis of the feed pitch study, OpenROAD's static analysis of the release DEF with the power of
