@@ -14,3 +14,8 @@ NETLIST_SIM_OPTIONS := -nospecify
 equiv_run = sh tools/equiv.sh $(1) $(2) "$(3)" "$(4)" "$(5)" $(6)
 
 CHECK_TOOL_FILES := tools/checks_tools.mk tools/equiv.sh
+
+# ENGINE BENCH IN THE SIMULATOR
+# $(call bench_sim,FILES,PLUSARGS,LOG) runs the engine bench in four states with the design's
+# time unit, and exits non-zero on $error or a failed assertion.
+bench_sim = poppy sim --timescale 1ns/1ps --threads 4 -I tb $(1) --top ssa_engine_tb --seed 1 $(2) > $(3) 2>&1
