@@ -14,6 +14,7 @@ include tools/tools.mk
 -include checks/checks_b.mk
 -include checks/ci.mk
 -include checks/handoff.mk
+-include checks/function.mk
 
 STAGES := floorplan place cts groute droute eco finish
 
