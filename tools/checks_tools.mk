@@ -13,9 +13,17 @@ NETLIST_SIM_OPTIONS := -nospecify
 # $(call equiv_run,FOLDER,TOP,CLOCKS,BLACKBOXES,LIBERTY FILES,RTL FILES); FOLDER/in/net.v must exist.
 equiv_run = sh tools/equiv.sh $(1) $(2) "$(3)" "$(4)" "$(5)" $(6)
 
-CHECK_TOOL_FILES := tools/checks_tools.mk tools/equiv.sh
+CHECK_TOOL_FILES := tools/checks_tools.mk tools/equiv.sh tools/proof.sh tools/reset_proof.sh
 
 # ENGINE BENCH IN THE SIMULATOR
 # $(call bench_sim,FILES,PLUSARGS,LOG) runs the engine bench in four states with the design's
 # time unit, and exits non-zero on $error or a failed assertion.
 bench_sim = poppy sim --timescale 1ns/1ps --threads 4 -I tb $(1) --top ssa_engine_tb --seed 1 $(2) > $(3) 2>&1
+
+# PROOFS
+# $(call proof_run,FOLDER,NAME,TOP,FILES) proves the assertions of TOP and reaches its covers.
+proof_run = sh tools/proof.sh $(1) $(2) $(3) $(4)
+
+# $(call reset_proof_run,FOLDER NAME "RTL" "BOX FILES" "BOX MODULES" MUTATED_FILE PATCH OPTIONS...)
+# proves a mutant equal to the design under the specified resets.
+reset_proof_run = sh tools/reset_proof.sh $(1)
