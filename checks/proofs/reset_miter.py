@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Write a harness that runs a design and its mutant side by side under the specified resets.
+
+Both sides are flat modules whose boxed instances were turned into ports, so a box's outputs
+are inputs that the two sides share and its inputs are outputs that are compared. The core
+reset is driven by a stretcher that holds every assertion for at least the minimum length.
+"""
+import argparse
+import json
+
+
+def ports_of(path, top):
+    modules = json.load(open(path))["modules"]
+    if top not in modules:
+        raise SystemExit(f"reset_miter: no module {top} in {path}")
+    return {name: (port["direction"], len(port["bits"])) for name, port in modules[top]["ports"].items()}
+
+
+def escaped(name):
+    return name if name.replace("_", "a").isalnum() and not name[0].isdigit() else "\\" + name + " "
+
+
+def local(name):
+    return "".join(c if c.isalnum() else "_" for c in name)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--mutant", required=True)
+    parser.add_argument("--reset-cycles", type=int, default=64)
+    parser.add_argument("--tie", action="append", default=[], help="PORT=VALUE, an input held constant")
+    parser.add_argument("--qualified", action="append", default=[],
+                        help="PORT:VALID:LOW, data bits LOW-1..0 compared only while bit VALID is high")
+    parser.add_argument("--ram", action="append", default=[],
+                        help="PREFIX of a two-port register file box, whose pins are named as the kit's")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    design = ports_of(args.design, "design")
+    mutant = ports_of(args.mutant, "mutant")
+    if design != mutant:
+        raise SystemExit("reset_miter: the design and the mutant have different ports")
+
+    ties = dict(item.split("=") for item in args.tie)
+    qualified = {}
+    for item in args.qualified:
+        port, valid, low = item.split(":")
+        qualified[port] = (int(valid), int(low))
+    rams = args.ram
+    ram_data = {prefix + ".rdata_out" for prefix in rams}
+    ram_pins = {prefix + "." + pin for prefix in rams for pin in ("ren_in", "raddr_in", "wen_in", "waddr_in", "wdata_in")}
+
+    for name in list(ties) + list(qualified) + sorted(ram_data | ram_pins):
+        if name not in design:
+            raise SystemExit(f"reset_miter: no port {name}")
+
+    lines = []
+    inputs = [n for n, (d, w) in design.items() if d == "input" and n not in ("clk", "rst_n")
+              and n not in ties and n not in ram_data]
+    header = ["  input clk", "  input reset_request"]
+    for name in inputs:
+        width = design[name][1]
+        header.append(f"  input [{width - 1}:0] {local(name)}")
+    for prefix in rams:
+        width = design[prefix + ".rdata_out"][1]
+        for side in ("shared", "design", "mutant"):
+            header.append(f"  input [{width - 1}:0] {local(prefix)}_{side}_data")
+    lines.append("module reset_miter (")
+    lines.append(",\n".join(header))
+    lines.append(");")
+    lines.append("")
+
+    # reset stretcher
+    bits = max(7, args.reset_cycles.bit_length() + 1)
+    lines.append(f"  reg [{bits - 1}:0] reset_left = {bits}'d{args.reset_cycles};")
+    lines.append("  wire rst_n = (reset_left == 0) && !reset_request;")
+    lines.append("")
+    lines.append("  always @(posedge clk)")
+    lines.append("    if (reset_left != 0)")
+    lines.append("      reset_left <= reset_left - 1'b1;")
+    lines.append("    else if (reset_request)")
+    lines.append(f"      reset_left <= {bits}'d{args.reset_cycles - 1};")
+    lines.append("")
+
+    # outputs and memory read data of each side
+    for side in ("design", "mutant"):
+        for name, (direction, width) in design.items():
+            if direction == "output" or name in ram_data:
+                lines.append(f"  wire [{width - 1}:0] {side}_{local(name)};")
+    lines.append("")
+
+    # Read data is shared where both sides read one address on the edge before, and free on
+    # each side otherwise, as the macro gives unknown data after an edge without a read.
+    for prefix in rams:
+        p = local(prefix)
+        lines.append(f"  reg {p}_same_read = 1'b0;")
+        lines.append("  always @(posedge clk)")
+        lines.append(f"    {p}_same_read <= design_{p}_ren_in && mutant_{p}_ren_in && design_{p}_raddr_in == mutant_{p}_raddr_in;")
+        lines.append(f"  assign design_{p}_rdata_out = {p}_same_read ? {p}_shared_data : {p}_design_data;")
+        lines.append(f"  assign mutant_{p}_rdata_out = {p}_same_read ? {p}_shared_data : {p}_mutant_data;")
+        lines.append("")
+
+    for side in ("design", "mutant"):
+        connections = ["    .clk (clk)", "    .rst_n (rst_n)"]
+        for name, (direction, width) in design.items():
+            if name in ("clk", "rst_n"):
+                continue
+            if direction == "output" or name in ram_data:
+                source = f"{side}_{local(name)}"
+            elif name in ties:
+                source = f"{width}'d{ties[name]}"
+            else:
+                source = local(name)
+            connections.append(f"    .{escaped(name)}({source})")
+        lines.append(f"  {side} u_{side} (")
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+        lines.append("")
+
+    # comparisons
+    lines.append("  always @(*) begin")
+    for name, (direction, width) in design.items():
+        if direction != "output" or name in ram_pins:
+            continue
+        n = local(name)
+        if name in qualified:
+            valid, low = qualified[name]
+            lines.append(f"    assert (design_{n}[{width - 1}:{low}] == mutant_{n}[{width - 1}:{low}]);")
+            lines.append(f"    if (design_{n}[{valid}])")
+            lines.append(f"      assert (design_{n}[{low - 1}:0] == mutant_{n}[{low - 1}:0]);")
+        else:
+            lines.append(f"    assert (design_{n} == mutant_{n});")
+    for prefix in rams:
+        p = local(prefix)
+        lines.append(f"    assert (design_{p}_wen_in == mutant_{p}_wen_in);")
+        lines.append(f"    if (design_{p}_wen_in)")
+        lines.append(f"      assert (design_{p}_waddr_in == mutant_{p}_waddr_in && design_{p}_wdata_in == mutant_{p}_wdata_in);")
+    lines.append("  end")
+    lines.append("")
+    lines.append("endmodule")
+    open(args.output, "w").write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
