@@ -1,5 +1,7 @@
 #!/bin/sh
 # usage: reset_proof.sh FOLDER NAME "RTL FILES" "BOX FILES" "BOX MODULES" MUTANT_FILE PATCH [MITER OPTIONS]
+# With PROOF_DEPTH set, every register is exposed, the harness compares the sides' registers
+# outside its window, and the proof is a k-induction of that depth; else it is PDR.
 # Proves a mutant equal to the design under the specified resets. Each side is flattened with
 # its boxes turned into ports, the harness runs both from a start of zeros, and the proof must
 # close for all time. Only a closed proof passes.
@@ -32,7 +34,8 @@ for side in design mutant; do
     if [ $side = design ]; then files=$rtl; else files=$mutant_rtl; fi
     yosys -q -l "$folder/$side.log" -p "read_verilog -sv $(echo $files); read_verilog -lib $(echo $boxes); \
         hierarchy -top ssa_engine; proc; flatten; memory_map; opt_clean; expose -evert $evert; \
-        rename ssa_engine $side; select -module $side; \
+        rename ssa_engine $side; select -module $side; write_json $folder/${side}_boxes.json; \
+        ${PROOF_DEPTH:+expose -dff; opt_clean;} \
         write_json $folder/$side.json; write_verilog -noattr -selected $folder/$side.v" > /dev/null 2>&1
     if [ ! -s "$folder/$side.v" ]; then
         tail -5 "$folder/$side.log"
@@ -41,12 +44,12 @@ for side in design mutant; do
     fi
 
     # Every register starts at zero on both sides, as in the sign-off mutant check's proofs.
-    sed -i -E 's/^(  reg (\[[0-9]+:[0-9]+\] )?[^][ =;]+ ?);$/\1 = 0;/' "$folder/$side.v"
+    sed -i -E 's/^(  reg (\[[0-9]+:[0-9]+\] )?(\\[^ ]+ |[A-Za-z_][A-Za-z0-9_$]*));$/\1 = 0;/' "$folder/$side.v"
 done
 
 # HARNESS
 if ! python3 checks/proofs/reset_miter.py --design "$folder/design.json" --mutant "$folder/mutant.json" \
-        --output "$folder/reset_miter.sv" "$@"; then
+        ${PROOF_DEPTH:+--state "$folder/design_boxes.json"} --output "$folder/reset_miter.sv" "$@"; then
     echo "proof $name: FAIL, cannot run: no harness"
     exit 2
 fi
@@ -57,8 +60,10 @@ cat > "$folder/$name.sby" <<JOB
 mode prove
 timeout ${PROOF_TIMEOUT:-1800}
 
+$(if [ -n "${PROOF_DEPTH:-}" ]; then echo "depth $PROOF_DEPTH"; fi)
+
 [engines]
-abc pdr
+$(if [ -n "${PROOF_DEPTH:-}" ]; then echo "smtbmc z3"; else echo "abc pdr"; fi)
 
 [script]
 read_verilog -sv design.v mutant.v reset_miter.sv
