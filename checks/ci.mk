@@ -56,6 +56,7 @@ ci:
 	step function-ssa_engine ci-function-ssa_engine & \
 	step selftest ci-selftest; \
 	step pe-operands check-pe-operands; \
+	step mutant-proofs check-mutant-proofs; \
 	step flow-ssa_tile ci-flow-ssa_tile; \
 	step gate-ssa_tile ci-gate-ssa_tile; \
 	( step equiv-ssa_tile ci-equiv-ssa_tile; step early-ssa_tile ci-early-ssa_tile ) & \
@@ -157,7 +158,7 @@ SIGNOFF_LEVEL_CONFIGS := $(CI_LEVELS:%=signoff/%.toml)
 SIGNOFF_CONFIGS := $(SIGNOFF_LEVEL_CONFIGS) \
 	$(filter-out $(SIGNOFF_LEVEL_CONFIGS) %.limits.toml,$(sort $(wildcard signoff/*.toml)))
 SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
-	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-pe-operands check-equiv check-handoff-all
+	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-pe-operands check-mutant-proofs check-equiv check-handoff-all
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)/logs; touch $(SIGNOFF_DIR)/results; \

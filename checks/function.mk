@@ -49,74 +49,100 @@ check-pe-operands-selftest:
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-pe-operands-selftest: PASS"; else echo "check-pe-operands-selftest: FAIL"; fi; exit $$status
 
-# PROOFS UNDER THE SPECIFIED RESET
+# INVARIANT PROOFS
 # Tile mutant 96 (a row's swap taken on start alone) is equivalent if no start reaches a row
-# without its valid bit. The proof shows that for every row of a feeder band, from the first
-# cycle after the power-up reset on, so start and start with valid are the same signal there.
+# without its valid bit. row_start_valid shows that for every row of a feeder band, from the
+# first cycle after the power-up reset on. space_low_reset shows that the accumulator's space
+# flag (stall_next) is low from the second cycle of a reset, which the proof of engine mutant
+# 109 takes as given.
 PROOF_DIR ?= $(CHECKS_F)/proofs
 PROOF_BAND ?= rtl/feeder_band.v
-PROOF_FILES = checks/proofs/fakeram_free.sv rtl/sram_act.v $(PROOF_BAND) checks/proofs/row_start_valid.sv
+PROOF_FIFO ?= rtl/result_fifo.v
 
 .PHONY: check-mutant-proofs check-mutant-proofs-selftest
 
 check-mutant-proofs:
-	@$(call proof_run,$(PROOF_DIR)/row_start_valid,row_start_valid,row_start_valid_proof,$(PROOF_FILES))
+	@status=0; \
+	$(call proof_run,$(PROOF_DIR)/row_start_valid,row_start_valid,row_start_valid_proof,checks/proofs/fakeram_free.sv \
+		rtl/sram_act.v $(PROOF_BAND) checks/proofs/row_start_valid.sv) || status=1; \
+	$(call proof_run,$(PROOF_DIR)/space_low_reset,space_low_reset,space_low_reset_proof,$(PROOF_FIFO) \
+		checks/proofs/space_low_reset.sv) || status=1; \
+	exit $$status
 
-# A band that passes a start without its valid bit must fail the proof.
+# Bad inputs: a band that passes a start without its valid bit, and a FIFO whose reset leaves
+# the space flag alone. Both must fail their assertion.
 check-mutant-proofs-selftest:
-	@folder=$(PROOF_DIR)/selftest; mkdir -p $$folder; \
+	@folder=$(PROOF_DIR)/selftest; mkdir -p $$folder; status=0; \
 	patch -s -o $$(realpath $$folder)/feeder_band.v rtl/feeder_band.v checks/proofs/start_unqualified.patch || exit 1; \
-	if $(MAKE) --no-print-directory check-mutant-proofs PROOF_DIR=$$folder PROOF_BAND=$$folder/feeder_band.v \
-		> $$folder/check.log 2>&1; then \
-		echo "check-mutant-proofs: passed its bad input"; exit 1; \
-	elif grep -q 'Assert failed' $$folder/row_start_valid/prove.log; then \
-		echo "check-mutant-proofs: failed on its bad input, as it must: $$(grep -m 1 -o 'Assert failed.*' $$folder/row_start_valid/prove.log | cut -c1-100)"; \
-	else \
-		echo "check-mutant-proofs: failed on its bad input, but not on the assertion"; tail -5 $$folder/check.log; exit 1; \
-	fi
+	patch -s -o $$(realpath $$folder)/result_fifo.v rtl/result_fifo.v checks/proofs/space_low_not_reset.patch || exit 1; \
+	$(MAKE) --no-print-directory check-mutant-proofs PROOF_DIR=$$folder PROOF_BAND=$$folder/feeder_band.v \
+		PROOF_FIFO=$$folder/result_fifo.v > $$folder/check.log 2>&1; \
+	for proof in row_start_valid space_low_reset; do \
+		if grep -q "^proof $$proof: PASS" $$folder/check.log; then \
+			echo "$$proof: passed its bad input"; status=1; \
+		elif grep -q 'Assert failed' $$folder/$$proof/prove.log; then \
+			echo "$$proof: failed on its bad input, as it must: $$(grep -m 1 -o 'Assert failed.*' $$folder/$$proof/prove.log | cut -c1-90)"; \
+		else \
+			echo "$$proof: failed on its bad input, but not on the assertion"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-mutant-proofs-selftest: PASS"; else echo "check-mutant-proofs-selftest: FAIL"; fi; exit $$status
 
 # PROOFS OF THE RESET SURVIVORS
 # Engine mutants 18 (tag delay line not reset) and 109 (loader stall not masked by reset) run
 # beside the design from a start of zeros, with every core reset held for the specification's
-# 64 cycles. Modules that neither mutant reaches are cut at their pins. These proofs are long
+# 64 cycles. Modules that a mutant does not reach are cut at their pins. These proofs are long
 # and stay out of CI.
 RESET_PROOF_DIR ?= $(CHECKS_F)/reset_proofs
 RESET_CYCLES ?= 64
 ACCUM_RAMS := $(foreach bank,0 1 2 3 4 5,--ram 'u_accum.bank_sram[$(bank)].u_sram.u_macro')
-ACCUM_RTL := rtl/ssa_engine.v rtl/ssa_sequencer.v rtl/ssa_accum.v rtl/result_fifo.v rtl/sram_acc.v
 
+# The tag line reaches the accumulator, which is kept whole with its register files cut.
 PROOF_18 = $(RESET_PROOF_DIR)/engine_18 engine_18 \
-	"$(ACCUM_RTL) rtl/tag_delay.v" \
+	"rtl/ssa_engine.v rtl/ssa_sequencer.v rtl/ssa_accum.v rtl/result_fifo.v rtl/sram_acc.v rtl/tag_delay.v" \
 	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_loader.v rtl/ssa_tile.v sim/fakeregfile_128x64.v" \
 	"ssa_ring ssa_feeder ssa_loader ssa_tile fakeregfile_128x64" \
 	rtl/tag_delay.v checks/proofs/engine_18.patch --tie scan_en=0 --reset-cycles $(RESET_CYCLES) $(ACCUM_RAMS)
 
-# The west tiles take a weight field only from a valid word, so their data bits are compared
-# only while the valid bit is high.
-PROOF_109 = $(RESET_PROOF_DIR)/engine_109 engine_109 \
-	"$(ACCUM_RTL) rtl/ssa_loader.v rtl/stream_skid.v rtl/sram_wgt.v" \
-	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_tile.v rtl/tag_delay.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v" \
-	"ssa_ring ssa_feeder ssa_tile tag_delay fakeram_256x64 fakeregfile_128x64" \
-	rtl/ssa_engine.v checks/proofs/engine_109.patch --tie scan_en=0 --reset-cycles $(RESET_CYCLES) $(ACCUM_RAMS) \
+# The loader's registers agree again within six cycles of a reset, so an induction of eight
+# cycles closes. The accumulator is cut, and its space flag (stall_next), a register that its
+# reset clears, is taken as low from the second cycle of a reset. The west tiles take a weight
+# field only from a valid word, so their data bits are compared only while the valid bit is high.
+PROOF_109_SIDES = "rtl/ssa_engine.v rtl/ssa_sequencer.v rtl/ssa_loader.v rtl/stream_skid.v rtl/sram_wgt.v" \
+	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_tile.v rtl/tag_delay.v rtl/ssa_accum.v sim/fakeram_256x64.v" \
+	"ssa_ring ssa_feeder ssa_tile tag_delay ssa_accum fakeram_256x64" rtl/ssa_engine.v
+PROOF_109_OPTIONS = --tie scan_en=0 --reset-cycles $(RESET_CYCLES) --window 6 --low-in-reset u_accum.stall_next \
 	--qualified 'gen_row[0].gen_side[0].u_tile.wgt_in:65:60' --qualified 'gen_row[0].gen_side[1].u_tile.wgt_in:65:60'
+PROOF_109 = $(RESET_PROOF_DIR)/engine_109 engine_109 $(PROOF_109_SIDES) checks/proofs/engine_109.patch $(PROOF_109_OPTIONS)
 
-.PHONY: check-reset-proofs check-reset-proofs-selftest
+.PHONY: check-reset-proofs check-reset-proof-18 check-reset-proof-109 check-reset-proofs-selftest
 
 check-reset-proofs:
 	@status=0; \
-	$(call reset_proof_run,$(PROOF_18)) || status=1; \
-	$(call reset_proof_run,$(PROOF_109)) || status=1; \
+	$(MAKE) --no-print-directory check-reset-proof-18 || status=1; \
+	$(MAKE) --no-print-directory check-reset-proof-109 || status=1; \
 	exit $$status
 
-# With resets of 16 cycles the tag line still holds slots when the reset ends, so mutant 18 is
-# no longer equivalent and the proof must find the difference.
-check-reset-proofs-selftest:
-	@folder=$(RESET_PROOF_DIR)/selftest; \
-	if $(call reset_proof_run,$(subst --reset-cycles $(RESET_CYCLES),--reset-cycles 16,$(subst $(RESET_PROOF_DIR)/,$(RESET_PROOF_DIR)/selftest/,$(PROOF_18)))) \
-		> $$folder.log 2>&1; then \
-		echo "check-reset-proofs: passed its bad input"; exit 1; \
-	elif grep -q 'Assert failed' $$folder/engine_18/prove.log; then \
-		echo "check-reset-proofs: failed on its bad input, as it must: $$(grep -m 1 -o 'Assert failed.*' $$folder/engine_18/prove.log | cut -c1-100)"; \
+check-reset-proof-18:
+	@PROOF_TIMEOUT=3600 $(call reset_proof_run,$(PROOF_18))
+
+check-reset-proof-109:
+	@PROOF_DEPTH=8 $(call reset_proof_run,$(PROOF_109))
+
+# Bad inputs: with resets of 16 cycles the tag line still holds slots when the reset ends, and a
+# loader that never stalls runs on while the others are frozen. Both proofs must fail.
+reset_bad_case = if $(2) > $(RESET_PROOF_DIR)/selftest/$(1).log 2>&1; then \
+		echo "$(1): passed its bad input"; status=1; \
+	elif grep -q 'Assert failed' $(RESET_PROOF_DIR)/selftest/$(1)/prove.log; then \
+		echo "$(1): failed on its bad input, as it must: $$(grep -m 1 -o 'Assert failed.*' $(RESET_PROOF_DIR)/selftest/$(1)/prove.log | cut -c1-90)"; \
 	else \
-		echo "check-reset-proofs: failed on its bad input, but not on an assertion"; tail -5 $$folder.log; exit 1; \
-	fi
+		echo "$(1): failed on its bad input, but not on an assertion"; tail -3 $(RESET_PROOF_DIR)/selftest/$(1).log; status=1; \
+	fi;
+
+check-reset-proofs-selftest:
+	@mkdir -p $(RESET_PROOF_DIR)/selftest; status=0; \
+	$(call reset_bad_case,engine_18_short,$(call reset_proof_run,$(RESET_PROOF_DIR)/selftest/engine_18_short engine_18 \
+		$(wordlist 3,100,$(subst --reset-cycles $(RESET_CYCLES),--reset-cycles 16,$(PROOF_18))))) \
+	$(call reset_bad_case,engine_109_never_stalls,PROOF_DEPTH=8 $(call reset_proof_run,$(RESET_PROOF_DIR)/selftest/engine_109_never_stalls \
+		engine_109 $(PROOF_109_SIDES) checks/proofs/loader_never_stalls.patch $(PROOF_109_OPTIONS))) \
+	if [ $$status -eq 0 ]; then echo "check-reset-proofs-selftest: PASS"; else echo "check-reset-proofs-selftest: FAIL"; fi; exit $$status

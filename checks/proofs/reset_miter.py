@@ -34,6 +34,12 @@ def main():
                         help="PORT:VALID:LOW, data bits LOW-1..0 compared only while bit VALID is high")
     parser.add_argument("--ram", action="append", default=[],
                         help="PREFIX of a two-port register file box, whose pins are named as the kit's")
+    parser.add_argument("--state", help="ports of the sides before their registers were exposed")
+    parser.add_argument("--window", type=int, default=0,
+                        help="cycles after a reset starts in which the sides' registers may differ")
+    parser.add_argument("--reset-register", default="rst_q", help="the sides' registered core reset")
+    parser.add_argument("--low-in-reset", action="append", default=[],
+                        help="a box output that its own reset holds low from the second cycle of a reset")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -50,6 +56,12 @@ def main():
     rams = args.ram
     ram_data = {prefix + ".rdata_out" for prefix in rams}
     ram_pins = {prefix + "." + pin for prefix in rams for pin in ("ren_in", "raddr_in", "wen_in", "waddr_in", "wdata_in")}
+
+    # Registers exposed as outputs are compared outside the window, which lets an induction
+    # of a few cycles close over the reset.
+    state = set()
+    if args.state:
+        state = set(design) - set(ports_of(args.state, "design"))
 
     for name in list(ties) + list(qualified) + sorted(ram_data | ram_pins):
         if name not in design:
@@ -82,6 +94,13 @@ def main():
     lines.append("    else if (reset_request)")
     lines.append(f"      reset_left <= {bits}'d{args.reset_cycles - 1};")
     lines.append("")
+
+    if state:
+        lines.append(f"  reg [7:0] reset_age = 8'd0;")
+        lines.append("  always @(posedge clk)")
+        lines.append(f"    reset_age <= rst_n ? 8'd0 : (reset_age == 8'd{args.window}) ? reset_age : reset_age + 8'd1;")
+        lines.append(f"  wire settled = (reset_age == 8'd0) || (reset_age == 8'd{args.window});")
+        lines.append("")
 
     # outputs and memory read data of each side
     for side in ("design", "mutant"):
@@ -120,11 +139,26 @@ def main():
 
     # comparisons
     lines.append("  always @(*) begin")
+    lines.append(f"    assert (reset_left <= {bits}'d{args.reset_cycles});")
+    for name in args.low_in_reset:
+        if name not in design or design[name][0] != "input":
+            raise SystemExit(f"reset_miter: no box output {name}")
+        lines.append(f"    if (reset_age >= 8'd2)")
+        lines.append(f"      assume ({local(name)} == 0);")
+    if state:
+        # The harness's own counters are tied to each other and to the registered reset, so an
+        # induction cannot start from a state that no run reaches.
+        reset_register = local(args.reset_register)
+        lines.append(f"    assert (reset_age <= 8'd{args.window});")
+        lines.append(f"    assert (design_{reset_register} == (reset_age != 8'd0));")
     for name, (direction, width) in design.items():
         if direction != "output" or name in ram_pins:
             continue
         n = local(name)
-        if name in qualified:
+        if name in state:
+            lines.append(f"    if (settled)")
+            lines.append(f"      assert (design_{n} == mutant_{n});")
+        elif name in qualified:
             valid, low = qualified[name]
             lines.append(f"    assert (design_{n}[{width - 1}:{low}] == mutant_{n}[{width - 1}:{low}]);")
             lines.append(f"    if (design_{n}[{valid}])")
