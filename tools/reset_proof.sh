@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: reset_proof.sh FOLDER NAME "RTL FILES" "BOX FILES" "BOX MODULES" MUTANT_FILE PATCH [MITER OPTIONS]
-# With PROOF_DEPTH set, every register is exposed, the harness compares the sides' registers
-# outside its window, and the proof is a k-induction of that depth; else it is PDR.
+# Every register is exposed, so the harness can compare the sides' registers. With PROOF_DEPTH
+# set the proof is a k-induction of that depth, else PDR.
 # Proves a mutant equal to the design under the specified resets. Each side is flattened with
 # its boxes turned into ports, the harness runs both from a start of zeros, and the proof must
 # close for all time. Only a closed proof passes.
@@ -35,7 +35,7 @@ for side in design mutant; do
     yosys -q -l "$folder/$side.log" -p "read_verilog -sv $(echo $files); read_verilog -lib $(echo $boxes); \
         hierarchy -top ssa_engine; proc; flatten; memory_map; opt_clean; expose -evert $evert; \
         rename ssa_engine $side; select -module $side; write_json $folder/${side}_boxes.json; \
-        ${PROOF_DEPTH:+expose -dff; opt_clean;} \
+        expose -dff; opt_clean; \
         write_json $folder/$side.json; write_verilog -noattr -selected $folder/$side.v" > /dev/null 2>&1
     if [ ! -s "$folder/$side.v" ]; then
         tail -5 "$folder/$side.log"
@@ -49,7 +49,7 @@ done
 
 # HARNESS
 if ! python3 checks/proofs/reset_miter.py --design "$folder/design.json" --mutant "$folder/mutant.json" \
-        ${PROOF_DEPTH:+--state "$folder/design_boxes.json"} --output "$folder/reset_miter.sv" "$@"; then
+        --state "$folder/design_boxes.json" --output "$folder/reset_miter.sv" "$@"; then
     echo "proof $name: FAIL, cannot run: no harness"
     exit 2
 fi
