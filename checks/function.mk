@@ -97,12 +97,22 @@ RESET_PROOF_DIR ?= $(CHECKS_F)/reset_proofs
 RESET_CYCLES ?= 64
 ACCUM_RAMS := $(foreach bank,0 1 2 3 4 5,--ram 'u_accum.bank_sram[$(bank)].u_sram.u_macro')
 
-# The tag line reaches the accumulator, which is kept whole with its register files cut.
+# The tag line reaches the accumulator, which is kept whole with its register files cut. The
+# mutant's line is compared stage by stage as zeros fill it during a reset, and the accumulator's
+# stage registers and read_q only while the valid bit that they travel with is high, because
+# phantom slots of the line load them during the reset.
+ACCUM_VALID_1 := stage1_end stage1_first stage1_last stage1_addr
+ACCUM_VALID_2 := stage2_end stage2_last stage2_addr read_q
+ACCUM_VALID_3 := stage3_end stage3_last stage3_addr stage3_total stage3_overflow
+ACCUM_QUALIFIED := $(foreach stage,1 2 3,$(foreach register,$(ACCUM_VALID_$(stage)),\
+	--equal-when u_accum.$(register):u_accum.stage$(stage)_valid))
+
 PROOF_18 = $(RESET_PROOF_DIR)/engine_18 engine_18 \
 	"rtl/ssa_engine.v rtl/ssa_sequencer.v rtl/ssa_accum.v rtl/result_fifo.v rtl/sram_acc.v rtl/tag_delay.v" \
 	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_loader.v rtl/ssa_tile.v sim/fakeregfile_128x64.v" \
 	"ssa_ring ssa_feeder ssa_loader ssa_tile fakeregfile_128x64" \
-	rtl/tag_delay.v checks/proofs/engine_18.patch --tie scan_en=0 --reset-cycles $(RESET_CYCLES) $(ACCUM_RAMS)
+	rtl/tag_delay.v checks/proofs/engine_18.patch --tie scan_en=0 --reset-cycles $(RESET_CYCLES) $(ACCUM_RAMS) \
+	--window 48 --flushed u_tag_delay.line_q:5:3 $(ACCUM_QUALIFIED)
 
 # The loader's registers agree again within six cycles of a reset, so an induction of eight
 # cycles closes. The accumulator is cut, and its space flag (stall_next), a register that its
@@ -124,13 +134,14 @@ check-reset-proofs:
 	exit $$status
 
 check-reset-proof-18:
-	@PROOF_TIMEOUT=3600 $(call reset_proof_run,$(PROOF_18))
+	@PROOF_DEPTH=4 PROOF_TIMEOUT=3600 $(call reset_proof_run,$(PROOF_18))
 
 check-reset-proof-109:
 	@PROOF_DEPTH=8 $(call reset_proof_run,$(PROOF_109))
 
 # Bad inputs: with resets of 16 cycles the tag line still holds slots when the reset ends, and a
-# loader that never stalls runs on while the others are frozen. Both proofs must fail.
+# loader that never stalls runs on while the others are frozen. Both are searched by PDR, which
+# fails only on a real trace from the start, not on a step that an induction cannot close.
 reset_bad_case = if $(2) > $(RESET_PROOF_DIR)/selftest/$(1).log 2>&1; then \
 		echo "$(1): passed its bad input"; status=1; \
 	elif grep -q 'Assert failed' $(RESET_PROOF_DIR)/selftest/$(1)/prove.log; then \
@@ -143,6 +154,6 @@ check-reset-proofs-selftest:
 	@mkdir -p $(RESET_PROOF_DIR)/selftest; status=0; \
 	$(call reset_bad_case,engine_18_short,$(call reset_proof_run,$(RESET_PROOF_DIR)/selftest/engine_18_short engine_18 \
 		$(wordlist 3,100,$(subst --reset-cycles $(RESET_CYCLES),--reset-cycles 16,$(PROOF_18))))) \
-	$(call reset_bad_case,engine_109_never_stalls,PROOF_DEPTH=8 $(call reset_proof_run,$(RESET_PROOF_DIR)/selftest/engine_109_never_stalls \
+	$(call reset_bad_case,engine_109_never_stalls,$(call reset_proof_run,$(RESET_PROOF_DIR)/selftest/engine_109_never_stalls \
 		engine_109 $(PROOF_109_SIDES) checks/proofs/loader_never_stalls.patch $(PROOF_109_OPTIONS))) \
 	if [ $$status -eq 0 ]; then echo "check-reset-proofs-selftest: PASS"; else echo "check-reset-proofs-selftest: FAIL"; fi; exit $$status

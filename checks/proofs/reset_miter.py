@@ -40,6 +40,11 @@ def main():
     parser.add_argument("--reset-register", default="rst_q", help="the sides' registered core reset")
     parser.add_argument("--low-in-reset", action="append", default=[],
                         help="a box output that its own reset holds low from the second cycle of a reset")
+    parser.add_argument("--equal-when", action="append", default=[],
+                        help="REGISTER:FLAG, a register compared only while the design's FLAG is high")
+    parser.add_argument("--flushed", action="append", default=[],
+                        help="REGISTER:STAGE_BITS:DELAY, a delay line whose stage j is compared from "
+                             "cycle j + DELAY of a reset on, and whole outside the window")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -60,8 +65,20 @@ def main():
     # Registers exposed as outputs are compared outside the window, which lets an induction
     # of a few cycles close over the reset.
     state = set()
+    registers = set()
     if args.state:
-        state = set(design) - set(ports_of(args.state, "design"))
+        registers = set(design) - set(ports_of(args.state, "design"))
+    if args.window:
+        state = registers
+
+    equal_when = dict(item.split(":") for item in args.equal_when)
+    flushed = {}
+    for item in args.flushed:
+        register, stage_bits, delay = item.split(":")
+        flushed[register] = (int(stage_bits), int(delay))
+    for name in list(equal_when) + list(equal_when.values()) + list(flushed):
+        if name not in state:
+            raise SystemExit(f"reset_miter: no register {name}, or no window")
 
     for name in list(ties) + list(qualified) + sorted(ram_data | ram_pins):
         if name not in design:
@@ -152,10 +169,21 @@ def main():
         lines.append(f"    assert (reset_age <= 8'd{args.window});")
         lines.append(f"    assert (design_{reset_register} == (reset_age != 8'd0));")
     for name, (direction, width) in design.items():
-        if direction != "output" or name in ram_pins:
+        if direction != "output" or name in ram_pins or (name in registers and name not in state):
             continue
         n = local(name)
-        if name in state:
+        if name in equal_when:
+            lines.append(f"    if (design_{local(equal_when[name])})")
+            lines.append(f"      assert (design_{n} == mutant_{n});")
+        elif name in flushed:
+            stage_bits, delay = flushed[name]
+            lines.append(f"    if (settled && reset_age == 8'd0)")
+            lines.append(f"      assert (design_{n} == mutant_{n});")
+            for stage in range(width // stage_bits):
+                bits_of = f"[{stage_bits * stage + stage_bits - 1}:{stage_bits * stage}]"
+                lines.append(f"    if (reset_age >= 8'd{stage + delay})")
+                lines.append(f"      assert (design_{n}{bits_of} == mutant_{n}{bits_of});")
+        elif name in state:
             lines.append(f"    if (settled)")
             lines.append(f"      assert (design_{n} == mutant_{n});")
         elif name in qualified:
