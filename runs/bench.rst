@@ -61,33 +61,151 @@ Mutants
      - 16 of 20 (80%)
      - 220 s
 
+We ran both levels again, with ``-j 3``, after the project checks and proofs below were added
+(commit 6e2508d, out folders ``build/so_mut_engine_final`` and ``build/so_mut_tile_final``).
+The bench and the sign-off configurations were not changed, and the counts are the same: 28 of
+30 and 19 of 20 at the engine in 792 s, 29 of 30 and 16 of 20 at the tile in 334 s. The bench's
+runs took 47 s and 45 s there, because proofs were running beside them.
+
 The sequencer's parity reset, inverted (engine mutant 92), survived before and is now killed by
-the ``throughput`` run, which sees four empty slots where two are allowed. The survivors below
-have no effect at the ports under the interface specification, so no test can kill them. The
-design was not changed for any of them.
+the ``throughput`` run, which sees four empty slots where two are allowed. Eight mutants still
+survive. None of them changes a port under the interface specification, and the design was not
+changed for any of them. Each now has a project check or a proof target, described below, and
+all but engine mutant 18 are answered by it.
+
+Surviving mutants
+-----------------
+
+The sign-off count stays as above, because neither kind of answer enters it. The sign-off design
+check refuses a bench that reaches inside the design (``bench/inside``, seen with the PE check
+below bound into the bench), and the mutant runs flatten the RTL into one module, so a check
+bound to ``ssa_pe`` would have no target there. The project's proofs are not read by the sign-off
+command.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no port sees it
+     - answer
+     - result
    * - engine 27; tile 0, 93, 105, 109
      - a PE's zero-operand detect stuck off
-     - a zero operand gives a zero product either way; only the operand registers' clocking,
-       and so the power, changes
+     - ``make check-pe-operands``
+     - each caught by the hold check (``make check-pe-operands-selftest``)
+   * - tile 96
+     - the row's swap taken on start alone
+     - ``make check-mutant-proofs``
+     - equivalent: no start reaches a row without valid after the power-up reset
    * - engine 18
      - the tag delay line not reset
-     - the line is flushed with empty slots after 39 of the 64 cycles of the specified reset, so
-       only a reset shorter than the specification's minimum would show it
+     - ``make check-reset-proof-18``
+     - open: the proof did not close, so the mutant stays listed
    * - engine 109
      - the loader's stall not masked by reset
-     - it differs for one cycle as reset is entered, when the loader's reset takes priority, and
-       the registers it freezes carry no valid bit then
-   * - tile 96
-     - the row's swap valid stuck at 1
-     - the feeder sends a pass start only with a valid vector, and reset flushes the row pipes, so
-       a start without valid never arrives
+     - ``make check-reset-proof-109``
+     - equivalent under the specified reset, by an induction of eight cycles
+
+Zero-operand hold
+~~~~~~~~~~~~~~~~~
+
+The plan's operand stage holds both operand registers when the weight or the selected activation
+is zero. ``tb/ssa_pe_checks.sv`` binds a check into every ``ssa_pe``. It takes the zero condition
+from the active weight (``active_q``) and the row's activations, not from the PE's own flag, and
+fails when ``opa_q`` or ``opw_q`` changes across a rising edge that follows a zero operand with
+``scan_en`` low. ``make check-pe-operands`` runs the bench's ``workload`` run in the simulator
+with the check added. It passes only if the bench passes and every one of the 384 PEs held its
+operands at least once. It runs in CI and in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make check-pe-operands``
+     - pass, 558,002 holds checked in 384 PEs, 1.2 s
+   * - ``make check-pe-operands-selftest``
+     - pass: engine 27 and tile 0, 93, 105 and 109, each rebuilt in its own PE instance by
+       ``checks/pe_mutant.py``, fail on the hold
+
+The check runs on the RTL only. It is not part of the sign-off bench, so the sign-off gate
+simulation does not run it. The tile's netlists are flat (one module, registers named
+``gen_row[0].gen_col[0].u_pe.opa_q[0]`` and so on), so a bound check has no target there: the
+compiled bench ignores such a bind without a word and the simulator only warns, and the check
+would count no PEs and fail. It was not run on any netlist.
+
+Pass start and valid
+~~~~~~~~~~~~~~~~~~~~
+
+Tile mutant 96 takes row 6's swap from the start bit alone, where the design takes start and
+valid. ``checks/proofs/row_start_valid.sv`` proves that from the first cycle after the power-up
+reset of 64 cycles, every row that leaves a feeder band carries its start bit only with its
+valid bit, for any slot inputs, stall requests and later resets. The band's reset and stall are
+registered as the engine registers them, with the stall masked by the registered reset, and the
+SRAM read data is free. Where start implies valid, start alone and start with valid are the same
+signal, so the mutant cannot differ from the design after the power-up reset. The west tiles take
+these rows directly, and the east tiles take a registered copy of them.
+
+- The proof closed in 2 s, and its cover (a start on row 7 after the power-up reset) was reached
+  at step 75.
+- The bad input, a band patched to pass the start without valid
+  (``checks/proofs/start_unqualified.patch``), fails the assertion
+  (``make check-mutant-proofs-selftest``).
+- What was proved is the invariant. No miter of the two tiles was run, and the step from the
+  invariant to the mutant is the argument above.
+
+Reset proofs
+~~~~~~~~~~~~
+
+Engine mutants 18 and 109 differ from the design only while a core reset is asserted. A
+harness written by ``checks/proofs/reset_miter.py`` runs the mutant (the design with a committed
+patch, ``checks/proofs/engine_18.patch`` or ``engine_109.patch``) beside the design from a
+start of zeros, as the sign-off mutant check's own proofs do. A stretcher drives ``rst_n`` low
+for at least 64 cycles at power-up and at every later reset. The units that a proof does not
+need are cut at their pins (for 18 the tiles, ring, feeder, loader and register files, for 109
+the tiles, ring, feeder, tag line, accumulator and weight SRAMs). Their outputs are shared
+inputs, and their inputs are compared in every cycle. For mutant 18 the accumulator's register files are compared on their writes, and
+their read data is shared where both sides read one address on the edge before and free on each
+side otherwise, since the macro's output is unknown after an edge without a read. For mutant 109
+the top tiles' weight inputs are compared with their data bits only while the word's valid bit
+is high, because a tile takes a field into a shadow register only from a valid word.
+
+Every register of both sides is exposed to the harness. Outside a window that starts with each
+reset, the two sides' registers must be equal as well as their outputs, which lets an induction
+of a few cycles close over a reset. Within the window a register may differ unless a rule below
+says otherwise.
+
+- Mutant 109 is proved equivalent. Its registers agree again by the fifth cycle of a reset, so
+  the window is 6 cycles and the induction 8. The accumulator is cut, and its space flag
+  (``stall_next``) is taken as low from the second cycle of a reset. ``space_low_reset``, run by
+  ``make check-mutant-proofs``, proves that of the result FIFO that drives it. The proof closed in
+  160 s (basecase and induction, z3).
+- Mutant 18 is not proved. The mutant's tag line is compared stage by stage as zeros fill it
+  (stage ``j`` from cycle ``j + 3`` of a reset), the accumulator's stage registers, ``read_q``
+  and the stage 3 total only while the valid bit that they travel with is high, and the window is
+  48 cycles. An induction of 4 cycles on these rules was stopped at a limit of 20 minutes
+  without an answer (the make target allows an hour and was not run that long), and PDR on the
+  plain comparison ran 47 minutes, reached frame 133 and was stopped. The mutant therefore
+  stays a survivor. The analysis behind the rules is that the line is flushed with empty slots
+  after 41 of the 64 cycles, and that the phantom slots it carries into the accumulator during
+  the reset change only ``read_q`` and the stage registers, which the first valid slot after the
+  reset reloads before they are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - result
+   * - ``check-reset-proof-109``
+     - pass, 160 s (146 s when run again through make)
+   * - ``check-reset-proof-18``
+     - fail: no answer within the time limit (see above)
+   * - ``check-reset-proofs-selftest``
+     - pass: mutant 18 with resets of 16 cycles differs at ``res_tvalid`` (PDR, 213 s), and a
+       loader that never stalls differs in ``stall_q_loader`` after a reset (PDR, 27 s)
+
+The reset proofs take minutes to an hour, so they stay out of CI and ``make signoff``. The two
+invariant proofs and the PE check run in both.
 
 Run time
 --------
