@@ -179,7 +179,7 @@ says otherwise.
   the window is 6 cycles and the induction 8. The accumulator is cut, and its space flag
   (``stall_next``) is taken as low from the second cycle of a reset. ``space_low_reset``, run by
   ``make check-mutant-proofs``, proves that of the result FIFO that drives it. The proof closed in
-  160 s (basecase and induction, z3).
+  160 s (base case and induction).
 - Mutant 18 is not proved. The mutant's tag line is compared stage by stage as zeros fill it
   (stage ``j`` from cycle ``j + 3`` of a reset), the accumulator's stage registers, ``read_q``
   and the stage 3 total only while the valid bit that they travel with is high, and the window is
