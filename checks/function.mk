@@ -1,0 +1,159 @@
+CHECKS_F ?= build/checks_function
+
+.PHONY: check-pe-operands check-pe-operands-selftest
+
+# ZERO-OPERAND HOLD IN EVERY PE
+# The bound check cannot stand in the sign-off bench, which may not reach inside the design, so
+# it runs here on one bench run. It passes only if every PE held its operands at least once.
+PE_CHECK_TEST ?= workload
+PE_CHECK_PE ?= rtl/ssa_pe.v
+PE_CHECK_OUT ?= $(CHECKS_F)/pe_operands
+PE_COUNT := 384
+PE_CHECK_FILES = $(filter-out rtl/ssa_pe.v,$(RTL)) $(PE_CHECK_PE) $(sort $(wildcard sim/*.v)) \
+	model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv tb/ssa_engine_tb.sv tb/ssa_pe_checks.sv
+
+check-pe-operands:
+	@mkdir -p $(PE_CHECK_OUT); log=$(PE_CHECK_OUT)/sim.log; \
+	$(call bench_sim,$(PE_CHECK_FILES),+test=$(PE_CHECK_TEST),$$log); code=$$?; \
+	grep -h -m 3 -e '^pe_operands' -e 'operand registers loaded' $$log; \
+	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && \
+		grep -q '^pe_operands: [1-9][0-9]* zero-operand holds checked in $(PE_COUNT) PEs' $$log; then \
+		echo "check-pe-operands: PASS"; \
+	else \
+		echo "check-pe-operands: FAIL"; exit 1; \
+	fi
+
+# SELF-TEST ON THE SURVIVING MUTANTS
+# Each case breaks the zero-operand detect of one PE as the sign-off mutant of that number does,
+# and the check must fail on the hold.
+PE_MUTANTS := \
+	engine_27:weight_bit6:ssa_engine_tb.dut.gen_row[2].gen_side[1].u_tile.gen_row[5].gen_col[1].u_pe \
+	tile_0:weight_term:ssa_engine_tb.dut.gen_row[0].gen_side[0].u_tile.gen_row[4].gen_col[0].u_pe \
+	tile_93:weight_term:ssa_engine_tb.dut.gen_row[0].gen_side[0].u_tile.gen_row[3].gen_col[1].u_pe \
+	tile_105:select_term:ssa_engine_tb.dut.gen_row[0].gen_side[0].u_tile.gen_row[7].gen_col[1].u_pe \
+	tile_109:select_term:ssa_engine_tb.dut.gen_row[0].gen_side[0].u_tile.gen_row[7].gen_col[0].u_pe
+
+check-pe-operands-selftest:
+	@status=0; folder=$(CHECKS_F)/pe_selftest; mkdir -p $$folder; \
+	for case in $(PE_MUTANTS); do \
+		name=$${case%%:*}; rest=$${case#*:}; form=$${rest%%:*}; instance=$${rest#*:}; \
+		python3 checks/pe_mutant.py rtl/ssa_pe.v $$form "$$instance" $$folder/$$name.v || { status=1; continue; }; \
+		if $(MAKE) --no-print-directory check-pe-operands PE_CHECK_PE=$$folder/$$name.v \
+			PE_CHECK_OUT=$$folder/$$name > $$folder/$$name.log 2>&1; then \
+			echo "$$name: passed its bad input"; status=1; \
+		elif grep -q 'operand registers loaded on a zero operand' $$folder/$$name/sim.log; then \
+			echo "$$name: failed on its bad input, as it must: $$(grep -m 1 'operand registers loaded' $$folder/$$name/sim.log | cut -c1-120)"; \
+		else \
+			echo "$$name: failed on its bad input, but not on the hold"; tail -3 $$folder/$$name.log; status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-pe-operands-selftest: PASS"; else echo "check-pe-operands-selftest: FAIL"; fi; exit $$status
+
+# INVARIANT PROOFS
+# Tile mutant 96 (a row's swap taken on start alone) is equivalent if no start reaches a row
+# without its valid bit. row_start_valid shows that for every row of a feeder band, from the
+# first cycle after the power-up reset on. space_low_reset shows that the accumulator's space
+# flag (stall_next) is low from the second cycle of a reset, which the proof of engine mutant
+# 109 takes as given.
+PROOF_DIR ?= $(CHECKS_F)/proofs
+PROOF_BAND ?= rtl/feeder_band.v
+PROOF_FIFO ?= rtl/result_fifo.v
+
+.PHONY: check-mutant-proofs check-mutant-proofs-selftest
+
+check-mutant-proofs:
+	@status=0; \
+	$(call proof_run,$(PROOF_DIR)/row_start_valid,row_start_valid,row_start_valid_proof,checks/proofs/fakeram_free.sv \
+		rtl/sram_act.v $(PROOF_BAND) checks/proofs/row_start_valid.sv) || status=1; \
+	$(call proof_run,$(PROOF_DIR)/space_low_reset,space_low_reset,space_low_reset_proof,$(PROOF_FIFO) \
+		checks/proofs/space_low_reset.sv) || status=1; \
+	exit $$status
+
+# Bad inputs: a band that passes a start without its valid bit, and a FIFO whose reset leaves
+# the space flag alone. Both must fail their assertion.
+check-mutant-proofs-selftest:
+	@folder=$(PROOF_DIR)/selftest; mkdir -p $$folder; status=0; \
+	patch -s -o $$(realpath $$folder)/feeder_band.v rtl/feeder_band.v checks/proofs/start_unqualified.patch || exit 1; \
+	patch -s -o $$(realpath $$folder)/result_fifo.v rtl/result_fifo.v checks/proofs/space_low_not_reset.patch || exit 1; \
+	$(MAKE) --no-print-directory check-mutant-proofs PROOF_DIR=$$folder PROOF_BAND=$$folder/feeder_band.v \
+		PROOF_FIFO=$$folder/result_fifo.v > $$folder/check.log 2>&1; \
+	for proof in row_start_valid space_low_reset; do \
+		if grep -q "^proof $$proof: PASS" $$folder/check.log; then \
+			echo "$$proof: passed its bad input"; status=1; \
+		elif grep -q 'Assert failed' $$folder/$$proof/prove.log; then \
+			echo "$$proof: failed on its bad input, as it must: $$(grep -m 1 -o 'Assert failed.*' $$folder/$$proof/prove.log | cut -c1-90)"; \
+		else \
+			echo "$$proof: failed on its bad input, but not on the assertion"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-mutant-proofs-selftest: PASS"; else echo "check-mutant-proofs-selftest: FAIL"; fi; exit $$status
+
+# PROOFS OF THE RESET SURVIVORS
+# Engine mutants 18 (tag delay line not reset) and 109 (loader stall not masked by reset) run
+# beside the design from a start of zeros, with every core reset held for the specification's
+# 64 cycles. Modules that a mutant does not reach are cut at their pins. These proofs are long
+# and stay out of CI.
+RESET_PROOF_DIR ?= $(CHECKS_F)/reset_proofs
+RESET_CYCLES ?= 64
+ACCUM_RAMS := $(foreach bank,0 1 2 3 4 5,--ram 'u_accum.bank_sram[$(bank)].u_sram.u_macro')
+
+# The tag line reaches the accumulator, which is kept whole with its register files cut. The
+# mutant's line is compared stage by stage as zeros fill it during a reset, and the accumulator's
+# stage registers and read_q only while the valid bit that they travel with is high, because
+# phantom slots of the line load them during the reset.
+ACCUM_VALID_1 := stage1_end stage1_first stage1_last stage1_addr
+ACCUM_VALID_2 := stage2_end stage2_last stage2_addr read_q
+ACCUM_VALID_3 := stage3_end stage3_last stage3_addr stage3_total stage3_overflow
+ACCUM_QUALIFIED := $(foreach stage,1 2 3,$(foreach register,$(ACCUM_VALID_$(stage)),\
+	--equal-when u_accum.$(register):u_accum.stage$(stage)_valid))
+
+PROOF_18 = $(RESET_PROOF_DIR)/engine_18 engine_18 \
+	"rtl/ssa_engine.v rtl/ssa_sequencer.v rtl/ssa_accum.v rtl/result_fifo.v rtl/sram_acc.v rtl/tag_delay.v" \
+	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_loader.v rtl/ssa_tile.v sim/fakeregfile_128x64.v" \
+	"ssa_ring ssa_feeder ssa_loader ssa_tile fakeregfile_128x64" \
+	rtl/tag_delay.v checks/proofs/engine_18.patch --tie scan_en=0 --reset-cycles $(RESET_CYCLES) $(ACCUM_RAMS) \
+	--window 48 --flushed u_tag_delay.line_q:5:3 $(ACCUM_QUALIFIED)
+
+# The loader's registers agree again within six cycles of a reset, so an induction of eight
+# cycles closes. The accumulator is cut, and its space flag (stall_next), a register that its
+# reset clears, is taken as low from the second cycle of a reset. The west tiles take a weight
+# field only from a valid word, so their data bits are compared only while the valid bit is high.
+PROOF_109_SIDES = "rtl/ssa_engine.v rtl/ssa_sequencer.v rtl/ssa_loader.v rtl/stream_skid.v rtl/sram_wgt.v" \
+	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_tile.v rtl/tag_delay.v rtl/ssa_accum.v sim/fakeram_256x64.v" \
+	"ssa_ring ssa_feeder ssa_tile tag_delay ssa_accum fakeram_256x64" rtl/ssa_engine.v
+PROOF_109_OPTIONS = --tie scan_en=0 --reset-cycles $(RESET_CYCLES) --window 6 --low-in-reset u_accum.stall_next \
+	--qualified 'gen_row[0].gen_side[0].u_tile.wgt_in:65:60' --qualified 'gen_row[0].gen_side[1].u_tile.wgt_in:65:60'
+PROOF_109 = $(RESET_PROOF_DIR)/engine_109 engine_109 $(PROOF_109_SIDES) checks/proofs/engine_109.patch $(PROOF_109_OPTIONS)
+
+.PHONY: check-reset-proofs check-reset-proof-18 check-reset-proof-109 check-reset-proofs-selftest
+
+check-reset-proofs:
+	@status=0; \
+	$(MAKE) --no-print-directory check-reset-proof-18 || status=1; \
+	$(MAKE) --no-print-directory check-reset-proof-109 || status=1; \
+	exit $$status
+
+check-reset-proof-18:
+	@PROOF_DEPTH=4 PROOF_TIMEOUT=3600 $(call reset_proof_run,$(PROOF_18))
+
+check-reset-proof-109:
+	@PROOF_DEPTH=8 $(call reset_proof_run,$(PROOF_109))
+
+# Bad inputs: with resets of 16 cycles the tag line still holds slots when the reset ends, and a
+# loader that never stalls runs on while the others are frozen. Both are searched by PDR, which
+# fails only on a real trace from the start, not on a step that an induction cannot close.
+reset_bad_case = if $(2) > $(RESET_PROOF_DIR)/selftest/$(1).log 2>&1; then \
+		echo "$(1): passed its bad input"; status=1; \
+	elif grep -q 'Assert failed' $(RESET_PROOF_DIR)/selftest/$(1)/prove.log; then \
+		echo "$(1): failed on its bad input, as it must: $$(grep -m 1 -o 'Assert failed.*' $(RESET_PROOF_DIR)/selftest/$(1)/prove.log | cut -c1-90)"; \
+	else \
+		echo "$(1): failed on its bad input, but not on an assertion"; tail -3 $(RESET_PROOF_DIR)/selftest/$(1).log; status=1; \
+	fi;
+
+check-reset-proofs-selftest:
+	@mkdir -p $(RESET_PROOF_DIR)/selftest; status=0; \
+	$(call reset_bad_case,engine_18_short,$(call reset_proof_run,$(RESET_PROOF_DIR)/selftest/engine_18_short engine_18 \
+		$(wordlist 3,100,$(subst --reset-cycles $(RESET_CYCLES),--reset-cycles 16,$(PROOF_18))))) \
+	$(call reset_bad_case,engine_109_never_stalls,$(call reset_proof_run,$(RESET_PROOF_DIR)/selftest/engine_109_never_stalls \
+		engine_109 $(PROOF_109_SIDES) checks/proofs/loader_never_stalls.patch $(PROOF_109_OPTIONS))) \
+	if [ $$status -eq 0 ]; then echo "check-reset-proofs-selftest: PASS"; else echo "check-reset-proofs-selftest: FAIL"; fi; exit $$status
