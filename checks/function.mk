@@ -91,8 +91,9 @@ check-mutant-proofs-selftest:
 # PROOFS OF THE RESET SURVIVORS
 # Engine mutants 18 (tag delay line not reset) and 109 (loader stall not masked by reset) run
 # beside the design from a start of zeros, with every core reset held for the specification's
-# 64 cycles. Modules that a mutant does not reach are cut at their pins. These proofs are long
-# and stay out of CI.
+# 64 cycles. Modules that a mutant does not reach are cut at their pins. Both stay out of CI.
+# make signoff runs the proof of 109, which closes in about three minutes. The proof of 18 had not
+# closed after 20 minutes of induction and runs only by hand.
 RESET_PROOF_DIR ?= $(CHECKS_F)/reset_proofs
 RESET_CYCLES ?= 64
 ACCUM_RAMS := $(foreach bank,0 1 2 3 4 5,--ram 'u_accum.bank_sram[$(bank)].u_sram.u_macro')
