@@ -10,7 +10,7 @@ PE_CHECK_PE ?= rtl/ssa_pe.v
 PE_CHECK_OUT ?= $(CHECKS_F)/pe_operands
 PE_COUNT := 384
 PE_CHECK_FILES = $(filter-out rtl/ssa_pe.v,$(RTL)) $(PE_CHECK_PE) $(sort $(wildcard sim/*.v)) \
-	model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv tb/ssa_engine_tb.sv tb/ssa_pe_checks.sv
+	model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv tb/ssa_backdoor_pkg.sv tb/ssa_engine_tb.sv tb/ssa_pe_checks.sv
 
 check-pe-operands:
 	@mkdir -p $(PE_CHECK_OUT); log=$(PE_CHECK_OUT)/sim.log; \
