@@ -102,6 +102,8 @@ ACCUM_RAMS := $(foreach bank,0 1 2 3 4 5,--ram 'u_accum.bank_sram[$(bank)].u_sra
 # mutant's line is compared stage by stage as zeros fill it during a reset, and the accumulator's
 # stage registers and read_q only while the valid bit that they travel with is high, because
 # phantom slots of the line load them during the reset.
+# The register files are cut with free read data (checks/proofs/fakeregfile_free.sv), because
+# their simulation model reads the bench's preload package, which synthesis cannot take.
 ACCUM_VALID_1 := stage1_end stage1_first stage1_last stage1_addr
 ACCUM_VALID_2 := stage2_end stage2_last stage2_addr read_q
 ACCUM_VALID_3 := stage3_end stage3_last stage3_addr stage3_total stage3_overflow
@@ -110,7 +112,7 @@ ACCUM_QUALIFIED := $(foreach stage,1 2 3,$(foreach register,$(ACCUM_VALID_$(stag
 
 PROOF_18 = $(RESET_PROOF_DIR)/engine_18 engine_18 \
 	"rtl/ssa_engine.v rtl/ssa_sequencer.v rtl/ssa_accum.v rtl/result_fifo.v rtl/sram_acc.v rtl/tag_delay.v" \
-	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_loader.v rtl/ssa_tile.v sim/fakeregfile_128x64.v" \
+	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_loader.v rtl/ssa_tile.v checks/proofs/fakeregfile_free.sv" \
 	"ssa_ring ssa_feeder ssa_loader ssa_tile fakeregfile_128x64" \
 	rtl/tag_delay.v checks/proofs/engine_18.patch --tie scan_en=0 --reset-cycles $(RESET_CYCLES) $(ACCUM_RAMS) \
 	--window 48 --flushed u_tag_delay.line_q:5:3 $(ACCUM_QUALIFIED)
