@@ -198,6 +198,11 @@ array only once that vector has started its group, so in that case the first pas
 streamed and resident sets alike. A host that must apply a configuration to a known group, and
 so writes the set before the vectors, sees that cost once per stream.
 
+Note that release 1.0.1 does not meet this statement for a resident set stored fewer than 28
+cycles before the first vector, which costs the lead plus 4 empty slots (4 to 28). With a stored
+streamed set, the bench also saw the first pass start without waiting for the load, and the 32
+slots fall between the first and the second group. The miss is open.
+
 An empty buffer, a late weight set or a pending group start never stalls the engine. The
 array then receives empty slots and keeps draining, so the results of every vector that has
 been accepted always appear without further input.
