@@ -299,8 +299,9 @@ says otherwise.
      - pass: mutant 18 with resets of 16 cycles differs at ``res_tvalid`` (PDR, 213 s), and a
        loader that never stalls differs in ``stall_q_loader`` after a reset (PDR, 27 s)
 
-The reset proofs take minutes to an hour, so they stay out of CI and ``make signoff``. The two
-invariant proofs and the PE check run in both.
+The reset proofs take minutes to an hour, so they stay out of CI. ``make signoff`` runs the
+proof of mutant 109, and the proof of mutant 18 runs only by hand. The two invariant proofs and
+the PE check run in CI and in ``make signoff``.
 
 Run time
 --------
@@ -387,6 +388,6 @@ What failed or was not run:
 
 - ``check-stored-sets`` fails on resident sets stored fewer than 28 cycles ahead (see
   Throughput), and is listed in ``signoff/pending``.
-- The sign-off command's gate simulation was not run on these sources, since it needs a full
-  build. The preload was run on the release build's final netlists in the simulator only.
-- The lock check had nothing to compare in this worktree, which has no locked copies beside it.
+- The sign-off command's gate simulation was not run on these sources here, since it needs a
+  full build. It passed at both levels on a build with the preload (20 of 20 items each,
+  ``runs/handoff_views.rst``) and in the release run (``runs/release_1_0_1.rst``).

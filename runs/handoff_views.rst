@@ -2,7 +2,7 @@ Hand-off views against sign-off
 ===============================
 
 The hand-off check failed at the engine's slow view (``act_tdata[47]`` setup, +12.6 ps over a
-bound of +12 ps). We rebuilt both levels in a worktree of commit e8d8af9 (``make LEVEL=ssa_tile
+bound of +12 ps). We rebuilt both levels from commit e8d8af9 (``make LEVEL=ssa_tile
 THREADS=4 handoff``, then the engine), read the two timers' paths side by side on the same
 netlist, SPEF and SDC, and changed the views stage and the check.
 

@@ -153,3 +153,21 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      -
      -
      - 105,728 die
+   * - ``ssa_tile``, ``make signoff`` of 9b23b50 (release 1.0.1)
+     - ``release_1_0_1.rst``
+     - SIGNOFF PASS, release PASS
+     - +12.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,058 die, 3,727 cells
+   * - ``ssa_engine``, ``make signoff`` of 9b23b50 (release 1.0.1)
+     - ``release_1_0_1.rst``
+     - SIGNOFF PASS, release PASS; project checks 15 passed, 2 failed
+     - +38.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 105,728 die, 10,106 cells
