@@ -278,10 +278,13 @@ says otherwise.
 - Mutant 18 is not proved. The mutant's tag line is compared stage by stage as zeros fill it
   (stage ``j`` from cycle ``j + 3`` of a reset), the accumulator's stage registers, ``read_q``
   and the stage 3 total only while the valid bit that they travel with is high, and the window is
-  48 cycles. An induction of 4 cycles on these rules was stopped at a limit of 20 minutes
-  without an answer (the make target allows an hour and was not run that long), and PDR on the
-  plain comparison ran 47 minutes, reached frame 133 and was stopped. The mutant therefore
-  stays a survivor. The analysis behind the rules is that the line is flushed with empty slots
+  48 cycles. An induction of 4 cycles on these rules was first stopped at a limit of 20 minutes
+  without an answer, and PDR on the plain comparison ran 47 minutes, reached frame 133 and was
+  stopped. Run to its end by ``make check-reset-proof-18`` on commit 98260df, the induction
+  ended after 21 minutes: the base case of 4 cycles passed, and the induction step failed on the
+  sequencer's ``active_valid_q`` and the tag line once the window had closed, from a state that
+  the base case does not reach. The proof is therefore undecided, and the mutant stays a
+  survivor. A deeper induction or stronger rules were not tried. The analysis behind the rules is that the line is flushed with empty slots
   after 41 of the 64 cycles, and that the phantom slots it carries into the accumulator during
   the reset change only ``read_q`` and the stage registers, which the first valid slot after the
   reset reloads before they are used.
@@ -294,7 +297,7 @@ says otherwise.
    * - ``check-reset-proof-109``
      - pass, 160 s (146 s when run again through make)
    * - ``check-reset-proof-18``
-     - fail: no answer within the time limit (see above)
+     - fail: undecided, the induction step failed after 21 minutes (see above)
    * - ``check-reset-proofs-selftest``
      - pass: mutant 18 with resets of 16 cycles differs at ``res_tvalid`` (PDR, 213 s), and a
        loader that never stalls differs in ``stall_q_loader`` after a reset (PDR, 27 s)

@@ -136,9 +136,11 @@ What failed or was not checked
 ------------------------------
 
 - ``check-stored-sets`` and ``check-handoff-all``, as above.
-- The proof of engine mutant 18 did not close and was not part of this run. Its target's bad
-  input was fixed after 9b23b50 (commit 98260df), since the register files' model now reads the
-  bench's preload package. ``make check-reset-proofs-selftest`` passed on that commit.
-- The grid analysis of the chip's feed points was not repeated on this build. It was made on the
-  release 1.0 build, whose grid is the same.
+- The proof of engine mutant 18 was not part of this run. Its target was fixed after 9b23b50
+  (commit 98260df), since the register files' model now reads the bench's preload package, and
+  ``make check-reset-proofs-selftest`` passed on that commit.
+- The proof of engine mutant 18, run to its end on 98260df, is undecided: the induction step
+  failed after 21 minutes (``runs/bench.rst``).
+- The grid analysis of the chip's feed points was repeated on this build after the run, and gave
+  the release 1.0 figures within 0.01% (``runs/ssa_engine_feed.rst``).
 - The DRC deck ran on a sample of each die's windows, as the command does at these sizes.

@@ -171,6 +171,22 @@ Reading the run
   0.035% of the limit, above the worst at 15 um, so a placement that was not tried may exceed it.
   The crossing figure covers every start, and is the one to design to.
 
+Release 1.0.1 build
+-------------------
+
+The same target ran on the ``make signoff`` build of commit 9b23b50 (release 1.0.1), whose grid
+is unchanged and whose engine power is 368.6 mW (``IR_FEED_OUT=build/ir_feed_rel101``). Every
+figure came within 0.01% of the release 1.0 run::
+
+    PASS signoff   VDD fed at its pins 1.213%, sign-off 1.212% (within 0.01)
+    PASS signoff   VSS fed at its pins 1.004%, sign-off 1.004% (within 0.01)
+    ---- pitch um  15: worst 2.610% on VDD (every 15 um, 7.5 um on), within 3%
+    ---- pitch um  20: worst 4.285% on VDD (every 20 um, 15 um on), over 3%
+    PASS pitch um  largest within 3% per rail with the tile's drop: 15 (20 gives 4.285% on VDD)
+    ---- crossings 3: worst 2.713% on VDD (crossing 1 in 3, from 2), within 3%
+    PASS crossings largest within 3% per rail with the tile's drop: 3 (4 gives 5.502% on VDD)
+    ir_feed: PASS
+
 What was not run
 ----------------
 
@@ -180,4 +196,4 @@ What was not run
   the pins figure scale with M9's resistance.
 - Placements other than those in the tables, the 1 in 5 step from any crossing but the first,
   and a different pitch for each rail.
-- Dynamic drop, and any build but release 1.0.
+- Dynamic drop.
