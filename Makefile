@@ -48,7 +48,8 @@ INPUTS_groute    := $(BUILD)/cts.odb $(LIB) $(SDC) $(SETUP) flow/lib/groute.tcl
 INPUTS_droute    := $(BUILD)/groute.odb $(LIB) $(SDC) $(SETUP) flow/lib/droute.tcl
 INPUTS_eco       := $(BUILD)/droute.odb $(LIB) $(SDC) $(SETUP) flow/lib/eco.tcl flow/$(LEVEL)/eco.tcl
 INPUTS_finish    := $(BUILD)/eco.odb $(LIB) $(SDC) $(SETUP) flow/lib/finish.tcl
-INPUTS_views     := $(BUILD)/finish.odb $(LIB) $(SDC) $(SETUP) flow/lib/views.tcl
+INPUTS_views     := $(BUILD)/finish.odb $(LIB) $(SDC) $(SETUP) flow/lib/views.tcl flow/lib/tables.tcl \
+                    flow/lib/constraint_tables.py
 INPUTS_gds       := $(BUILD)/finish.def flow/lib/merge_gds.py $(GDS_LEFS_$(LEVEL)) $(GDS_FILES_$(LEVEL))
 
 # CONTENT STAMPS

@@ -28,6 +28,11 @@ hook views
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 write_timing_model -corner $corner -library_name ${top}_$corner $build/${top}_$corner.lib
 
+# SETUP AND HOLD TABLES
+# The writer's setup and hold tables are replaced by the timer's own figures.
+source [file dirname [info script]]/tables.tcl
+retime_tables $build/${top}_$corner.lib
+
 # MACRO PERIODS
 # The written minimum_period covers the paths between this level's own registers and through its
 # macros' arcs, but not the paths inside a hardened block, which its own view states as a

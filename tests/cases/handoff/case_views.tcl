@@ -28,3 +28,5 @@ read_spef $cases/case_tile.spef
 source $::env(PNR_HOOKS)
 hook_views
 write_timing_model -library_name ssa_tile_SS $out/case_SS.lib
+source flow/lib/tables.tcl
+retime_tables $out/case_SS.lib
