@@ -187,21 +187,67 @@ cycle) in each of these cases:
 * passes of 32 to 128 vectors with a new streamed set for every pass, when the ``wgt`` stream
   delivers each set's 32 words at one word per cycle while the previous pass computes.
 
-These rates hold in steady state. When a stream starts from idle, a group can start only once
-one of its vectors is buffered, and the start takes two cycles to reach the loader, so the
-first group boundary of a stream that arrives just in time costs up to two empty slots. From
-then on the buffer runs that much ahead and no further slot is lost.
+These rates hold in steady state. A stream that starts from idle can lose empty slots once,
+at its first group boundary (after the last vector of its first group), and never more than
+32. No later boundary of the stream loses a slot while both input streams and the drain keep
+the full rate. The count follows from these rules of the schedule:
 
-A set that is already stored when the first vector of a stream arrives is shifted into the
-array only once that vector has started its group, so in that case the first pass waits for the
-32 cycles of the set's load, and the first group boundary costs 32 empty slots. This holds for
-streamed and resident sets alike. A host that must apply a configuration to a known group, and
-so writes the set before the vectors, sees that cost once per stream.
+* A vector is written into the activation buffer in the cycle after it is accepted, or a cycle
+  later when the bands read its bank in that cycle. Band 0 can issue it two cycles after the
+  write at the earliest, and only in a cycle of its bank.
+* The first pass of a group that starts a new configuration is scheduled while the
+  configuration is pending, without waiting for vectors. The first pass of a later group under
+  the same configuration is scheduled two cycles after one of the group's vectors is written.
+* From the cycle in which a pass is scheduled, its set goes into the array at one word per
+  cycle, in 32 cycles. A streamed set goes in word by word as it arrives, so it is complete in
+  the array in the cycle after its last word is accepted. Resident sets wait until all ``K``
+  are stored, so the first is complete in the array 33 cycles after the last of their words is
+  accepted.
+* A pass starts only once its set is complete in the array.
 
-Note that release 1.0.1 does not meet this statement for a resident set stored fewer than 28
-cycles before the first vector, which costs the lead plus 4 empty slots (4 to 28). With a stored
-streamed set, the bench also saw the first pass start without waiting for the load, and the 32
-slots fall between the first and the second group. The miss is open.
+The second group's first vector therefore starts at the earliest 34 cycles after its write,
+while the first group runs at one vector per cycle from the start of its first pass. The first
+group boundary costs 32 slots less the cycles for which the first pass waited for its set after
+it could have started, and nothing when that wait was 32 cycles or more. The wait is always
+even, because both of its ends fall in cycles of the first vector's bank. Once the boundary has
+passed, the buffer is at least 32 vectors ahead of band 0, which covers the load of every later
+set.
+
+For a stream that starts under a new configuration, the wait follows from the lead ``d``, the
+number of cycles from the acceptance of the last word of the first pass's set (resident: of the
+last of the ``K`` sets) to the acceptance of the first vector. The lead is negative when the
+vector comes first. ``b`` is 1 when the buffer writes the first vector a cycle late, and 0
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start of the stream
+     - empty slots at the first group boundary
+   * - new configuration, streamed sets
+     - :math:`2\lfloor (d + 34 + b)/2 \rfloor`, limited to 0 to 32
+   * - new configuration, resident sets
+     - :math:`2\lfloor (d + 2 + b)/2 \rfloor`, limited to 0 to 32
+   * - configuration already in effect, with the sets stored or arriving with the vectors
+     - 0, and the first pass waits the 32 cycles of its load instead
+
+The first two rows assume that the update reached the core before the first word of the
+stream's sets, and that the engine was idle. ``b`` can be seen at the port. When the second
+vector is offered in the cycle after the first is accepted, ``act_tready`` is low two cycles
+after that acceptance exactly when ``b`` is 1. Some common starts:
+
+* A streamed set stored before the first vector (``d`` of -2 or more) costs 32 slots, because
+  the set is already in the array when the vector arrives and the first pass does not wait.
+* A streamed set whose first word is accepted in the same cycle as the first vector (``d`` =
+  -31) costs 2 slots, or 4 when ``b`` is 1.
+* A resident set costs ``d`` + 2 slots for an even lead from 0 to 30, ``d`` + 1 for an odd lead
+  from 1 to 29, or ``d`` + 3 when ``b`` is 1, and 32 from a lead of 30 on. The resident load
+  starts only once the sets are stored, so a shorter lead holds the first pass for longer and
+  leaves fewer slots to the boundary.
+
+A host can plan with at most 32 empty slots per stream, all at the first group boundary. A host
+that must apply a configuration to a known group, and so writes the sets before the vectors,
+pays that cost once per stream.
 
 An empty buffer, a late weight set or a pending group start never stalls the engine. The
 array then receives empty slots and keeps draining, so the results of every vector that has
