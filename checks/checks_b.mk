@@ -84,15 +84,15 @@ check-xprop-reset: $(CELL_MODELS)
 	( $(call xprop_run,netlist,$(XPROP_NETLIST_FILES)) ) || status=1; exit $$status
 
 # BENCH RUNS OUTSIDE THE SIGN-OFF BENCH
-# saturate_ports takes about 134,000 cycles, and stored_sets fails on a listed miss, which would
-# stop the sign-off command's mutant check. Both run on the RTL.
+# saturate_ports takes about 134,000 cycles, and stored_sets about 59,000 over 74 stream starts,
+# which every gate run and mutant of the sign-off command would repeat. Both run on the RTL.
 BENCH_RUN_FILES ?= tb/ssa_backdoor_pkg.sv model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv \
 	$(sort $(wildcard sim/*.v)) $(sort $(wildcard rtl/*.v)) tb/ssa_engine_tb.sv
 
 # $(call bench_run,TEST) passes only with exit 0, a BENCH PASS line and no BENCH FAIL line.
 bench_run = folder=$(CHECKS_B)/bench_$(1); mkdir -p $$folder; \
 	$(call check_sim,ssa_engine_tb,$(BENCH_SIM_OPTIONS) -I tb $(BENCH_RUN_FILES) +test=$(1) +period_ns=0.709,$$folder/sim.log); code=$$?; \
-	grep -h -e '^ERROR' -e '^BENCH' -e 'empty slots at the first' -e '^saturated' $$folder/sim.log | sed 's/^/$(1) /'; \
+	grep -h -e '^ERROR' -e '^BENCH' -e 'empty slots at the first' -e '^odd leads' -e '^saturated' $$folder/sim.log | sed 's/^/$(1) /'; \
 	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$folder/sim.log && ! grep -q '^BENCH FAIL' $$folder/sim.log; then \
 		echo "bench_run $(1): PASS"; \
 	else \
@@ -129,8 +129,14 @@ check-equiv:
 SELFTEST_B := $(CHECKS_B)/selftest
 CASE_LIBS_B = $(call equiv_list,ssa_tile,libs)
 
-# The bench runs take the reset check's engine stand-in, which never sends a result.
+# The saturation run takes the reset check's engine stand-in, which never sends a result.
 BENCH_CASE_FILES := tb/ssa_backdoor_pkg.sv model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv $(CHECK_CASES_B)/xprop_engine.v tb/ssa_engine_tb.sv
+
+# The stored-set run takes a sequencer that holds the first group of a new configuration until
+# one of its vectors is buffered. Its results stay exact, but a stored set then costs no slot at
+# the first group boundary.
+STORED_SETS_CASE := $(SELFTEST_B)/stored_sets
+STORED_SETS_CASE_FILES = $(subst rtl/ssa_sequencer.v,$(STORED_SETS_CASE)/ssa_sequencer.v,$(BENCH_RUN_FILES))
 
 selftest_case = if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(1) CHECKS_B=$(SELFTEST_B) $(2) > $(SELFTEST_B)/$(1).log 2>&1; then \
 		echo "$(1): passed its bad input"; status=1; \
@@ -151,7 +157,10 @@ check-selftest-b:
 	$(call selftest_case,check-scan-shift,SCAN_LEVELS=ssa_tile SCAN_NETLISTS_ssa_tile=$(CHECK_CASES_B)/scan_tile.v,scan_shift: FAIL) \
 	$(call selftest_case,check-xprop-reset,XPROP_FILES=$(CHECK_CASES_B)/xprop_engine.v,xprop_reset: FAIL) \
 	$(call selftest_case,check-saturate-ports,'BENCH_RUN_FILES=$(BENCH_CASE_FILES)',saturate_ports BENCH FAIL) \
-	$(call selftest_case,check-stored-sets,'BENCH_RUN_FILES=$(BENCH_CASE_FILES)',stored_sets BENCH FAIL) \
+	mkdir -p $(STORED_SETS_CASE); \
+	patch -s -o $$(realpath $(STORED_SETS_CASE))/ssa_sequencer.v rtl/ssa_sequencer.v \
+		$(CHECK_CASES_B)/stored_sets_schedule.patch || status=1; \
+	$(call selftest_case,check-stored-sets,'BENCH_RUN_FILES=$(STORED_SETS_CASE_FILES)',stored_sets ERROR .*empty slots at the first group boundary) \
 	$(call selftest_case,check-equiv,EQUIV_LEVELS=equiv_case EQUIV_CLOCKS_equiv_case=clk \
 		EQUIV_NETLIST_equiv_case=$(CHECK_CASES_B)/equiv_net.v EQUIV_RTL_equiv_case=$(CHECK_CASES_B)/equiv_rtl.v \
 		EQUIV_BOXES_equiv_case= 'EQUIV_LIBS_equiv_case=$(CASE_LIBS_B)',equiv equiv_case: NOT-EQUIVALENT) \

@@ -163,6 +163,15 @@ module ssa_engine_tb;
   longint wgt_low_cycles = 0;
   longint fill_checks = 0;
 
+  // STREAM STARTUP
+  longint set_end_cycles[$];       // last word of each set since start_stream
+  longint stream_words = 0;
+  longint first_vector_cycle = -1;
+  bit vector_follows = 0;          // the second vector was taken in the next cycle
+  int bank_wait = -1;              // act_tready low two cycles after the first vector
+  longint startup_lead = 0;
+  longint bank_wait_seen[2] = '{0, 0};
+
   // HANDSHAKE HISTORY
   bit reset_prev = 0;
   bit reset_prev2 = 0;
@@ -264,6 +273,21 @@ module ssa_engine_tb;
       act_low_cycles++;
     if (wgt_tvalid && !wgt_tready && !reset_edge)
       wgt_low_cycles++;
+
+    // stream startup
+    if (wgt_fire && !reset_edge) begin
+      stream_words++;
+      if (stream_words % SET_WORDS == 0)
+        set_end_cycles.push_back(cycle);
+    end
+    if (act_fire && !reset_edge) begin
+      if (first_vector_cycle < 0)
+        first_vector_cycle = cycle;
+      else if (cycle == first_vector_cycle + 1)
+        vector_follows = 1;
+    end
+    if (first_vector_cycle >= 0 && cycle == first_vector_cycle + 2 && vector_follows)
+      bank_wait = !act_tready;
 
     if (reset_edge && !reset_prev) begin
       model.reset();
@@ -666,20 +690,73 @@ module ssa_engine_tb;
                      what, measure_beats, measure_last - measure_first + 1));
   endtask
 
-  // A stream that starts from idle runs at one vector per cycle, less first_least
-  // to first_most empty slots at its first group boundary. The rate counts the
-  // vectors consumed from the first result of the stream to its last, so that
-  // boundary is in it.
-  task automatic measure_stream(string figure, int n, int passes, int groups,
-                                int first_least = 0, int first_most = 2, bit figure_line = 1);
+  // The stream's sets and vectors are queued after this call, while the weight
+  // stream is idle.
+  function automatic void start_stream();
+    set_end_cycles.delete();
+    stream_words = 0;
+    first_vector_cycle = -1;
+    vector_follows = 0;
+    bank_wait = -1;
+  endfunction
+
+  // Empty slots at the first group boundary of a stream that starts under a new
+  // configuration, for a lead in cycles from the last word of the set to the
+  // first vector, and a first vector that waited for its bank or not.
+  function automatic int startup_slots(int sets, longint lead, int waited);
+    longint slots;
+    slots = lead + (sets == 0 ? 34 : 2) + waited;
+    if (slots <= 0)
+      return 0;
+    slots = slots - slots % 2;
+    return slots > 32 ? 32 : int'(slots);
+  endfunction
+
+  // The lead counts from the first set of a streamed configuration and from the
+  // last of the resident sets. A stream under the configuration in effect loses
+  // no slot.
+  function automatic int expected_startup(string figure, int sets, bit update);
+    int set_index;
+    int low;
+    int high;
+    startup_lead = 0;
+    if (!update)
+      return 0;
+    set_index = sets == 0 ? 0 : sets - 1;
+    if (first_vector_cycle < 0 || set_end_cycles.size() <= set_index) begin
+      fail($sformatf("bench: %s: no set or no vector seen since start_stream", figure));
+      return -1;
+    end
+    startup_lead = first_vector_cycle - set_end_cycles[set_index];
+    low = startup_slots(sets, startup_lead, 0);
+    high = startup_slots(sets, startup_lead, 1);
+    if (low == high)
+      return low;
+    if (bank_wait < 0) begin
+      fail($sformatf("bench: %s: the figure depends on the first vector's bank wait, which was not seen", figure));
+      return -1;
+    end
+    bank_wait_seen[bank_wait]++;
+    return bank_wait ? high : low;
+  endfunction
+
+  // A stream that starts from idle runs at one vector per cycle, less the startup
+  // cost at its first group boundary. The rate counts the vectors consumed from
+  // the first result of the stream to its last, so that boundary is in it.
+  task automatic measure_stream(string figure, int n, int passes, int groups, int sets,
+                                bit update = 1, bit figure_line = 1);
     longint consumed;
     longint span;
     longint lost;
     longint first_lost;
+    int expected;
+    string start_text;
     real rate;
     start_window();
     wait_settled();
     measure = 0;
+    expected = expected_startup(figure, sets, update);
+    start_text = update ? $sformatf("lead %0d, bank wait %0d", startup_lead, bank_wait) : "no update";
     if (window_cycles.size() != n * groups) begin
       fail($sformatf("%s: %0d result beats, expected %0d", figure, window_cycles.size(), n * groups));
       return;
@@ -694,9 +771,9 @@ module ssa_engine_tb;
       lost = window_cycles[g * n] - window_cycles[g * n - 1] - 1 - (passes - 1) * n;
       if (g == 1)
         first_lost = lost;
-      if (g == 1 && (lost < first_least || lost > first_most))
-        fail($sformatf("%s: %0d empty slots at the first group boundary, %0d to %0d allowed",
-                       figure, lost, first_least, first_most));
+      if (g == 1 && lost != expected)
+        fail($sformatf("%s: %0d empty slots at the first group boundary, %0d expected (%s)",
+                       figure, lost, expected, start_text));
       if (g > 1 && lost != 0)
         fail($sformatf("%s: %0d empty slots before group %0d", figure, lost, g));
     end
@@ -705,8 +782,8 @@ module ssa_engine_tb;
     rate = 384.0 * real'(consumed) / real'(span);
     if (figure_line)
       $display("FIGURE %s %0.2f", figure, rate);
-    $display("%s: %0d vectors over %0d cycles, %0d empty slots at the first group boundary, %0.2f promised at least",
-             figure, consumed, span, first_lost, 384.0 * real'(consumed) / real'(consumed + first_most));
+    $display("%s: %0d vectors over %0d cycles, %0d empty slots at the first group boundary, %0d expected (%s)",
+             figure, consumed, span, first_lost, expected, start_text);
   endtask
 
   // ACCUMULATOR BACKDOOR

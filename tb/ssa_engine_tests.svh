@@ -7,8 +7,8 @@ task automatic test_workload();
   power_up_reset();
   configure(encode_config(32, 1, 0), 0);
 
-  // A stream that starts from idle may lose up to two slots at its first
-  // group boundary, so the window opens with the second group's results.
+  // A stream that starts from idle may lose slots at its first group
+  // boundary, so the window opens with the second group's results.
   stream_groups(24, 32, 1);
   wait_groups(groups_seen + 1);
   start_window();
@@ -41,16 +41,16 @@ task automatic test_throughput();
   power_up_reset();
 
   configure(encode_config(128, 1, 0));
+  start_stream();
   stream_groups(6, 128, 1);
-  measure_stream("macs_per_cycle_n128_streamed", 128, 1, 6);
+  measure_stream("macs_per_cycle_n128_streamed", 128, 1, 6, 0);
 
   configure(encode_config(128, 2, 2));
+  start_stream();
   resident_groups(128, 2, 2, 4, 0);
-  measure_stream("macs_per_cycle_n128_resident", 128, 2, 4);
+  measure_stream("macs_per_cycle_n128_resident", 128, 2, 4, 2);
 
-  // Sets stored before the first vector. A resident set stored fewer than 28
-  // cycles ahead costs fewer slots than the interface specification states, so
-  // its sets get 64 cycles here, and the stored_sets run holds the short leads.
+  // sets stored before the first vector
   stored_stream("n128_streamed_stored", 128, 1, 0, 4, 8);
   stored_stream("n128_resident_stored", 128, 2, 2, 4, 64);
   stored_stream("n32_streamed_stored", 32, 1, 0, 6, 8);
@@ -58,31 +58,83 @@ task automatic test_throughput();
   check_status("end of throughput");
 endtask
 
-// Every set of the stream is written into the store, and its first vector is
-// offered lead cycles after the last word was taken. The first group boundary
-// must then cost exactly 32 empty slots.
+// Every set of the stream is written into the store under a new configuration,
+// and the first vector is taken lead cycles after the last word. Words are
+// taken one a cycle, so for a lead under 2 the vectors are queued while the
+// last words still wait.
 task automatic stored_stream(string name, int n, int passes, int sets, int groups, int lead);
   configure(encode_config(n, passes, sets));
   plan_groups(groups);
+  start_stream();
   queue_random_sets(sets > 0 ? sets : groups * passes);
-  while (stimulus.wgt_queue.size() != 0 || wgt_tvalid)
+  while (stimulus.wgt_queue.size() > (lead < 2 ? 2 - lead : 0) || (lead >= 2 && wgt_tvalid))
     @(negedge clk);
-  wait_cycles(lead);
+  wait_cycles(lead > 2 ? lead - 2 : 0);
   queue_passes(groups * passes, n);
-  measure_stream(name, n, passes, groups, 32, 32, 0);
+  measure_stream(name, n, passes, groups, sets, 1, 0);
+  if (first_vector_cycle - set_end_cycles[$] != lead)
+    fail($sformatf("bench: %s: first vector taken %0d cycles after the last word", name,
+                   first_vector_cycle - set_end_cycles[$]));
+endtask
+
+// A new streamed configuration whose first vector is taken offset cycles after
+// the first word of its first set, with each set sent ahead of its pass.
+task automatic arriving_stream(string name, int offset);
+  configure(encode_config(32, 1, 0));
+  plan_groups(4);
+  start_stream();
+  for (int p = 0; p < 4; p++) begin
+    queue_set(SET_RANDOM, TLAST_GOOD, p == 0 && offset < 0 ? -offset : 0);
+    for (int v = 0; v < 32; v++)
+      queue_vector(stimulus.random_vector(), v == 31, p == 0 && v == 0 && offset > 0 ? offset : 0);
+  end
+  measure_stream(name, 32, 1, 4, 0, 1, 0);
+  if (first_vector_cycle - (set_end_cycles[0] - (SET_WORDS - 1)) != offset)
+    fail($sformatf("bench: %s: first vector taken %0d cycles after the first word", name,
+                   first_vector_cycle - (set_end_cycles[0] - (SET_WORDS - 1))));
 endtask
 
 // STORED SETS AT EVERY LEAD
-// Streamed and resident sets stored 0 to 32 cycles before the first vector.
-// The run is outside the sign-off bench because resident sets stored fewer
-// than 28 cycles ahead fail here.
+// Streamed and resident sets stored 0 to 32 cycles before the first vector,
+// streamed sets that arrive with the vectors, and streams that resume under
+// the configuration in effect.
 task automatic test_stored_sets();
-  cycle_limit = 60000;
+  cycle_limit = 80000;
   power_up_reset();
-  for (int lead = 0; lead <= 32; lead += 4) begin
+  for (int lead = 0; lead <= 32; lead++) begin
     stored_stream($sformatf("streamed, lead %0d", lead), 32, 1, 0, 3, lead);
     stored_stream($sformatf("resident, lead %0d", lead), 32, 1, 1, 3, lead);
   end
+
+  // resident set kept from the last lead
+  plan_groups(3);
+  start_stream();
+  queue_passes(3, 32);
+  measure_stream("resident, resumed", 32, 1, 3, 1, 0, 0);
+
+  for (int offset = -2; offset <= 2; offset++)
+    arriving_stream($sformatf("streamed, first vector %0d cycles from the first word", offset), offset);
+
+  // streamed configuration kept from the arriving streams
+  plan_groups(3);
+  start_stream();
+  queue_random_sets(3);
+  wait_cycles(140);
+  queue_passes(3, 32);
+  measure_stream("streamed, resumed with stored sets", 32, 1, 3, 0, 0, 0);
+  plan_groups(3);
+  start_stream();
+  for (int p = 0; p < 3; p++) begin
+    queue_set(SET_RANDOM);
+    queue_pass(32);
+  end
+  measure_stream("streamed, resumed with arriving sets", 32, 1, 3, 0, 0, 0);
+
+  // Odd leads give one of two counts, so both must have been seen.
+  $display("odd leads with the first vector written at once %0d, a cycle late %0d",
+           bank_wait_seen[0], bank_wait_seen[1]);
+  if (bank_wait_seen[0] == 0 || bank_wait_seen[1] == 0)
+    fail("stored sets: an odd lead was not seen with and without the first vector's bank wait");
   check_status("end of stored sets");
 endtask
 
