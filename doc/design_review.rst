@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given
 only the requirements and the plan. Each finding below comes with the case that fails, and
 the plan was fixed before the RTL was written. A second round of cases, found by reading the
-plan and the requirements without running anything, is in the lower table (S1 to S5). Each
-row names the testbench run (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that
+plan and the requirements without running anything, is in the lower table (S1 to S5). S6 was
+raised later by a failing run of the release 1.0.1 build. Each row names the testbench run (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that
 covers it.
 
 First round
@@ -146,3 +146,16 @@ Second round
        pins, and the IR sum of both levels is checked against 3%.
      - The engine's sign-off run takes each tile's power from the tile's own run;
        ``make check-ir`` sums both levels per rail (``runs/ssa_engine_signoff.rst``).
+   * - S6
+     - A resident set stored 0 to 24 cycles before the first vector cost 4 to 28 empty slots at
+       the first group boundary, where the interface specification stated 32 for every stored
+       set (``make check-stored-sets`` of the release 1.0.1 build, commit 9b23b50). The results
+       were exact.
+     - minor
+     - The startup cost is a performance statement, not function: a host relies on which
+       configuration and set each group uses. The design loses fewer slots than was stated, so
+       the specification was corrected to the schedule's rules (*Throughput*) and the RTL was
+       not changed.
+     - ``make check-stored-sets`` (``stored_sets``: every lead from 0 to 32 cycles in both modes,
+       streamed sets arriving with the vectors, resumed streams), passing at commit 4110d94
+       (``runs/stored_sets.rst``).

@@ -66,6 +66,9 @@ not changed here. The run fails, so it stays out of the sign-off bench, whose mu
 every run to pass. It runs in ``make signoff`` as ``check-stored-sets`` and is listed in
 ``signoff/pending``.
 
+The specification was later corrected to the design's schedule, and the run now asserts the
+exact count at every lead and passes (``stored_sets.rst``).
+
 Saturation
 ----------
 
@@ -389,8 +392,8 @@ simulator's evaluations by 19% in the eight shorter runs but hardly moved the to
 
 What failed or was not run:
 
-- ``check-stored-sets`` fails on resident sets stored fewer than 28 cycles ahead (see
-  Throughput), and is listed in ``signoff/pending``.
+- ``check-stored-sets`` failed on resident sets stored fewer than 28 cycles ahead (see
+  Throughput). It passes since the specification was corrected (``stored_sets.rst``).
 - The sign-off command's gate simulation was not run on these sources here, since it needs a
   full build. It passed at both levels on a build with the preload (20 of 20 items each,
   ``runs/handoff_views.rst``) and in the release run (``runs/release_1_0_1.rst``).

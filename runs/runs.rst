@@ -171,3 +171,12 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 0
      - 0
      - 105,728 die, 10,106 cells
+   * - ``ssa_engine`` bench, stream startup at every lead (``make check-stored-sets`` of 4110d94)
+     - ``stored_sets.rst``
+     - bench run on the RTL, PASS
+     -
+     -
+     -
+     -
+     -
+     -
