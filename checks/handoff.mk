@@ -6,13 +6,15 @@ HANDOFF_WORK ?= build/checks_handoff/$(LEVEL)
 HANDOFF_PARTS ?= sdc liberty lef
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNER ?= SS
+HANDOFF_TRANSITION ?= 20
 HANDOFF_CASES := tests/cases/handoff
 
 .PHONY: check-handoff check-handoff-all check-handoff-selftest handoff-cases
 
 check-handoff:
 	@python3 checks/handoff.py --level $(LEVEL) --dir $(HANDOFF_DIR) --tile-dir $(HANDOFF_TILE_DIR) \
-		--work $(HANDOFF_WORK) --sta "$(FLAT_STA)" --parts "$(HANDOFF_PARTS)" --modes "$(HANDOFF_MODES)" --corner $(HANDOFF_CORNER)
+		--work $(HANDOFF_WORK) --sta "$(FLAT_STA)" --parts "$(HANDOFF_PARTS)" --modes "$(HANDOFF_MODES)" --corner $(HANDOFF_CORNER) \
+		--transition $(HANDOFF_TRANSITION)
 
 # SELF-TEST ON BAD INPUTS
 # Each case is a small tile whose hand-off folder holds one bad file among good ones, and the
