@@ -31,7 +31,8 @@ lies in ``build/ssa_tile/handoff/`` and is needed only for flat timing across th
    * - ``ssa_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing views, each written alone in its session from the functional SDC without
        ``set_driving_cell``, so that no arc carries a port driver's delay, and with each input of
-       a gate timed alone, as the sign-off timer does
+       a gate timed alone, as the sign-off timer does. Every setup and hold table is timed again
+       by the layout tool's timer at the table's own points.
    * - ``final.v``
      - the final netlist, with ``ssa_tile`` and the SRAMs as instances
    * - ``ssa_engine_SS.spef``, ``ssa_engine_FF.spef``
@@ -59,6 +60,19 @@ The layout tool times two inputs of one gate that carry the same signal as switc
 and the sign-off timer times each input alone. The views stage turns that off, because it read
 up to 5.8 ps a gate slower on the tile's ``psum_in`` adders and the engine's ``act_`` skids, and
 up to 17 ps more hold on ``psum_in``, none of which sign-off sees.
+
+The writer's setup and hold tables are not used as written. The views stage times each of them
+again at every point of its grid (eight clock transitions by eight data transitions), with the
+same data transition at every input, input delay 0, no uncertainty and the SDC's derates, and
+writes the timer's figures into the table. The writer went wrong in two ways:
+
+- It times a full adder's carry output to sum output arc (``CON`` to ``SN``), which the kit gives
+  between two outputs under state conditions only, later than the timer does. The tile's
+  ``psum_in`` hold arcs, which run through those arcs, came out up to 7.3 ps optimistic.
+- It times each input with every other input at the largest transition of the grid (320 ps).
+  The timer takes the worst slew at a gate's output from any of its inputs, and a register's
+  setup is looked up at that slew. A register behind a gate that shares an input with another
+  port then reads a later setup (2.3 ps on the self-test's case tile).
 
 The writer takes the ``minimum_period`` of a clock port from the paths between the level's own
 registers, and leaves out the paths inside a hardened block. At the engine that gave 671.4 ps at
@@ -416,8 +430,8 @@ hand-off folder and fails unless all of these hold:
 The bound is the same either way, 2 ps at the tile and 4 ps at the engine. It comes from these
 sources:
 
-- The check's input transition (20 ps) is a point of every slew axis that the writer uses, so
-  input arcs need no interpolation.
+- The check's input transition (20 ps) is a point of every slew axis of the views, so input
+  arcs need no interpolation. ``HANDOFF_TRANSITION`` moves it off the grid for a run by hand.
 - The check's load (5.76 fF) is a point of the writer's load axis, but the writer drops points
   where it judges the line between their neighbours close enough, and keeps as few as 2.88 and
   46.08 fF. Across that gap, linear interpolation of the kit's port buffers (``BUFx2``, ``BUFx3``,
@@ -469,22 +483,21 @@ positive values pessimistic.
      - not run
      - not run
 
-The tile's ``psum_in`` hold arcs are up to 7.3 ps optimistic. The worst paths run from the port
-through a full adder's carry output (``CON``) into its sum output (``SN``), an arc between two
-outputs that the kit gives under state conditions only. The layout tool's timer and OpenSTA both
-read 61.4 ps of hold on ``psum_in[78]`` (rising), and the writer gives 54.1 ps on the same
-netlist and SPEF, with or without joint inputs. With the ``CON`` to ``SN`` arcs disabled, flat
-timing reads 52.3 ps and the writer 52.3 ps, so the writer takes those arcs but times them later
-than the timer. No option of the writer changes it. The miss is listed as open. At the top, the
-boundary between tiles is also timed flat by ``make check-flat-timing``, which reads hold there.
+Before the views stage timed the tables again, the writer's own tables put the tile's
+``psum_in`` hold arcs up to 7.3 ps optimistic at SS (``psum_in[78]``: 54.1 ps against 61.4 ps
+flat), through the full adders' ``CON`` to ``SN`` arcs described under Views. The new tables
+differ from the writer's by up to 7.33 ps there, and within 1 ps on every setup table of the
+tile (``runs/handoff_tables.rst``). At the top, the boundary between tiles is also timed flat by
+``make check-flat-timing``, which reads hold there.
 
 What was not checked
 --------------------
 
 - Pulse widths and the clock tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``) were
-  not compared with flat timing, and no arc was compared at a transition or load other than the
-  check's one point.
-- The case tile of the self-test reads its falling setup arcs 2.1 ps over flat timing with no
-  interpolation involved, just over the tile's bound. The cause was not found.
+  not compared with flat timing. Input arcs were compared off the grid only at the tile's SS
+  corner, by hand (30 and 60 ps, within +0.6 ps), and output arcs only at the check's one load.
+- Every input takes the same transition at each point of a table. A port whose neighbours on a
+  shared gate see much slower edges reads its setup later in flat timing than in the view (2.3 ps
+  on the self-test's case tile with one input at 320 ps).
 - The LEF was not compared with the GDS, and the abstract holds no antenna figures (the kit's
   technology LEF has no antenna rules).
