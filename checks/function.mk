@@ -91,17 +91,20 @@ check-mutant-proofs-selftest:
 # PROOFS OF THE RESET SURVIVORS
 # Engine mutants 18 (tag delay line not reset) and 109 (loader stall not masked by reset) run
 # beside the design from a start of zeros, with every core reset held for the specification's
-# 64 cycles. Modules that a mutant does not reach are cut at their pins. Both stay out of CI.
-# make signoff runs the proof of 109, which closes in about three minutes. The proof of 18 had not
-# closed after 20 minutes of induction and runs only by hand.
+# 64 cycles. Modules that a mutant does not reach are cut at their pins. Both stay out of CI, and
+# make signoff runs both (about six minutes for 18 and three for 109).
 RESET_PROOF_DIR ?= $(CHECKS_F)/reset_proofs
 RESET_CYCLES ?= 64
 ACCUM_RAMS := $(foreach bank,0 1 2 3 4 5,--ram 'u_accum.bank_sram[$(bank)].u_sram.u_macro')
 
 # The tag line reaches the accumulator, which is kept whole with its register files cut. The
-# mutant's line is compared stage by stage as zeros fill it during a reset, and the accumulator's
-# stage registers and read_q only while the valid bit that they travel with is high, because
-# phantom slots of the line load them during the reset.
+# mutant's line is compared stage by stage as zeros fill it during a reset (stage j from cycle
+# j + 3), and the accumulator's stage registers, read_q and the stage 3 total only while the valid
+# bit that they travel with is high, because phantom slots of the line load them during the
+# reset. Every other register is compared in every cycle, so a two-cycle induction closes.
+# A stall can hold a valid slot in stage 1 for any number of cycles, so no induction depth shows
+# that read_q is reloaded before that slot adds to it. The invariant states it instead: a stage 1
+# slot that adds to a stored sum has its read pending or caught.
 # The register files are cut with free read data (checks/proofs/fakeregfile_free.sv), because
 # their simulation model reads the bench's preload package, which synthesis cannot take.
 ACCUM_VALID_1 := stage1_end stage1_first stage1_last stage1_addr
@@ -115,7 +118,8 @@ PROOF_18 = $(RESET_PROOF_DIR)/engine_18 engine_18 \
 	"rtl/ssa_ring.v rtl/ssa_feeder.v rtl/ssa_loader.v rtl/ssa_tile.v checks/proofs/fakeregfile_free.sv" \
 	"ssa_ring ssa_feeder ssa_loader ssa_tile fakeregfile_128x64" \
 	rtl/tag_delay.v checks/proofs/engine_18.patch --tie scan_en=0 --reset-cycles $(RESET_CYCLES) $(ACCUM_RAMS) \
-	--window 48 --flushed u_tag_delay.line_q:5:3 $(ACCUM_QUALIFIED)
+	--window 48 --window-scope flushed --flushed u_tag_delay.line_q:5:3 $(ACCUM_QUALIFIED) \
+	--invariant 'u_accum.stage1_valid && !u_accum.stage1_first -> u_accum.read_pending_q || u_accum.catch_full_q'
 
 # The loader's registers agree again within six cycles of a reset, so an induction of eight
 # cycles closes. The accumulator is cut, and its space flag (stall_next), a register that its
@@ -137,7 +141,7 @@ check-reset-proofs:
 	exit $$status
 
 check-reset-proof-18:
-	@PROOF_DEPTH=4 PROOF_TIMEOUT=3600 $(call reset_proof_run,$(PROOF_18))
+	@PROOF_DEPTH=2 $(call reset_proof_run,$(PROOF_18))
 
 check-reset-proof-109:
 	@PROOF_DEPTH=8 $(call reset_proof_run,$(PROOF_109))

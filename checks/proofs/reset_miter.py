@@ -7,6 +7,10 @@ reset is driven by a stretcher that holds every assertion for at least the minim
 """
 import argparse
 import json
+import re
+
+# A register in an invariant is named by its hierarchical path, which always holds a dot.
+REGISTER_NAME = re.compile(r"[A-Za-z_]\w*(?:\.[A-Za-z_]\w*)+")
 
 
 def ports_of(path, top):
@@ -45,6 +49,10 @@ def main():
     parser.add_argument("--flushed", action="append", default=[],
                         help="REGISTER:STAGE_BITS:DELAY, a delay line whose stage j is compared from "
                              "cycle j + DELAY of a reset on, and whole outside the window")
+    parser.add_argument("--window-scope", choices=("all", "flushed"), default="all",
+                        help="registers that may differ within the window: all, or only the flushed lines")
+    parser.add_argument("--invariant", action="append", default=[],
+                        help="CONDITION -> CLAIM, Verilog over REGISTER names, asserted on both sides")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -63,7 +71,8 @@ def main():
     ram_pins = {prefix + "." + pin for prefix in rams for pin in ("ren_in", "raddr_in", "wen_in", "waddr_in", "wdata_in")}
 
     # Registers exposed as outputs are compared outside the window, which lets an induction
-    # of a few cycles close over the reset.
+    # of a few cycles close over the reset. With the window scope flushed, only the flushed lines
+    # may differ within the window, and every other register is compared in every cycle.
     state = set()
     registers = set()
     if args.state:
@@ -79,6 +88,15 @@ def main():
     for name in list(equal_when) + list(equal_when.values()) + list(flushed):
         if name not in state:
             raise SystemExit(f"reset_miter: no register {name}, or no window")
+
+    invariants = []
+    for item in args.invariant:
+        if item.count("->") != 1:
+            raise SystemExit(f"reset_miter: no single '->' in invariant {item}")
+        for name in REGISTER_NAME.findall(item):
+            if name not in registers:
+                raise SystemExit(f"reset_miter: no register {name} in invariant {item}")
+        invariants.append([part.strip() for part in item.split("->")])
 
     for name in list(ties) + list(qualified) + sorted(ram_data | ram_pins):
         if name not in design:
@@ -168,6 +186,16 @@ def main():
         reset_register = local(args.reset_register)
         lines.append(f"    assert (reset_age <= 8'd{args.window});")
         lines.append(f"    assert (design_{reset_register} == (reset_age != 8'd0));")
+        lines.append(f"    if (reset_age == 8'd0)")
+        lines.append(f"      assert (reset_left == 0 || reset_left == {args.reset_cycles});")
+        lines.append(f"    if (reset_age != 8'd0 && reset_age < 8'd{min(args.window, args.reset_cycles + 1)})")
+        lines.append(f"      assert (16'd0 + reset_left + reset_age == 16'd{args.reset_cycles});")
+    for condition, claim in invariants:
+        for side in ("design", "mutant"):
+            def named(match):
+                return f"{side}_{local(match.group(0))}"
+            lines.append(f"    if ({REGISTER_NAME.sub(named, condition)})")
+            lines.append(f"      assert ({REGISTER_NAME.sub(named, claim)});")
     for name, (direction, width) in design.items():
         if direction != "output" or name in ram_pins or (name in registers and name not in state):
             continue
@@ -183,6 +211,8 @@ def main():
                 bits_of = f"[{stage_bits * stage + stage_bits - 1}:{stage_bits * stage}]"
                 lines.append(f"    if (reset_age >= 8'd{stage + delay})")
                 lines.append(f"      assert (design_{n}{bits_of} == mutant_{n}{bits_of});")
+        elif name in state and args.window_scope == "flushed":
+            lines.append(f"    assert (design_{n} == mutant_{n});")
         elif name in state:
             lines.append(f"    if (settled)")
             lines.append(f"      assert (design_{n} == mutant_{n});")
