@@ -159,7 +159,7 @@ SIGNOFF_CONFIGS := $(SIGNOFF_LEVEL_CONFIGS) \
 	$(filter-out $(SIGNOFF_LEVEL_CONFIGS) %.limits.toml,$(sort $(wildcard signoff/*.toml)))
 SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
 	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
-	check-pe-operands check-mutant-proofs check-reset-proof-109 check-equiv check-handoff-all
+	check-pe-operands check-mutant-proofs check-reset-proof-18 check-reset-proof-109 check-equiv check-handoff-all
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)/logs; touch $(SIGNOFF_DIR)/results; \
