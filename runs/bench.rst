@@ -166,7 +166,7 @@ The sequencer's parity reset, inverted (engine mutant 92), survived before and i
 the ``throughput`` run, which sees four empty slots where two are allowed. Eight mutants still
 survive. None of them changes a port under the interface specification, and the design was not
 changed for any of them. Each now has a project check or a proof target, described below, and
-all but engine mutant 18 are answered by it.
+each is answered by it.
 
 Surviving mutants
 -----------------
@@ -195,7 +195,7 @@ command.
    * - engine 18
      - the tag delay line not reset
      - ``make check-reset-proof-18``
-     - open: the proof did not close, so the mutant stays listed
+     - equivalent under the specified reset, by an induction of two cycles
    * - engine 109
      - the loader's stall not masked by reset
      - ``make check-reset-proof-109``
@@ -268,26 +268,78 @@ is high, because a tile takes a field into a shadow register only from a valid w
 Every register of both sides is exposed to the harness. Outside a window that starts with each
 reset, the two sides' registers must be equal as well as their outputs, which lets an induction
 of a few cycles close over a reset. Within the window a register may differ unless a rule below
-says otherwise.
+says otherwise. The harness also asserts how its own reset counters move together (the
+stretcher's count and the age of the reset), so that an induction cannot start from a reset that
+ends before the window closes.
 
 - Mutant 109 is proved equivalent. Its registers agree again by the fifth cycle of a reset, so
   the window is 6 cycles and the induction 8. The accumulator is cut, and its space flag
   (``stall_next``) is taken as low from the second cycle of a reset. ``space_low_reset``, run by
   ``make check-mutant-proofs``, proves that of the result FIFO that drives it. The proof closed in
   160 s (base case and induction).
-- Mutant 18 is not proved. The mutant's tag line is compared stage by stage as zeros fill it
-  (stage ``j`` from cycle ``j + 3`` of a reset), the accumulator's stage registers, ``read_q``
-  and the stage 3 total only while the valid bit that they travel with is high, and the window is
-  48 cycles. An induction of 4 cycles on these rules was first stopped at a limit of 20 minutes
-  without an answer, and PDR on the plain comparison ran 47 minutes, reached frame 133 and was
-  stopped. Run to its end by ``make check-reset-proof-18`` on commit 98260df, the induction
-  ended after 21 minutes: the base case of 4 cycles passed, and the induction step failed on the
-  sequencer's ``active_valid_q`` and the tag line once the window had closed, from a state that
-  the base case does not reach. The proof is therefore undecided, and the mutant stays a
-  survivor. A deeper induction or stronger rules were not tried. The analysis behind the rules is that the line is flushed with empty slots
-  after 41 of the 64 cycles, and that the phantom slots it carries into the accumulator during
-  the reset change only ``read_q`` and the stage registers, which the first valid slot after the
-  reset reloads before they are used.
+- Mutant 18 is proved equivalent, by an induction of two cycles that closed in 367 s. Only the
+  tag line may differ within the window of 48 cycles, and it is compared stage by stage as zeros
+  fill it (stage ``j`` from cycle ``j + 3`` of a reset). The accumulator's stage registers,
+  ``read_q`` and the stage 3 total are compared only while the valid bit that they travel with is
+  high, because the phantom slots that the line carries into the accumulator during a reset load
+  them. Every other register is compared in every cycle. The harness also asserts, on both sides,
+  that a valid stage 1 slot that is not a group's first pass has its read pending or caught
+  (``read_pending_q`` or ``catch_full_q``).
+
+The proof of mutant 18 took six runs. The first three are those recorded before, on the rules
+of the first row (the third on 98260df, and again on 9fc9af2). The last three ran on the rules
+above, as committed in 4355de7 (the three-cycle and PDR runs on an earlier form of its counter
+rule that gives the same condition for this window).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rules
+     - search
+     - run time
+     - answer
+   * - window of 48 cycles for every register, line and valid rules as above
+     - induction, 4 cycles
+     - stopped at 20 min
+     - none
+   * - the plain comparison
+     - PDR
+     - stopped at 47 min (frame 133)
+     - none
+   * - as the first row
+     - induction, 4 cycles
+     - 21 min (19.4 min on 9fc9af2)
+     - the step fails from an unreached state
+   * - the rules above
+     - induction, 3 cycles
+     - 8.0 min
+     - pass
+   * - the rules above
+     - induction, 2 cycles
+     - 6.1 min
+     - pass
+   * - the rules above
+     - PDR
+     - 25.7 min
+     - pass
+
+The failed step of the third row starts in the third cycle of a reset with the stretcher's count
+at 3, so that the reset ends after six cycles, which the stretcher never does. Once it has ended
+every register is compared, while the line still holds old slots, and ``catch_q`` and the result
+FIFO's entries, which no reset loads, were free within the window. Three changes followed:
+
+- The harness asserts that the stretcher's count and the reset's age add up to 64 until the
+  window closes, and that the count is 0 or 64 outside a reset.
+- Only the line may differ within the window (``--window-scope flushed``). From the second cycle
+  of a reset the sides differ only in the line and in the registers that the valid rule covers.
+- The stage 1 invariant above. A stall can hold a valid slot in stage 1 for as many cycles as the
+  induction has, so without it the step starts from a held slot with no read behind it and
+  ``read_q`` is used without being reloaded. We checked this by running the two-cycle induction
+  without the invariant: its step failed on ``read_q`` after 288 s, from a stalled stage 1 slot
+  with neither ``read_pending_q`` nor ``catch_full_q`` set.
+
+A power-up from register values other than zeros was not checked. The change to the harness also adds the counter
+assertions to the proof of mutant 109, which still closes (132 s on 7dcbf92).
 
 .. list-table::
    :header-rows: 1
@@ -295,16 +347,16 @@ says otherwise.
    * - make target
      - result
    * - ``check-reset-proof-109``
-     - pass, 160 s (146 s when run again through make)
+     - pass, 160 s (146 s when run again through make, 132 s on 7dcbf92)
    * - ``check-reset-proof-18``
-     - fail: undecided, the induction step failed after 21 minutes (see above)
+     - pass, 369 s on 4355de7
    * - ``check-reset-proofs-selftest``
-     - pass: mutant 18 with resets of 16 cycles differs at ``res_tvalid`` (PDR, 213 s), and a
-       loader that never stalls differs in ``stall_q_loader`` after a reset (PDR, 27 s)
+     - pass on 7dcbf92: mutant 18 with resets of 16 cycles differs at ``res_tvalid`` (PDR,
+       192 s), and a loader that never stalls differs in ``stall_q_loader`` after a reset
+       (PDR, 27 s)
 
-The reset proofs take minutes to an hour, so they stay out of CI. ``make signoff`` runs the
-proof of mutant 109, and the proof of mutant 18 runs only by hand. The two invariant proofs and
-the PE check run in CI and in ``make signoff``.
+The reset proofs take minutes, so they stay out of CI, and ``make signoff`` runs both. The two
+invariant proofs and the PE check run in CI and in ``make signoff``.
 
 Run time
 --------
