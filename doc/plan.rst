@@ -174,7 +174,10 @@ Floorplan
   strips absorb.
 * Strips. The weight SRAM pair sits above the array and the six accumulator macros below the
   columns they serve. SRAM pins are all on one vertical edge on M4, so macros stay in R0 or MY
-  with that edge facing their logic.
+  with that edge facing their logic. Accumulator SRAMs 0, 3, 4 and 5 stand at the east end of
+  their two columns in R0, and SRAMs 1 and 2 at the west end in MY, so that no two pin edges
+  share a channel. In R0 at the east end, SRAM 1 shared a 15 um channel with SRAM 0 and had
+  half of its logic placed beyond SRAM 2.
 * Outline. The first outline was about 280 x 430 um and was tightened after the first
   placement to 256.608 x 412.020 um (105,730 um2).
 

@@ -83,8 +83,10 @@ foreach inst $wgt_srams {
 # SRAM j holds columns 2j and 2j+1 and stands at the east end of their span, in R0, so that its
 # pin edge faces the adders and result registers under those two columns. The last SRAM of the
 # west tile column also takes the result handshake between the tile columns, so it stands at the
-# west end of its span in MY, back to back with its neighbour, and faces east. Column positions
-# come from the bottom tiles' psum_out pins.
+# west end of its span in MY, back to back with its neighbour, and faces east. SRAM 1 does the
+# same: at the east end its pins faced a 15 um channel that it shared with SRAM 0's far side,
+# and half of its logic was placed beyond SRAM 2. Column positions come from the bottom tiles'
+# psum_out pins.
 set acc_middle_sram 2
 for {set column 0} {$column < 12} {incr column} {
     set names {}
@@ -99,6 +101,9 @@ foreach inst $acc_srams {
     regexp $acc_sram_pattern [$inst getName] -> index
     if {$index == $acc_middle_sram} {
         set x [expr {$column_x([expr {2 * $index}]) - $column_pitch / 2.0 + 1.0}]
+        set orientation MY
+    } elseif {$index == 1} {
+        set x [expr {$column_x(2) - $column_pitch / 2.0 + 1.0}]
         set orientation MY
     } else {
         set x [expr {$column_x([expr {2 * $index + 1}]) + $column_pitch / 2.0 - $acc_width}]
