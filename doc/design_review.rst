@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 only the requirements and the plan. Each finding below comes with the case that fails, and
 the plan was fixed before the RTL was written. A second round of cases, found by reading the
 plan and the requirements without running anything, is in the lower table (S1 to S5). S6 was
-raised later by a failing run of the release 1.0.1 build. Each row names the testbench run (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that
-covers it.
+raised later by a failing run of the release 1.0.1 build. Each row names the testbench run
+(``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that covers it.
 
 First round
 -----------
