@@ -14,3 +14,9 @@ proc hook_tracks {} {
 proc hook_views {} {
     set_joint_inputs 0
 }
+
+# Hold repair of the ends that miss the margin only. A plain laypnr pass also pads ends that meet
+# it narrowly: on the engine's routed database it added 1,860 buffers for 164 failing ends.
+proc hook_missed_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
