@@ -234,7 +234,22 @@ otherwise.
 The first two rows assume that the update reached the core before the first word of the
 stream's sets, and that the engine was idle. ``b`` can be seen at the port. When the second
 vector is offered in the cycle after the first is accepted, ``act_tready`` is low two cycles
-after that acceptance exactly when ``b`` is 1. Some common starts:
+after that acceptance exactly when ``b`` is 1.
+
+``b`` can also be predicted from the core reset. Cycles are counted from 0, the first cycle
+after the reset ends (the one that follows the first edge that samples ``rst_n`` high). The
+bands read bank 0 in cycle 0, and the bank changes on every edge that ends a cycle in which the
+engine is not stalled. A stalled cycle (one in which back-pressure holds the array, the feeder
+and the accumulator) keeps its bank for the next cycle, and the writer may then use either
+bank. The vectors accepted since the reset are written into banks 0 and 1 in turn, starting
+with bank 0. A first vector that is vector ``m`` since the reset (counted from 0) and is
+accepted in cycle ``a`` therefore has ``b`` = 1 exactly when cycle ``a`` + 1 is not stalled
+and the bands read bank ``m`` mod 2 in it. The engine is never stalled before the first cycle
+in which ``res_tvalid`` is high while ``res_tready`` is low. For a first vector accepted before
+that cycle, ``b`` is 1 exactly when ``a`` + ``m`` is odd, so the first stream after a reset has
+``b`` = 1 when its first vector is accepted in an odd cycle.
+
+Some common starts:
 
 * A streamed set stored before the first vector (``d`` of -2 or more) costs 32 slots, because
   the set is already in the array when the vector arrives and the first pass does not wait.
