@@ -153,6 +153,9 @@ module ssa_engine_tb;
   bit group_open = 0;
   result_t group_first_result = '0;
   longint core_resets = 0;
+  longint reset_end_cycle = -1;    // edge that first samples rst_n high
+  longint vectors_since_reset = 0;
+  bit result_waited = 0;           // res_tvalid high with res_tready low since the reset
   longint last_act_cycle = 0;
   bit measure = 0;
   longint measure_first = -1;
@@ -169,6 +172,9 @@ module ssa_engine_tb;
   longint first_vector_cycle = -1;
   bit vector_follows = 0;          // the second vector was taken in the next cycle
   int bank_wait = -1;              // act_tready low two cycles after the first vector
+  int bank_wait_expected = -1;     // from the first vector's cycle and index since the reset
+  longint first_vector_after_reset = -1;
+  longint first_vector_index = -1;
   longint startup_lead = 0;
   longint bank_wait_seen[2] = '{0, 0};
 
@@ -204,6 +210,11 @@ module ssa_engine_tb;
     end
 
     // first cycle after the reset ends
+    if (reset_prev && !reset_edge) begin
+      reset_end_cycle = cycle;
+      vectors_since_reset = 0;
+      result_waited = 0;
+    end
     if (reset_prev2 && !reset_prev && !reset_edge) begin
       if (act_tready !== 1'b1 || wgt_tready !== 1'b1)
         fail("act_tready or wgt_tready low in the first cycle after reset");
@@ -219,6 +230,8 @@ module ssa_engine_tb;
         fail("res_tdata or res_tlast changed while the beat waited");
     end
     res_wait_prev = res_tvalid === 1'b1 && res_tready === 1'b0;
+    if (res_wait_prev && !reset_prev && !reset_edge)
+      result_waited = 1;
     res_data_prev = res_tdata;
     res_last_prev = res_tlast;
 
@@ -281,10 +294,18 @@ module ssa_engine_tb;
         set_end_cycles.push_back(cycle);
     end
     if (act_fire && !reset_edge) begin
-      if (first_vector_cycle < 0)
+      if (first_vector_cycle < 0) begin
         first_vector_cycle = cycle;
-      else if (cycle == first_vector_cycle + 1)
+        first_vector_after_reset = cycle - reset_end_cycle - 1;
+        first_vector_index = vectors_since_reset;
+        if (reset_end_cycle < 0 || result_waited)
+          bank_wait_expected = -1;
+        else
+          bank_wait_expected = int'((first_vector_after_reset + first_vector_index) % 2);
+      end else if (cycle == first_vector_cycle + 1) begin
         vector_follows = 1;
+      end
+      vectors_since_reset++;
     end
     if (first_vector_cycle >= 0 && cycle == first_vector_cycle + 2 && vector_follows)
       bank_wait = !act_tready;
@@ -698,6 +719,23 @@ module ssa_engine_tb;
     first_vector_cycle = -1;
     vector_follows = 0;
     bank_wait = -1;
+    bank_wait_expected = -1;
+  endfunction
+
+  // Until a result has waited at the port the engine has not stalled, so the first vector's bank
+  // wait follows from its cycle and its index since the reset. The figure then rests on that
+  // prediction, and a wait seen at act_tready must agree with it. Streams are measured only
+  // with the drain at full rate, so a missing prediction is an error of the bench.
+  function automatic void check_bank_wait(string figure);
+    if (first_vector_cycle < 0)
+      return;
+    if (bank_wait_expected < 0) begin
+      fail($sformatf("bench: %s: a result waited since the reset, so the first vector's bank wait was not predicted", figure));
+      return;
+    end
+    if (bank_wait >= 0 && bank_wait != bank_wait_expected)
+      fail($sformatf("%s: first vector %0d since the reset, taken in cycle %0d after it, waited %0d cycle for its bank, %0d expected",
+                     figure, first_vector_index, first_vector_after_reset, bank_wait, bank_wait_expected));
   endfunction
 
   // Empty slots at the first group boundary of a stream that starts under a new
@@ -719,6 +757,7 @@ module ssa_engine_tb;
     int set_index;
     int low;
     int high;
+    int waited;
     startup_lead = 0;
     if (!update)
       return 0;
@@ -732,12 +771,13 @@ module ssa_engine_tb;
     high = startup_slots(sets, startup_lead, 1);
     if (low == high)
       return low;
-    if (bank_wait < 0) begin
-      fail($sformatf("bench: %s: the figure depends on the first vector's bank wait, which was not seen", figure));
+    waited = bank_wait_expected >= 0 ? bank_wait_expected : bank_wait;
+    if (waited < 0) begin
+      fail($sformatf("bench: %s: the figure depends on the first vector's bank wait, which was neither seen nor predicted", figure));
       return -1;
     end
-    bank_wait_seen[bank_wait]++;
-    return bank_wait ? high : low;
+    bank_wait_seen[waited]++;
+    return waited ? high : low;
   endfunction
 
   // A stream that starts from idle runs at one vector per cycle, less the startup
@@ -755,8 +795,10 @@ module ssa_engine_tb;
     start_window();
     wait_settled();
     measure = 0;
+    check_bank_wait(figure);
     expected = expected_startup(figure, sets, update);
-    start_text = update ? $sformatf("lead %0d, bank wait %0d", startup_lead, bank_wait) : "no update";
+    start_text = update ? $sformatf("lead %0d, bank wait %0d, predicted %0d", startup_lead, bank_wait, bank_wait_expected)
+                        : "no update";
     if (window_cycles.size() != n * groups) begin
       fail($sformatf("%s: %0d result beats, expected %0d", figure, window_cycles.size(), n * groups));
       return;

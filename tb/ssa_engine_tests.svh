@@ -130,6 +130,11 @@ task automatic test_stored_sets();
   end
   measure_stream("streamed, resumed with arriving sets", 32, 1, 3, 0, 0, 0);
 
+  // first vectors in bank 1
+  stored_stream("streamed, N = 33, lead 8", 33, 1, 0, 3, 8);
+  for (int lead = 1; lead <= 7; lead += 2)
+    stored_stream($sformatf("resident, lead %0d, first vector in bank 1", lead), 32, 1, 1, 3, lead);
+
   // Odd leads give one of two counts, so both must have been seen.
   $display("odd leads with the first vector written at once %0d, a cycle late %0d",
            bank_wait_seen[0], bank_wait_seen[1]);
