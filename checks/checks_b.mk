@@ -138,6 +138,11 @@ BENCH_CASE_FILES := tb/ssa_backdoor_pkg.sv model/ssa_model_pkg.sv tb/ssa_stimulu
 STORED_SETS_CASE := $(SELFTEST_B)/stored_sets
 STORED_SETS_CASE_FILES = $(subst rtl/ssa_sequencer.v,$(STORED_SETS_CASE)/ssa_sequencer.v,$(BENCH_RUN_FILES))
 
+# A second run takes a sequencer whose read bank starts at 1 after the reset. Its results stay
+# exact, and it passes where the bench only reads the bank wait at the port.
+BANK_PHASE_CASE := $(SELFTEST_B)/bank_phase
+BANK_PHASE_CASE_FILES = $(subst rtl/ssa_sequencer.v,$(BANK_PHASE_CASE)/ssa_sequencer.v,$(BENCH_RUN_FILES))
+
 selftest_case = if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(1) CHECKS_B=$(SELFTEST_B) $(2) > $(SELFTEST_B)/$(1).log 2>&1; then \
 		echo "$(1): passed its bad input"; status=1; \
 	elif grep -q -e '$(3)' $(SELFTEST_B)/$(1).log; then \
@@ -161,6 +166,10 @@ check-selftest-b:
 	patch -s -o $$(realpath $(STORED_SETS_CASE))/ssa_sequencer.v rtl/ssa_sequencer.v \
 		$(CHECK_CASES_B)/stored_sets_schedule.patch || status=1; \
 	$(call selftest_case,check-stored-sets,'BENCH_RUN_FILES=$(STORED_SETS_CASE_FILES)',stored_sets ERROR .*empty slots at the first group boundary) \
+	mkdir -p $(BANK_PHASE_CASE); \
+	patch -s -o $$(realpath $(BANK_PHASE_CASE))/ssa_sequencer.v rtl/ssa_sequencer.v \
+		$(CHECK_CASES_B)/read_bank_phase.patch || status=1; \
+	$(call selftest_case,check-stored-sets,CHECKS_B=$(BANK_PHASE_CASE) 'BENCH_RUN_FILES=$(BANK_PHASE_CASE_FILES)',stored_sets ERROR .*waited . cycle for its bank) \
 	$(call selftest_case,check-equiv,EQUIV_LEVELS=equiv_case EQUIV_CLOCKS_equiv_case=clk \
 		EQUIV_NETLIST_equiv_case=$(CHECK_CASES_B)/equiv_net.v EQUIV_RTL_equiv_case=$(CHECK_CASES_B)/equiv_rtl.v \
 		EQUIV_BOXES_equiv_case= 'EQUIV_LIBS_equiv_case=$(CASE_LIBS_B)',equiv equiv_case: NOT-EQUIVALENT) \
