@@ -153,6 +153,10 @@ Mutants
      - 29 of 30 (96.7%)
      - 16 of 20 (80%)
      - 199 s
+   * - ``ssa_engine``, commit 3bd0487, ``build/so_mut92``
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 572 s
 
 At commit c5da56a the same mutants survive as before, and the short saturate run now catches
 most of the others first (38 at the engine, 41 in the tile). The mutant check hardly got faster,
@@ -165,11 +169,88 @@ The bench and the sign-off configurations were not changed, and the counts are t
 30 and 19 of 20 at the engine in 792 s, 29 of 30 and 16 of 20 at the tile in 334 s. The bench's
 runs took 47 s and 45 s there, because proofs were running beside them.
 
-The sequencer's parity reset, inverted (engine mutant 92), survived before and is now killed by
-the ``throughput`` run, which sees four empty slots where two are allowed. Eight mutants still
-survive. None of them changes a port under the interface specification, and the design was not
+The sequencer's parity reset, inverted (engine mutant 92), is killed by the ``throughput`` run.
+It survived once more after the startup cost was corrected, as described under *Read-bank
+phase* below. Eight mutants still survive. None of them changes a port under the interface specification, and the design was not
 changed for any of them. Each now has a project check or a proof target, described below, and
 each is answered by it.
+
+Read-bank phase
+~~~~~~~~~~~~~~~
+
+Mutant 92 resets ``parity_q`` to 1 in the sequencer's band 0 slot block, so the bands read bank
+1 in the first cycle after a core reset and every later cycle has the other bank than in the
+design. The writer and band 0 both follow ``read_bank``, so results stay exact. Only the bank
+wait ``b`` of a stream's first vector changes, and with it the startup cost.
+
+The ``throughput`` run first killed it because the specification allowed 2 empty slots for a
+streamed set arriving with the vectors. Since the startup cost was corrected
+(``stored_sets.rst``), 4 slots are allowed when ``b`` is 1, and the bench read ``b`` from
+``act_tready`` and accepted either value. The sign-off mutation run then reported::
+
+  survivor 92 (control): rtl/ssa_sequencer.v:199: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_sequencer.parity_q
+
+We applied the change to a copy of the sequencer in the build folder and ran the bench of
+56c5c73 on it in the simulator. The design's first stream costs 2 slots there, and the mutant's
+costs 4, both accepted::
+
+  macs_per_cycle_n128_streamed: 768 vectors over 770 cycles, 2 empty slots at the first group boundary, 2 expected (lead -31, bank wait 0)
+  macs_per_cycle_n128_streamed: 768 vectors over 772 cycles, 4 empty slots at the first group boundary, 4 expected (lead -31, bank wait 1)
+
+The phase is fixed in the RTL. ``parity_q`` is reset to 0 and toggles only while the
+sequencer's stall copy is low, the buffer writer avoids the bank that ``read_bank`` names unless
+the engine is stalled, and the write pointer starts at 0 and alternates banks. A stall needs a
+result kept in the result FIFO, which happens only while ``res_tvalid`` is high and
+``res_tready`` is low. The interface specification (*Throughput*) now states this as a rule. For
+a first vector that is vector ``m`` since the reset and is accepted in cycle ``a`` of it, before
+any result has waited at the port, ``b`` is 1 exactly when ``a`` + ``m`` is odd.
+
+The bench notes the edge that ends each core reset, counts the vectors since then and records
+whether a result has waited. ``measure_stream`` predicts ``b`` from these, fails when the wait
+seen at ``act_tready`` differs, and takes the expected startup cost from the prediction. It also
+fails when no prediction can be made, because streams are measured only with the drain at full
+rate. Every earlier stream start had an even ``m``, so ``stored_sets`` now adds a streamed start
+of three groups of 33 vectors and four resident starts at leads 1, 3, 5 and 7 whose first vector
+is in bank 1. Their ``b`` was 1 at lead 3 and 0 at the others, as predicted. The mutant now
+fails at its first stream::
+
+  ERROR cycle 1475 (1046000 ps): macs_per_cycle_n128_streamed: first vector 0 since the reset, taken in cycle 562 after it, waited 1 cycle for its bank, 0 expected
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (simulator, RTL)
+     - design, bench of 56c5c73
+     - mutant 92, bench of 56c5c73
+     - design, bench of 3bd0487
+     - mutant 92, bench of 3bd0487
+   * - ``throughput``
+     - pass
+     - pass
+     - pass, 1.1 s
+     - fail, 7 errors, 0.9 s
+   * - ``stored_sets``
+     - pass
+     - pass
+     - pass, 1.7 s
+     - fail, 12 errors, 1.0 s
+
+The other ten runs of the bench, ``saturate_ports`` included, pass on the design with the new
+bench (0.7 to 2.3 s each). ``make check-selftest-b`` now also runs ``check-stored-sets`` on the
+mutant as a committed patch (``tests/cases/checks_b/read_bank_phase.patch``), and the check fails
+there on the bank wait, as it must (11.5 s for the whole self-test).
+
+The sign-off mutation run at the engine (``signoff run signoff/ssa_engine.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/so_mut92``, 574 s) passed every step. It
+caught 28 of 30 mutants and 19 of 20 in control logic, with mutant 92 caught by ``test=throughput``.
+The survivors are engine 18, 27 and 109, which are answered below. The tile's bench
+(``--only lock,design,bench --out build/so_tile92``) passed in 40 s.
+
+Two parts of the rule are not asserted. The bench makes no prediction once a result has waited,
+because the stall that may follow cannot be seen exactly at the ports, so the bank kept through
+a stalled cycle is checked only through the results of the ``stalls`` run. Every measured stream
+follows the power-up reset, so the phase after a later core reset is stated but not measured.
+No netlist was simulated with the new bench.
 
 Surviving mutants
 -----------------

@@ -180,3 +180,12 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      -
      -
      -
+   * - ``ssa_engine`` mutants with the read-bank phase predicted (sign-off mutation run of 3bd0487)
+     - ``bench.rst``
+     - lock, design, bench, coverage and mutants PASS, 28 of 30 caught, mutant 92 caught
+     -
+     -
+     -
+     -
+     -
+     -
