@@ -75,9 +75,11 @@ ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_$*_bench
 
 # FLOW AT FULL SIZE
-# The top needs the tile's views and GDS, so the tile goes on to its hand-off.
+# The flow runs through detailed routing and the routed ECO, the scripted stage that mends the
+# last misses on the routed database. The top needs the tile's views and GDS, so the tile goes
+# on to its hand-off.
 ci-flow-%:
-	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) droute
+	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) eco
 
 ci-handoff-%:
 	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) handoff
@@ -89,8 +91,8 @@ flow_gate = env LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_GATE_OUT=$(CI_DIR)/$(1) $(2
 	$(PNR) -no_init -no_splash -threads $(CI_THREADS) -exit checks/flow_gate.tcl
 
 ci-gate-%:
-	@mkdir -p $(CI_DIR)/$*; rm -f $(CI_DIR)/$*/droute.v; \
-	$(call flow_gate,$*,FLOW_GATE_DB=build/$*/droute.odb FLOW_GATE_NETLIST=$(CI_DIR)/$*/droute.v) \
+	@mkdir -p $(CI_DIR)/$*; rm -f $(CI_DIR)/$*/eco.v; \
+	$(call flow_gate,$*,FLOW_GATE_DB=build/$*/eco.odb FLOW_GATE_NETLIST=$(CI_DIR)/$*/eco.v) \
 		> $(CI_DIR)/$*/gate.log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|PENDING|flow_gate) |^\[ERROR' $(CI_DIR)/$*/gate.log; \
 	[ $$code -eq 0 ] && grep -q '^flow_gate $*: PASS' $(CI_DIR)/$*/gate.log
@@ -101,7 +103,7 @@ ci-equiv-%:
 	@if $(call missing,check-equiv); then \
 		$(MAKE) --no-print-directory ci-equiv-missing; \
 	else \
-		$(MAKE) --no-print-directory check-equiv EQUIV_LEVELS=$* EQUIV_NETLIST_$*=$(CI_DIR)/$*/droute.v CHECKS_B=$(CI_DIR)/checks_b; \
+		$(MAKE) --no-print-directory check-equiv EQUIV_LEVELS=$* EQUIV_NETLIST_$*=$(CI_DIR)/$*/eco.v CHECKS_B=$(CI_DIR)/checks_b; \
 	fi
 
 # Stands in while no makefile defines check-equiv, and fails.

@@ -7,7 +7,7 @@ proc setting {name default} {
 }
 
 # SETTINGS
-set database [setting FLOW_GATE_DB $build/droute.odb]
+set database [setting FLOW_GATE_DB $build/eco.odb]
 set pending_file [setting FLOW_GATE_PENDING signoff/pending]
 set gate_sdc [setting FLOW_GATE_SDC $sdc]
 set gate_out [setting FLOW_GATE_OUT $build/gate]
