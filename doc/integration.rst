@@ -450,9 +450,10 @@ the check on a bad SDC, three bad Liberty files (a setup arc, a hold arc and an 
 clock-to-output arc, each moved by 10 ps) and a bad LEF, and passes only when each fails with its
 own line.
 
-The figures below are from ``make check-handoff-all`` on the rebuild recorded in the hand-off
-views record (``runs/handoff_views.rst``). Differences are the Liberty less flat timing, with
-positive values pessimistic.
+The figures below are from ``make check-handoff-all`` in the release 1.0.2 run (``make signoff``
+of commit 93b191c, ``runs/release_1_0_2.rst``), worst of each kind over both edges. Differences
+are the Liberty less flat timing, with positive values pessimistic. Every ``minimum_period`` lay
+within the bound as well.
 
 .. list-table::
    :header-rows: 1
@@ -460,28 +461,38 @@ positive values pessimistic.
    * - level and corner
      - setup
      - hold
-     - clock-to-output, late and early
-     - ``minimum_period``
+     - clock-to-output, late
+     - clock-to-output, early
    * - ``ssa_tile`` SS
-     - +1.0 (``psum_in[20]``)
-     - -7.3 (``psum_in[78]``), fail
-     - -0.0 to +0.5
-     - +0.1 (692.9 against 692.8)
-   * - ``ssa_tile`` TT, FF
-     - +0.6, +0.5
-     - -6.9, -6.6 (``psum_in``), fail
-     - not compared after the parasitics fix
-     - not recorded
+     - +0.7 (``act_in[67]``)
+     - -0.2 (``act_in[223]``)
+     - +0.5 (``psum_out[41]``)
+     - +0.3 (``act_out[123]``)
+   * - ``ssa_tile`` TT
+     - +0.6 (``act_in[67]``)
+     - -0.1
+     - +0.3
+     - +0.2
+   * - ``ssa_tile`` FF
+     - +0.7 (``act_in[67]``)
+     - -0.1
+     - +0.3
+     - +0.2
    * - ``ssa_engine`` SS
-     - -0.4 (``scan_in[11]``)
-     - +0.5 (``scan_in[31]``)
-     - -0.2 to +1.4 (``scan_out[16]``)
-     - -21.4 before the raise, not compared after
-   * - ``ssa_engine`` TT, FF
-     - not run
-     - not run
-     - not run
-     - not run
+     - +1.8 (``act_tdata[52]``)
+     - +0.3 (``scan_in[31]``)
+     - +1.4 (``scan_out[28]``)
+     - +0.6 (``scan_out[3]``)
+   * - ``ssa_engine`` TT
+     - +1.8 (``act_tdata[52]``)
+     - +0.3
+     - +1.1
+     - +0.4
+   * - ``ssa_engine`` FF
+     - +1.8 (``act_tdata[52]``)
+     - +0.3
+     - +1.1
+     - +0.4
 
 Before the views stage timed the tables again, the writer's own tables put the tile's
 ``psum_in`` hold arcs up to 7.3 ps optimistic at SS (``psum_in[78]``: 54.1 ps against 61.4 ps

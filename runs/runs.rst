@@ -189,3 +189,75 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      -
      -
      -
+   * - both levels, views with setup and hold tables timed again (rebuild of f5167a7, ``make check-handoff-all``)
+     - ``handoff_tables.rst``
+     - views within 0.7 ps (tile) and 1.7 ps (engine) of flat timing at SS, TT and FF
+     - +20.1
+     - 0
+     - +7.1
+     -
+     -
+     - 105,728 die
+   * - ``ssa_engine``, ``make signoff`` of 367106c
+     - ``accum_floorplan.rst``
+     - SIGNOFF PASS at both levels, floorplan target check failed (accumulator SRAM 1), stopped
+     -
+     -
+     -
+     -
+     -
+     - 105,728 die
+   * - ``ssa_engine``, accumulator SRAM 0 at the west end (trial A)
+     - ``accum_floorplan.rst``
+     - finish stage, floorplan target check failed (SRAM 0)
+     - +41.3
+     - 0
+     - +7.5
+     -
+     -
+     - 105,728 die
+   * - ``ssa_engine``, accumulator SRAM 1 in MY (trial B, cd91589)
+     - ``accum_floorplan.rst``
+     - finish stage, floorplan target check passed
+     - +26.2
+     - 0
+     - +7.1
+     -
+     -
+     - 105,728 die
+   * - ``ssa_engine``, ``make signoff`` of cd91589
+     - ``ssa_engine_port_hold.rst``
+     - SIGNOFF FAIL at the engine, hold at FF -2.3 ps on ``act_tdata`` ports, stopped
+     - +31.7
+     - 0
+     - -2.3
+     -
+     -
+     - 105,728 die
+   * - ``ssa_engine``, input hold repaired in the routed ECO (sign-off timing run ``so_eco``)
+     - ``ssa_engine_port_hold.rst``
+     - sign-off ``slack`` PASS, 36 of 36
+     -
+     - 0
+     - +2.3
+     -
+     -
+     - 105,728 die
+   * - ``ssa_tile``, ``make signoff`` of 93b191c (release 1.0.2)
+     - ``release_1_0_2.rst``
+     - SIGNOFF PASS, release PASS
+     - +12.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,058 die, 3,727 cells
+   * - ``ssa_engine``, ``make signoff`` of 93b191c (release 1.0.2)
+     - ``release_1_0_2.rst``
+     - SIGNOFF PASS, release PASS; project checks 18 passed, 0 failed
+     - +31.7
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 105,728 die, 10,086 cells
