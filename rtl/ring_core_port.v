@@ -8,7 +8,7 @@ module ring_core_port (
   output reg        cfg_load,
   output reg [31:0] cfg_word,
   input      [31:0] status_word,
-  output reg [25:0] status_hold,
+  output reg [24:0] status_hold,
   output reg        status_request,
   input             status_ack       // ring_clk domain
 );
@@ -65,9 +65,9 @@ module ring_core_port (
 
   always @(posedge clk) begin
     if (rst)
-      status_hold <= 26'd0;
+      status_hold <= 25'd0;
     else if (status_start)
-      status_hold <= {status_word[26:10], status_word[8:0]};
+      status_hold <= {status_word[25:10], status_word[8:0]};
   end
 
 endmodule

@@ -9,14 +9,14 @@ module ring_shifter (
   output reg [31:0] update_word,     // held for the core, no reset
   output reg        update_request,
   input             update_ack,      // clk domain
-  input      [25:0] status_hold,     // clk domain, held while status_request is high
+  input      [24:0] status_hold,     // clk domain, held while status_request is high
   input             status_request,  // clk domain
   output            status_ack
 );
 
   reg        ring_rst_q;
   reg [31:0] shift_q;
-  reg [25:0] status_q;
+  reg [24:0] status_q;
 
   // RESET
   always @(posedge ring_clk) begin
@@ -66,14 +66,14 @@ module ring_shifter (
   // before the first copy arrives shows zeros rather than an unknown word.
   always @(posedge ring_clk) begin
     if (ring_rst_q)
-      status_q <= 26'd0;
+      status_q <= 25'd0;
     else if (status_request_sync)
       status_q <= status_hold;
   end
 
   assign status_ack = status_request_sync;
 
-  wire [31:0] status_word = {5'd0, status_q[25:9], ring_busy, status_q[8:0]};
+  wire [31:0] status_word = {6'd0, status_q[24:9], ring_busy, status_q[8:0]};
 
   // SHIFT REGISTER
   always @(posedge ring_clk) begin

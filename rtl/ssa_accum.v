@@ -14,8 +14,7 @@ module ssa_accum #(
   output                res_tlast,
   input                 res_tready,
   output                stall_next,
-  output                group_done,
-  output                acc_sat      // sticky: a written or pushed entry had a clamped column sum
+  output                group_done
 );
 
   localparam COLUMNS = 2 * COLS;
@@ -211,21 +210,6 @@ module ssa_accum #(
       );
     end
   endgenerate
-
-  // SATURATION FLAG
-  // Set on an edge that writes back or pushes an entry with any clamped column, which is a stage 3 entry
-  // that is valid in a cycle without stall. A stalled cycle writes nothing and sets nothing; the entry sets
-  // the flag on the edge that finally takes it. Only the core reset clears the flag.
-  reg acc_sat_q;
-
-  always @(posedge clk) begin
-    if (rst)
-      acc_sat_q <= 1'b0;
-    else if (stage3_valid & ~stall & (|stage3_overflow))
-      acc_sat_q <= 1'b1;
-  end
-
-  assign acc_sat = acc_sat_q;
 
   // RESULT FIFO
   // Two entries behind the output register with a threshold of one. The space flag rises in the cycle after

@@ -99,7 +99,6 @@ module ssa_engine #(
   wire       act_tlast_error;
   wire       wgt_tlast_error;
   wire       group_done;
-  wire       acc_sat;
 
   ssa_sequencer u_sequencer (
     .clk              (clk),
@@ -128,8 +127,7 @@ module ssa_engine #(
     .set_ready        (set_ready),
     .act_tlast_error  (act_tlast_error),
     .wgt_tlast_error  (wgt_tlast_error),
-    .group_done       (group_done),
-    .acc_sat          (acc_sat)
+    .group_done       (group_done)
   );
 
   // FEEDER
@@ -254,8 +252,7 @@ module ssa_engine #(
     .res_tlast  (res_tlast),
     .res_tready (res_tready),
     .stall_next (stall_next),
-    .group_done (group_done),
-    .acc_sat    (acc_sat)
+    .group_done (group_done)
   );
 
 endmodule

@@ -10,13 +10,13 @@ module ssa_ring (
   input         rst,          // core registered reset, active high
   output        cfg_load,
   output [31:0] cfg_word,
-  input  [31:0] status_word   // bit 9 is replaced by RING_BUSY on the ring side; bits 31:27 are zero
+  input  [31:0] status_word   // bit 9 is replaced by RING_BUSY on the ring side
 );
 
   wire [31:0] update_word;
   wire        update_request;
   wire        update_ack;
-  wire [25:0] status_hold;
+  wire [24:0] status_hold;
   wire        status_request;
   wire        status_ack;
 

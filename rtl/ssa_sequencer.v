@@ -26,8 +26,7 @@ module ssa_sequencer (
   input         set_ready,
   input         act_tlast_error,
   input         wgt_tlast_error,
-  input         group_done,
-  input         acc_sat           // sticky accumulator saturation flag
+  input         group_done
 );
 
   // CONFIGURATION
@@ -256,7 +255,7 @@ module ssa_sequencer (
         wgt_error_q <= 1'b1;
       if (group_done)
         groups_done_q <= groups_done_q + 16'd1;
-      status_q <= {5'd0, acc_sat, groups_done_q, 1'b0, config_error_q, wgt_error_q, act_error_q, active_valid_q, pending_valid_q, config_count_q};
+      status_q <= {6'd0, groups_done_q, 1'b0, config_error_q, wgt_error_q, act_error_q, active_valid_q, pending_valid_q, config_count_q};
     end
   end
 

@@ -1,8 +1,5 @@
 set top ssa_engine
-# RTL_DIR names another source folder: the release 1.0.2 sources that the Makefile rebuilds.
-set rtl_dir rtl
-if {[info exists ::env(RTL_DIR)]} { set rtl_dir $::env(RTL_DIR) }
-set rtl_files [lsort [lsearch -all -inline -not -regexp [glob $rtl_dir/*.v] {/(ssa_pe|booth_encode)\.v$}]]
+set rtl_files [lsort [lsearch -all -inline -not -regexp [glob rtl/*.v] {/(ssa_pe|booth_encode)\.v$}]]
 set blackboxes {ssa_tile}
 
 # LIBRARIES
