@@ -126,6 +126,15 @@ feeder and accumulator register on the next edge through clock-gate enables and 
 The stream side (buffer writer, weight writer, result FIFO output) is not frozen. The FIFO's
 threshold covers the two-cycle reaction of the registered stall.
 
+Release 1.1 adds a sticky saturation flag, ``acc_sat_q``, beside the accumulator's stage 3. A
+sum that was clamped on an early pass and brought back into range by later passes left the port
+as an ordinary number that differs from the exact sum, and the host had no way to tell. The flag
+is set on an edge that writes back or pushes an entry with any clamped column (stage 3 valid, no
+stall, any of the 12 overflow bits), so a stalled cycle sets nothing and the entry counts once, on
+the edge that takes it. Only the core reset clears it. The sequencer puts it into status bit 26
+(``ACC_SAT``) one cycle later, and the ring copies it with bits 8 to 0 and 25 to 10 over the same
+held-data handshake, whose word grows from 25 to 26 bits.
+
 Sizes
 -----
 
@@ -352,10 +361,53 @@ is the weight pipe through 32 rows and the east tile's extra stage (33 cycles); 
 line and the ring handshake's core side clear in fewer. ``ring_rst_n`` must be held for 4
 ``ring_clk`` cycles, which clears its two-flop synchronizers and the shift register.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 goes into release 1.0.2's routed engine as a functional ECO, so that the floorplan,
+pins, placed cells, tile views and the engine's timing stay as they were. The RTL change is
+``eco/release_1_1.patch``. From the RTL we expect four new flops and about 20 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - next state
+     - gates
+   * - ``u_accum.acc_sat_q`` (new)
+     - ``clk``
+     - set by a 12-input OR of the overflow bits with stage 3 valid and no stall, cleared by reset
+     - about 8
+   * - ``u_sequencer.status_q[26]`` (new)
+     - ``clk``
+     - ``acc_sat_q`` outside reset
+     - 1
+   * - ``u_ring.u_core_port.status_hold[25]`` (new)
+     - ``clk``
+     - status bit 26 when a copy starts, cleared by reset
+     - 2 to 3
+   * - ``u_ring.u_shifter.status_q[25]`` (new)
+     - ``ring_clk``
+     - the held bit on the synchronized request, cleared by the ring reset
+     - 2 to 3
+   * - ``u_ring.u_shifter.shift_q[26]`` (changed)
+     - ``ring_clk``
+     - loads ``status_q[25]`` where it loaded zero
+     - 3 to 4
+
+The change stage copies the fan-in cones of these registers from the new synthesized netlist into
+the 1.0.2 database, removes the gates of the old cones that drive nothing, places the new cells in
+free sites with every other cell locked, and routes only the changed nets. The three new ``clk``
+flops join the nearest ``clk`` chain and the ring flop the ``ring_clk`` chain, each beside a flop
+of its own clock whose leaf clock net it shares. The new ring bit crosses like the other held
+bits, so the crossing scheme is unchanged.
+
 RTL freeze
 ----------
 
 The RTL and the SRAM and clock-gate models were frozen at commit 81600af, the last commit that
 changed ``rtl/`` or ``sim/``. Every later change to them needs a reason from a sign-off report, a
 review finding or a failing test, stated in its commit message. The testbench, the constraints
-and the flow may change without that.
+and the flow may change without that. Release 1.1's change is a patch on the frozen RTL, for the
+reason given under Accumulator and stall.
