@@ -32,6 +32,12 @@ ECO_COPIED := rtl tb model
 ifeq ($(RELEASE),1.1)
 ECO_HOME := $(realpath $(dir $(realpath Makefile)))
 ECO_START := $(ECO_HOME)/build/ssa_engine
+export CHANGE_START := $(ECO_START)
+
+# The engine of release 1.1 has no placement stage of its own, and its floorplan and scan
+# targets are checked on the finished database.
+CHECK_DB_ssa_engine := build/ssa_engine/final.odb
+CHANNELS_DB := build/ssa_engine/final.odb
 ifeq ($(LEVEL),ssa_engine)
 STAGES := change
 endif
@@ -113,11 +119,9 @@ endif
 # The copy is refreshed at every call, a file only where its content changed, so that a run
 # reading it meanwhile sees whole files.
 eco-copy:
-	@rm -rf $(ECO_COPY).new; mkdir -p $(ECO_COPY).new $(ECO_COPY)/build
-	@cp -r $(ECO_COPIED) $(ECO_COPY).new/
-	@patch -s -d $(ECO_COPY).new -p1 < eco/release_1_1.patch
-	@rsync -rlc --delete $(addprefix $(ECO_COPY).new/,$(ECO_COPIED)) $(ECO_COPY)/
-	@rm -rf $(ECO_COPY).new
+	@new=$(ECO_COPY).new.$$$$; rm -rf $$new; mkdir -p $$new $(ECO_COPY)/build && \
+	cp -r $(ECO_COPIED) $$new/ && patch -s -d $$new -p1 < eco/release_1_1.patch && \
+	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; exit $$status
 	@for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry; done
 	@ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile
 

@@ -15,18 +15,19 @@ check-layout:
 	$(MAKE) -k check-targets check-utilization check-channels check-slvt check-hold check-ir
 
 # FLOORPLAN AND SCAN, ON THE PLACED DATABASE OF EACH LEVEL
+CHECK_DB_ssa_tile ?= build/ssa_tile/$(CHECK_STAGE).odb
+CHECK_DB_ssa_engine ?= build/ssa_engine/$(CHECK_STAGE).odb
 check-targets:
-	@status=0; for level in $(CHECK_LEVELS); do \
-		( $(call layout_check,$$level,build/$$level/$(CHECK_STAGE).odb,targets.tcl) ) || status=1; \
-	done; exit $$status
+	@status=0; $(foreach level,$(CHECK_LEVELS),( $(call layout_check,$(level),$(CHECK_DB_$(level)),targets.tcl) ) || status=1;) exit $$status
 
 check-utilization:
 	@status=0; for stage in place final; do \
 		( $(call layout_check,ssa_tile,build/ssa_tile/$$stage.odb,utilization.tcl) ) || status=1; \
 	done; exit $$status
 
+CHANNELS_DB ?= build/ssa_engine/place.odb
 check-channels:
-	@$(call layout_check,ssa_engine,build/ssa_engine/place.odb,channels.tcl)
+	@$(call layout_check,ssa_engine,$(CHANNELS_DB),channels.tcl)
 
 # CELLS OF THE FINAL NETLISTS, PER LEVEL AND FOR THE WHOLE ENGINE
 check-slvt:

@@ -7,6 +7,12 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 4
 CI_TAIL ?= 15
 
+# Release 1.1's engine is made and judged in the patched copy (see the Makefile), from release
+# 1.0.2's layout in this checkout.
+CONFIG_ssa_tile := signoff/ssa_tile.toml
+CONFIG_ssa_engine := signoff/ssa_engine_1_1.toml
+COPY_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) RELEASE=1.1
+
 .PHONY: ci ci-selftest signoff
 
 # $(call missing,TARGET) in a recipe succeeds when no makefile defines TARGET. It is asked only
@@ -72,14 +78,20 @@ ci:
 # FUNCTION
 # Lock, design, bench, coverage and mutant checks of each level
 ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_$*_bench
+	$(MAKE) --no-print-directory eco-copy
+	signoff run $(CONFIG_$*) --only $(CI_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_$*_bench
 
 # FLOW AT FULL SIZE
 # The flow runs through detailed routing and the routed ECO, the scripted stage that mends the
 # last misses on the routed database. The top needs the tile's views and GDS, so the tile goes
-# on to its hand-off.
+# on to its hand-off. The engine goes on to release 1.1's functional ECO on its finished layout.
 ci-flow-%:
 	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) eco
+
+ci-flow-ssa_engine:
+	$(MAKE) LEVEL=ssa_engine THREADS=$(CI_THREADS) finish
+	$(MAKE) eco-copy
+	$(COPY_MAKE) LEVEL=ssa_engine THREADS=$(CI_THREADS) change
 
 ci-handoff-%:
 	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) handoff
@@ -90,9 +102,13 @@ ci-handoff-%:
 flow_gate = env LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_GATE_OUT=$(CI_DIR)/$(1) $(2) \
 	$(PNR) -no_init -no_splash -threads $(CI_THREADS) -exit checks/flow_gate.tcl
 
+# The engine's gate judges release 1.1's changed database, with release 1.0.2's settings.
+GATE_DB_ssa_tile := build/ssa_tile/eco.odb
+GATE_DB_ssa_engine := $(ECO_COPY)/build/ssa_engine/change.odb
+
 ci-gate-%:
 	@mkdir -p $(CI_DIR)/$*; rm -f $(CI_DIR)/$*/eco.v; \
-	$(call flow_gate,$*,FLOW_GATE_DB=build/$*/eco.odb FLOW_GATE_NETLIST=$(CI_DIR)/$*/eco.v) \
+	$(call flow_gate,$*,FLOW_GATE_DB=$(GATE_DB_$*) FLOW_GATE_NETLIST=$(CI_DIR)/$*/eco.v) \
 		> $(CI_DIR)/$*/gate.log 2>&1; code=$$?; \
 	grep -E '^(PASS|FAIL|PENDING|flow_gate) |^\[ERROR' $(CI_DIR)/$*/gate.log; \
 	[ $$code -eq 0 ] && grep -q '^flow_gate $*: PASS' $(CI_DIR)/$*/gate.log
@@ -100,10 +116,11 @@ ci-gate-%:
 # EQUIVALENCE
 # The check proves the netlist of the gated database, the last of the CI flow, against the RTL.
 ci-equiv-%:
+	@$(MAKE) --no-print-directory eco-copy
 	@if $(call missing,check-equiv); then \
 		$(MAKE) --no-print-directory ci-equiv-missing; \
 	else \
-		$(MAKE) --no-print-directory check-equiv EQUIV_LEVELS=$* EQUIV_NETLIST_$*=$(CI_DIR)/$*/eco.v CHECKS_B=$(CI_DIR)/checks_b; \
+		$(COPY_MAKE) check-equiv EQUIV_LEVELS=$* EQUIV_NETLIST_$*=$(CURDIR)/$(CI_DIR)/$*/eco.v CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b; \
 	fi
 
 # Stands in while no makefile defines check-equiv, and fails.
@@ -153,27 +170,41 @@ ci-selftest:
 
 # SIGN-OFF
 # Every level is rebuilt from an empty build folder, the tile first since the top takes its
-# views. Each configuration then gets one whole sign-off run at a time, and the project's own
-# checks follow.
+# views: the tile, release 1.0.2's engine to its finished layout, and release 1.1's engine in
+# the patched copy from that layout. The tile's and release 1.1's configurations then get one
+# whole sign-off run at a time, and the project's own checks follow in the copy, where the
+# engine is release 1.1's.
 SIGNOFF_DIR := build/signoff_run
-SIGNOFF_LEVEL_CONFIGS := $(CI_LEVELS:%=signoff/%.toml)
-SIGNOFF_CONFIGS := $(SIGNOFF_LEVEL_CONFIGS) \
-	$(filter-out $(SIGNOFF_LEVEL_CONFIGS) %.limits.toml,$(sort $(wildcard signoff/*.toml)))
+SIGNOFF_REPORTS_1_1 := build/signoff/release_1_1
+SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1
 SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
 	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
-	check-pe-operands check-mutant-proofs check-reset-proof-18 check-reset-proof-109 check-equiv check-handoff-all
+	check-pe-operands check-mutant-proofs check-reset-proof-18 check-reset-proof-109 check-equiv check-handoff-all \
+	check-handoff-off-grid
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)/logs; touch $(SIGNOFF_DIR)/results; \
 	$(call step_runner,$(SIGNOFF_DIR),signoff) \
-	$(foreach level,$(CI_LEVELS),step build-$(level) signoff-build-$(level);) \
-	$(foreach config,$(SIGNOFF_CONFIGS),step $(notdir $(basename $(config))) signoff-run-$(notdir $(basename $(config)));) \
-	$(foreach check,$(SIGNOFF_CHECKS),step $(check) $(check);) \
+	$(foreach build,$(SIGNOFF_BUILDS),step build-$(build) signoff-build-$(build);) \
+	$(foreach level,$(CI_LEVELS),step $(level) signoff-run-$(level);) \
+	$(foreach check,$(SIGNOFF_CHECKS),step $(check) signoff-$(check);) \
 	tally
 
-signoff-build-%:
-	$(MAKE) LEVEL=$* clean
-	$(MAKE) LEVEL=$* THREADS=$(SIGNOFF_THREADS) handoff
+signoff-build-ssa_tile:
+	$(MAKE) LEVEL=ssa_tile clean
+	$(MAKE) LEVEL=ssa_tile THREADS=$(SIGNOFF_THREADS) handoff
+
+signoff-build-ssa_engine:
+	$(MAKE) LEVEL=ssa_engine clean
+	$(MAKE) LEVEL=ssa_engine THREADS=$(SIGNOFF_THREADS) finish
+
+signoff-build-ssa_engine_1_1:
+	$(MAKE) eco-copy
+	$(COPY_MAKE) LEVEL=ssa_engine clean
+	$(COPY_MAKE) LEVEL=ssa_engine THREADS=$(SIGNOFF_THREADS) handoff
 
 signoff-run-%:
-	signoff run signoff/$*.toml --out build/signoff/$*
+	signoff run $(CONFIG_$*) --out $(SIGNOFF_REPORTS_1_1)/$*
+
+signoff-check-%:
+	$(COPY_MAKE) SIGNOFF_REPORTS=$(CURDIR)/$(SIGNOFF_REPORTS_1_1) check-$*

@@ -9,7 +9,7 @@ HANDOFF_CORNER ?= SS
 HANDOFF_TRANSITION ?= 20
 HANDOFF_CASES := tests/cases/handoff
 
-.PHONY: check-handoff check-handoff-all check-handoff-selftest handoff-cases
+.PHONY: check-handoff check-handoff-all check-handoff-off-grid check-handoff-selftest handoff-cases
 
 check-handoff:
 	@python3 checks/handoff.py --level $(LEVEL) --dir $(HANDOFF_DIR) --tile-dir $(HANDOFF_TILE_DIR) \
@@ -66,8 +66,17 @@ handoff-cases:
 	python3 $(HANDOFF_CASES)/shift_arc.py $(HANDOFF_SELFTEST)/case_SS.lib 'act_out[0]' early_output -10 > $(HANDOFF_CASES)/shifted_early_output_SS.lib
 
 # BOTH LEVELS AT EVERY CORNER
+HANDOFF_WORK_SUFFIX ?=
 check-handoff-all:
 	@status=0; for level in ssa_tile ssa_engine; do for corner in SS TT FF; do \
 		$(MAKE) --no-print-directory check-handoff LEVEL=$$level HANDOFF_CORNER=$$corner \
-			HANDOFF_WORK=build/checks_handoff/$${level}_$$corner || status=1; \
+			HANDOFF_WORK=build/checks_handoff/$${level}_$$corner$(HANDOFF_WORK_SUFFIX) || status=1; \
 	done; done; exit $$status
+
+# OFF THE TABLES' GRID
+# The views' tables are timed at their own index points (0, 5, 10, 20, 40, 80 and 160 ps), so
+# the check at 20 ps compares the two timers there. At 30 ps the views interpolate between the
+# points at 20 and 40 ps, with the same bounds.
+HANDOFF_OFF_GRID ?= 30
+check-handoff-off-grid:
+	@$(MAKE) --no-print-directory check-handoff-all HANDOFF_TRANSITION=$(HANDOFF_OFF_GRID) HANDOFF_WORK_SUFFIX=_off_grid
