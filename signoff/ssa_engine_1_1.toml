@@ -106,5 +106,5 @@ reason = "a weight word uses 120 bits (12 columns of index and weight); the inte
 [frozen]
 start = "build/ssa_engine/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_082534_", "FILLER_*", "u_accum.acc_sat_q$_DFFE_PP_", "u_sequencer.status_q[26]$_DFF_P_", "u_ring.u_core_port.status_hold[25]$_DFFE_PP_", "u_ring.u_shifter.status_q[25]$_DFFE_PP_"]
-reason = "_082534_ is the one gate of shift_q[26]'s old cone that drove nothing after the change and was removed. Fill (FILLER_*) is taken out and placed again, and differs only in the gaps where new cells went. The four new flops hang on existing leaf clock nets."
+except = ["_082534_", "u_accum.acc_sat_q$_DFFE_PP_", "u_sequencer.status_q[26]$_DFF_P_", "u_ring.u_core_port.status_hold[25]$_DFFE_PP_", "u_ring.u_shifter.status_q[25]$_DFFE_PP_"]
+reason = "_082534_ is the one gate of shift_q[26]'s old cone that drove nothing after the change and was removed. The four new flops hang on existing leaf clock nets."

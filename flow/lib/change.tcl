@@ -34,9 +34,13 @@ exec python3 $flow_dir/lib/change_patch.py --old $start/synth.v --new $build/syn
 set added {}
 set registers {}
 set touched_nets [dict create]
+set rerouted [dict create]
 
 proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched_nets [$net getName] $net }
+    if {$net ne "NULL"} {
+        dict set ::touched_nets [$net getName] $net
+        dict set ::rerouted [$net getName] 1
+    }
 }
 
 proc find_inst {name} {
@@ -81,7 +85,7 @@ proc reference_net {kind args} {
             set loads [$net getITerms]
             if {[llength $loads] == 1} {
                 set buffer [[lindex $loads 0] getInst]
-                if {[string match BUF* [[$buffer getMaster] getName]]} { set net [[$buffer findITerm Y] getNet] }
+                if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} { set net [[$buffer findITerm Y] getNet] }
             }
         }
         default { error "change: unknown reference $kind" }
@@ -104,10 +108,21 @@ proc change_reconnect {name pin kind args} {
     touch $net
 }
 
+# A removed gate's nets that connect nothing any more go with it.
 proc change_remove {name} {
     set inst [find_inst $name]
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
     odb::dbInst_destroy $inst
+    foreach net $nets {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+            dict unset ::rerouted [$net getName]
+            dict unset ::touched_nets [$net getName]
+            odb::dbNet_destroy $net
+        } else {
+            touch $net
+        }
+    }
 }
 
 global_route -start_incremental
@@ -250,6 +265,8 @@ legalize
 check_placement
 
 # ROUTE THE CHANGED NETS
+# Nets whose pins changed since the incremental global route began lose their wires and are
+# routed again. Each must have a wire afterwards.
 proc route_touched {} {
     foreach net [dict values $::touched_nets] {
         if {[$net getSigType] in {POWER GROUND}} continue
@@ -259,6 +276,15 @@ proc route_touched {} {
     global_route -end_incremental
     lassign [split $::signal_layers -] bottom_layer top_layer
     detailed_route -output_drc $::build/reports/change_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    set open {}
+    foreach net [dict values $::touched_nets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend open [$net getName]
+        }
+    }
+    if {[llength $open] > 0} { error "change: [llength $open] changed nets have no wire: [lrange $open 0 9]" }
+    set ::touched_nets [dict create]
 }
 route_touched
 
@@ -270,9 +296,10 @@ global_route -start_incremental
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach cell $added { unset_dont_touch [get_cells [$cell getName]] }
-foreach net [dict values $touched_nets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    unset_dont_touch [get_nets [$net getName]]
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    unset_dont_touch [get_nets $name]
 }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
@@ -329,7 +356,7 @@ dict for {name entry} $start_cells {
         dict incr figures [expr {[string match FILLER_* $name] ? "fill_changed" : "cells_removed"}]
     }
 }
-dict set figures nets_rerouted [llength [lsearch -all -inline -not [lmap net [dict values $touched_nets] { $net getSigType }] POWER]]
+dict set figures nets_rerouted [dict size $rerouted]
 set out [open $build/reports/change.figures w]
 dict for {key value} $figures { puts $out "$key $value" }
 foreach line $stitched { puts $out "stitched $line" }
