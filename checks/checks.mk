@@ -4,7 +4,7 @@
 CHECK_LEVELS ?= ssa_tile ssa_engine
 CHECK_STAGE ?= place
 
-.PHONY: check-layout check-targets check-utilization check-channels check-slvt check-hold check-ir check-selftest ir-feed
+.PHONY: check-layout check-lef-unchanged check-targets check-utilization check-channels check-slvt check-hold check-ir check-selftest ir-feed
 
 # $(call layout_check,LEVEL,DATABASE,SCRIPT) runs a check script in the layout tool, with the
 # tool's own banner and read messages left out of the output.
@@ -35,6 +35,12 @@ check-slvt:
 
 check-hold:
 	@python3 checks/hold_buffers.py build/ssa_tile/final.v build/ssa_engine/final.v
+
+# PINS AND OUTLINE OF A CHANGED LAYOUT
+# Release 1.1's engine abstract against that of release 1.0.2, the layout that it changed.
+LEF_START ?= $(ECO_START)/ssa_engine.lef
+check-lef-unchanged:
+	@python3 checks/lef_same.py $(LEF_START) build/ssa_engine/ssa_engine.lef
 
 # IR DROP OF BOTH LEVELS, FROM THEIR SIGN-OFF REPORTS
 SIGNOFF_REPORTS ?= build/signoff

@@ -43,6 +43,10 @@ expect hold_buffers pass "" python3 checks/hold_buffers.py $cases/tile_slvt.v $c
 expect hold_buffers fail "^FAIL ssa_tile" python3 checks/hold_buffers.py $cases/tile_hold.v $cases/engine_small.v
 
 # IR DROP
+expect lef_same pass "" python3 checks/lef_same.py $cases/lef_start.lef $cases/lef_start.lef
+expect lef_same fail "^lef_same: FAIL, line 25 differs" python3 checks/lef_same.py $cases/lef_start.lef $cases/lef_moved_pin.lef
+expect lef_same fail "cannot run" python3 checks/lef_same.py $cases/missing.lef $cases/lef_start.lef
+
 expect ir_sum pass "" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_ok.json
 expect ir_sum fail "^FAIL VDD" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_high.json
 expect ir_sum fail "cannot run" python3 checks/ir_sum.py $cases/ir_tile.json $cases/ir_engine_no_figure.json

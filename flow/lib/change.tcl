@@ -43,8 +43,14 @@ proc touch {net} {
     }
 }
 
+# The database keeps the netlist's bit brackets in register names escaped, and a new register
+# must be named the same way, or the DEF reads it as a bus bit.
+proc layout_name {name} {
+    return [string map {\[ \\[ \] \\]} $name]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [layout_name $name]]
     if {$inst eq "NULL"} { error "change: no instance $name" }
     return $inst
 }
@@ -58,7 +64,7 @@ proc change_cell {name master} {
 # A new register is made as its scan twin, as the flow swaps them after the floorplan.
 proc change_register {name master clock} {
     regexp {^(DFFHQNx[0-9])(_ASAP7_75t_\w+)$} $master -> base suffix
-    set cell [odb::dbInst_create $::block [$::db findMaster [dict get $::scan_twins $base]$suffix] $name]
+    set cell [odb::dbInst_create $::block [$::db findMaster [dict get $::scan_twins $base]$suffix] [layout_name $name]]
     lappend ::added $cell
     lappend ::registers [list $cell $clock]
 }
