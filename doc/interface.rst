@@ -142,6 +142,7 @@ accumulator starts at zero in the first pass of a group and takes
 ``acc = sat32(acc + S)``
 
 in every pass, where ``sat32`` clamps to the range -2^31 to 2^31-1 after each addition.
+The status bit ``ACC_SAT`` records that an addition was clamped (see Saturation flag).
 After the last pass of the group the engine sends ``N`` results, entry 0 first, with
 ``res_tlast`` high on entry ``N``-1. Results of a group always leave in that order, and groups
 leave in the order in which they ran.
@@ -392,13 +393,39 @@ Status word
    * - 25:10
      - ``GROUPS_DONE``
      - groups whose last result has been accepted on ``res``, modulo 65,536
-   * - 31:26
+   * - 26
+     - ``ACC_SAT``
+     - sticky: an accumulator entry with a clamped column sum was written back or pushed to
+       the result FIFO
+   * - 31:27
      - 
      - zero
 
-Bits 8 to 0 and 25 to 10 are core state that the ring side copies over a handshake with held
+Bits 8 to 0 and 26 to 10 are core state that the ring side copies over a handshake with held
 data, so they lag the core by at most 12 ``ring_clk`` cycles. A capture taken at least 12
-``ring_clk`` cycles after a change in the core shows it. Bit 9 is ring-side state.
+``ring_clk`` cycles after a change in the core shows it, unless a reset came between them
+(see Resets). Bit 9 is ring-side state. Release 1.0.2 has no ``ACC_SAT``, and its bit 26 is
+zero like bits 31 to 27.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+``ACC_SAT`` tells the host that a result may differ from the exact sum of its group, because
+``sat32`` clamped an addition on the way. An addition clamps when ``acc + S`` lies outside
+-2^31 to 2^31-1. The first pass of a group adds to zero and never clamps.
+
+The accumulator takes an entry on a ``clk`` edge without stall. On every pass but the last it
+writes the entry back, and on the last pass it pushes the entry into the result FIFO instead.
+``ACC_SAT`` is set on the edge that takes an entry in which any of the 12 columns clamped:
+
+* A clamp on an early pass sets it, also when later passes bring the sum back into range and
+  the result leaves as an ordinary number.
+* A clamp on the last pass sets it, and the result leaves at the limit.
+* A sum that lands exactly on -2^31 or 2^31-1 is not a clamp and sets nothing.
+* While the stall holds an entry, nothing is set. The entry sets the flag once, on the edge
+  that takes it, and that edge is the change for the lag rule above.
+
+Only ``rst_n`` clears the flag.
 
 Resets
 ------
@@ -413,15 +440,16 @@ Resets
    * - ``rst_n``
      - 64 ``clk`` cycles
      - stream skid buffers, the activation buffer and weight store pointers (their contents
-       are discarded), the configuration (active and pending), counters, sticky errors, the
-       result FIFO, the stall, the core side of both ring handshakes; the array is flushed
-       with empty slots while ``rst_n`` is held
+       are discarded), the configuration (active and pending), counters, sticky errors and
+       ``ACC_SAT``, the result FIFO, the stall, the core side of both ring handshakes; the
+       array is flushed with empty slots while ``rst_n`` is held
      - SRAM contents, which are never read before they are written again
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - the shift register (``ring_out`` low), the ring side of both handshakes and its status copy
-       (a capture then reads zeros until the next copy), ``RING_BUSY``
-     - the held update word; the core's configuration and everything in the ``clk`` domain
+     - the shift register (``ring_out`` low), the ring side of both handshakes and its status
+       copy, ``RING_BUSY``
+     - the held update word; the core's configuration, ``ACC_SAT`` and everything else in the
+       ``clk`` domain
 
 ``rst_n`` is registered once inside the engine. From the edge at which that register asserts
 (the first rising edge of ``clk`` that samples ``rst_n`` low) ``act_tready``, ``wgt_tready``
@@ -433,8 +461,26 @@ The ring side behaves alike: while its registered reset is asserted, ``ring_shif
 ``ring_update`` are ignored.
 
 Both resets are applied together at power-up, because the ring side holds the update word
-and its handshake state until ``ring_rst_n`` clears them. A capture taken during a core reset
-may show any mix of the status before the reset and the reset status.
+and its handshake state until ``ring_rst_n`` clears them.
+
+A capture taken during a core reset, or less than 4 ``ring_clk`` cycles after ``rst_n``
+rises, may show any mix of the status before the reset and the reset status. The ring side
+can keep its last copy through the whole reset, so this holds for a reset of any length. Later
+captures show the reset status, with ``ACC_SAT`` clear, and later changes with the usual lag.
+
+After ``ring_rst_n`` alone the status copy starts again. Counting the ``ring_clk`` edges from
+the first one that samples ``ring_rst_n`` high:
+
+* Captures on edges 1 to 4 read zeros in every bit but ``RING_BUSY``.
+* Edge 4 loads the first copy, which captures on edges 5 to 8 read. The core took that word
+  before the ring reset ended, so it shows a change only if the change came at least 12
+  ``ring_clk`` cycles before ``ring_rst_n`` fell.
+* Edge 8 loads a word that the core took after the ring reset. Captures from edge 9 on show
+  every change made before edge 5, and later changes with the usual lag.
+
+``ACC_SAT`` stays set in the core through a ring reset. If it was set at least 12
+``ring_clk`` cycles before ``ring_rst_n`` fell, captures from edge 5 on show it, and if it was
+set before edge 5, captures from edge 9 on show it.
 
 ``rst_n`` alone leaves the engine without a configuration, so it runs nothing until the next
 update. ``ring_rst_n`` alone never changes the core's configuration. An update whose transfer
@@ -466,5 +512,8 @@ Ordering where requests meet
        changes the held word only while no request is outstanding.
    * - a beat on the edge that enters reset
      - Accepted, then discarded by the reset (see Resets).
+   * - a clamped entry and ``rst_n`` on ``ACC_SAT``
+     - The reset wins. An entry taken on the edge that enters reset may set the flag, and the
+       reset clears it on the next edge.
    * - result FIFO space and the stall
      - The stall follows FIFO space alone, so results are never dropped.
