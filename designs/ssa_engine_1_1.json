@@ -69,7 +69,8 @@
    "+test=resets",
    "+test=transfer",
    "+test=config",
-   "+test=throughput"
+   "+test=throughput",
+   "+test=acc_sat"
   ],
   "timescale": "1ns/1ps"
  },
