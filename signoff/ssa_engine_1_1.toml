@@ -100,3 +100,9 @@ reason = "held by the core while status_request is high, taken on the enable tha
 what = "unread_input"
 names = ["wgt_tdata[120]", "wgt_tdata[121]", "wgt_tdata[122]", "wgt_tdata[123]", "wgt_tdata[124]", "wgt_tdata[125]", "wgt_tdata[126]", "wgt_tdata[127]"]
 reason = "a weight word uses 120 bits (12 columns of index and weight); the interface specification says bits 127 to 120 are ignored"
+
+# FAULTS
+# The patch works on the patched copy, so it names build/release_1_1 by its relative path.
+[[fault]]
+patch = "tests/cases/acc_sat/not_sticky.patch"
+fails = "bench"
