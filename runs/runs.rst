@@ -261,3 +261,12 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 0
      - 0
      - 105,728 die, 10,086 cells
+   * - ``ssa_engine`` release 1.1 bench with ``ACC_SAT`` (sign-off bench, coverage, faults and mutation runs of 3104de9)
+     - ``acc_sat_bench.rst``
+     - bench 15 of 15, coverage 100%, fault caught, 28 of 30 and 19 of 20 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
