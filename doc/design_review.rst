@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 only the requirements and the plan. Each finding below comes with the case that fails, and
 the plan was fixed before the RTL was written. A second round of cases, found by reading the
 plan and the requirements without running anything, is in the lower table (S1 to S5). S6 was
-raised later by a failing run of the release 1.0.1 build. Each row names the testbench run
+raised later by a failing run of the release 1.0.1 build. Release 1.1 (the saturation flag,
+put in by a functional ECO) was reviewed in the same way, with the requirements and the changed
+plan and interface specification only (V1 to V9). Each row names the testbench run
 (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that covers it.
 
 First round
@@ -159,3 +161,87 @@ Second round
      - ``make check-stored-sets`` (``stored_sets``: every lead from 0 to 32 cycles in both modes,
        streamed sets arriving with the vectors, resumed streams), passing at commit 4110d94
        (``runs/stored_sets.rst``).
+
+Release 1.1
+-----------
+
+The review looked for faults across the resets, the clock crossing and mode changes, with cases
+worked by hand and, for the lag, a small event model of the handshake. It found the lag bound
+with the added register stage sound: the worst capture that shows a change is on the 10th
+``ring_clk`` edge with the core's restart delay as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The interface specification still said bits 31 to 26 are zero and did not define the
+       bit, so a testbench written from it expects 0 after a clamp on pass 4,096 of a group of
+       -128 x -128 products. It left open a sum that lands exactly on a limit, a clamp on a
+       middle pass and the order against ``GROUPS_DONE``.
+     - serious
+     - Specified (*Status word*, *Saturation flag*, *Resets*, *Ordering where requests meet*):
+       set by a write-back or push of an entry with a clamped column, never by a sum on a
+       limit, only ``rst_n`` clears it.
+     - ``acc_sat`` (limits by write-back and push, last pass only, the stall edge, both resets
+       alone, the lag) and ``saturate`` (clamps on early passes, result back in range), each
+       failing on its own bad design (``runs/acc_sat_bench.rst``)
+   * - V2
+     - After ``ring_rst_n`` alone the first copy holds a word that the core took before the
+       ring reset ended, so a capture 21 ``ring_clk`` cycles after a clamp made during a
+       20-cycle ring reset still reads 0.
+     - serious
+     - The specification now states what captures read on each edge after a ring reset alone
+       (zeros on edges 1 to 4, the old word on 5 to 8, every change made before edge 5 from
+       edge 9). The RTL is unchanged: bits 8 to 0 and 25 to 10 have behaved so since release
+       1.0, and the flag was asked for with the same lag as theirs.
+     - ``acc_sat``: edge 4 reads zero, edge 5 shows a flag set before the ring reset, and with
+       the ring reset held across a clamp edge 9 shows it
+   * - V3
+     - A new flop placed by distance can take the leaf clock of a gated neighbour, and then a
+       stall or an idle accumulator freezes it.
+     - serious
+     - The change stage takes the clock of each new flop from the new netlist, stops if that is
+       a clock gate, and hangs the flop only on a leaf that no clock gate drives.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO netlist (clock gates are proved as enables),
+       ``make check-equiv``
+   * - V4
+     - A new flop stitched behind a synchronizer's first stage loads a node that can be
+       metastable.
+     - minor
+     - The change stage never stitches behind a synchronizer's first stage or behind the last
+       flop of a chain.
+     - Sign-off ``crossings`` on the ECO netlist, ``make check-scan-shift``
+   * - V5
+     - Copying whole fan-in cones could copy the adders' carry logic.
+     - minor
+     - Cones are cut at the layout's registers and ports, so the overflow OR takes the
+       ``stage3_overflow`` flops as inputs (29 gates in all).
+     - ``runs/release_1_1_eco.rst``
+   * - V6
+     - A chain that gains an inverting scan flop grows by one and flips its output.
+     - minor
+     - The scan shift check traces every chain from the final netlist.
+     - ``make check-scan-shift`` (chains 42, 43 and 47 at 958, 959 and 92 flops)
+   * - V7
+     - The core reset clears ``status_hold`` while the ring side may be loading it.
+     - minor
+     - None: a capture during a core reset or within 4 ``ring_clk`` cycles after it may show
+       any mix, as specified since release 1.0.
+     - ``acc_sat`` (``rst_n`` alone in mid-traffic) and ``resets``
+   * - V8
+     - Scan shift loads the sticky flag, so ``rst_n`` is not its only writer.
+     - minor
+     - The specification asks for both resets after scan shift (*Resets*).
+     - Specification only
+   * - V9
+     - A clamp needs at least 4,096 passes of one group, too long for short bench runs.
+     - minor
+     - The bench preloads accumulator entries near the limits through its backdoor, so a
+       clamp takes a few passes.
+     - ``acc_sat`` (7,896 cycles), ``saturate_ports`` (full length at the ports)

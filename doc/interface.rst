@@ -461,7 +461,8 @@ The ring side behaves alike: while its registered reset is asserted, ``ring_shif
 ``ring_update`` are ignored.
 
 Both resets are applied together at power-up, because the ring side holds the update word
-and its handshake state until ``ring_rst_n`` clears them.
+and its handshake state until ``ring_rst_n`` clears them. They are applied together after scan
+shift too, because shift loads every register with chain data, the sticky status bits included.
 
 A capture taken during a core reset, or less than 4 ``ring_clk`` cycles after ``rst_n``
 rises, may show any mix of the status before the reset and the reset status. The ring side
