@@ -103,8 +103,8 @@ flow_gate = env LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_GATE_OUT=$(CI_DIR)/$(1) $(2
 	$(PNR) -no_init -no_splash -threads $(CI_THREADS) -exit checks/flow_gate.tcl
 
 # The engine's gate judges release 1.1's changed database, with release 1.0.2's settings.
-GATE_DB_ssa_tile := build/ssa_tile/eco.odb
-GATE_DB_ssa_engine := $(ECO_COPY)/build/ssa_engine/change.odb
+GATE_DB_ssa_tile = build/ssa_tile/eco.odb
+GATE_DB_ssa_engine = $(ECO_COPY)/build/ssa_engine/change.odb
 
 ci-gate-%:
 	@mkdir -p $(CI_DIR)/$*; rm -f $(CI_DIR)/$*/eco.v; \
