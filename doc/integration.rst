@@ -12,6 +12,31 @@ Unless a figure says otherwise, it comes from the ``make signoff`` run of commit
 clean checkout (``runs/ssa_engine_signoff.rst``): the sign-off command's reports of both levels
 and the project's checks in that run, the hand-off check (``make check-handoff-all``) among them.
 
+Release 1.1
+-----------
+
+Release 1.1 adds status word bit 26, ``ACC_SAT`` (interface specification, *Saturation flag*).
+Software that reads the status over the ring must stop taking bit 26 as zero. Bits 31 to 27 stay
+zero, and every other bit and port behaves as in release 1.0.2.
+
+The change went into release 1.0.2's layout by a functional ECO (``runs/release_1_1_eco.rst``),
+so the outline, the pins and every placed cell of 1.0.2 stand. ``make check-lef-unchanged``
+holds release 1.1's LEF abstract to release 1.0.2's line for line, so the chip's floorplan, pin
+access and supply connections need no change. The other views are delivered again: GDS,
+netlist, SPEF and Liberty. In the Liberty, the hold arcs of ``ring_shift`` and ``ring_update``
+moved most, because the copied logic of the ring shift register's bit 26 reaches them through
+fewer gates. The largest hold requirement of the ring inputs at FF rose from 8.3 to 10.0 ps, on
+``ring_update`` at the tables' slowest input transition. Every other table moved by at most
+5.7 ps at SS and 9.6 ps at FF (``scan_out[47]``, the ring chain's output, whose last flops
+changed). Release 1.1's views are built in the patched copy::
+
+    make eco-copy
+    make -C build/release_1_1 RELEASE=1.1 LEVEL=ssa_engine handoff
+
+and left in ``build/release_1_1/build/ssa_engine/handoff/``. ``make LEVEL=ssa_engine handoff``
+still builds release 1.0.2's. The rest of these notes holds for both releases unless a figure
+names one.
+
 Views
 -----
 
