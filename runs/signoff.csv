@@ -2,19 +2,19 @@ name,figure,value
 ssa_engine,bench_macs_per_cycle,384
 ssa_engine,bench_macs_per_cycle_n128_resident,384
 ssa_engine,bench_macs_per_cycle_n128_streamed,383
-ssa_engine,cell_area_um2,10222.8
+ssa_engine,cell_area_um2,10091
 ssa_engine,core_area_um2,104288
 ssa_engine,die_area_um2,105728
-ssa_engine,excepted_endpoints,228
+ssa_engine,excepted_endpoints,232
 ssa_engine,exceptions,10
-ssa_engine,hold_slack_ns,0.004169
+ssa_engine,hold_slack_ns,0.002241
 ssa_engine,max_delays_ns,0.709
 ssa_engine,period_ns,0.709
-ssa_engine,power_mw,369.472
-ssa_engine,setup_slack_ns,0.031363
-ssa_engine,synth_cells,46541
-ssa_engine,timed_endpoints,71358
-ssa_engine,wire_length_um,606761
+ssa_engine,power_mw,368.69
+ssa_engine,setup_slack_ns,0.031714
+ssa_engine,synth_cells,46787
+ssa_engine,timed_endpoints,71374
+ssa_engine,wire_length_um,616499
 ssa_tile,bench_macs_per_cycle,384
 ssa_tile,bench_macs_per_cycle_n128_resident,384
 ssa_tile,bench_macs_per_cycle_n128_streamed,383
