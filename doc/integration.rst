@@ -217,6 +217,9 @@ the sign-off run, and are not sign-off figures.
    * - static IR drop, both levels, fed every 20 um, worst of four placements
      - 4.29% on VDD (over the limit)
      - the same run
+   * - the same two feeds on the release 1.1 build
+     - every third crossing 2.58% on VDD, every 15 um 2.51% on VDD (limit 3%, estimate)
+     - ``make ir-feed`` on the release 1.1 build, in the feed pitch record
 
 Clocks
 ------

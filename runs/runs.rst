@@ -270,3 +270,30 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      -
      -
      -
+   * - ``ssa_engine`` release 1.1 change stage, sign-off ``--only logic,timing,layout`` of f74b085
+     - ``release_1_1_eco.rst``
+     - change stage; 20 groups pass, ``frozen`` 7 of 7
+     - +31.7
+     - 0
+     - +2.24
+     - not recorded (incremental route)
+     - 0
+     - 105,728 die, 10,091 cells
+   * - ``make signoff`` of f3816dc (release 1.1, first run)
+     - ``release_1_1.rst``
+     - tile SIGNOFF PASS; engine SIGNOFF FAIL on ``record`` (232 excepted endpoints, 228 recorded); project checks 20 passed
+     - +31.7
+     - 0
+     - +2.24
+     - not recorded (incremental route)
+     - 0
+     - 105,728 die, 10,091 cells
+   * - ``make signoff`` of 51611ec (release 1.1)
+     - ``release_1_1.rst``
+     - SIGNOFF PASS at both levels, release PASS at both; project checks 20 passed, 0 failed
+     - +31.7
+     - 0
+     - +2.24
+     - not recorded (incremental route)
+     - 0
+     - 105,728 die, 10,091 cells

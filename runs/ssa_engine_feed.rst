@@ -197,3 +197,35 @@ What was not run
 - Placements other than those in the tables, the 1 in 5 step from any crossing but the first,
   and a different pitch for each rail.
 - Dynamic drop.
+
+Release 1.1
+-----------
+
+The analysis was repeated on the release 1.1 build (the clean ``make signoff`` build of commit
+f3816dc, whose layout equals that of the release run), with the engine's power of that run
+(368.7 mW) and the tile's own drop, in the patched copy::
+
+    make -C build/release_1_1 RELEASE=1.1 SIGNOFF_REPORTS=<build>/signoff/release_1_1 ir-feed
+
+It took 18 minutes. Fed at its pins the grid gave 1.171% and 1.008%, where sign-off gives 1.170%
+and 1.008%. The chip's two choices above hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - worst placement tried, both levels
+     - release 1.0
+   * - every third crossing
+     - 2.579% on VDD (crossing 1 in 3)
+     - 2.715% on VDD
+   * - every 15 um
+     - 2.514% on VDD (every 15 um, 7.5 um on)
+     - 2.611% on VDD
+   * - every fourth crossing
+     - 5.363% on VDD, over 3%
+     -
+   * - every 20 um
+     - 4.174% on VDD, over 3%
+     -
+
