@@ -146,4 +146,17 @@ the mean clock arrival at FF, and with the four new flops that register moved fr
     1.1    0.1737 ^ u_accum.catch_q[191]$_DFFE_PP_/CLK
            0.0022   slack (MET)
 
+Flat timing across the hierarchy counts the same budgets from the register at the mean arrival
+of the flat clock tree, and there the reference arrives 1.4 ps earlier, so the worst hold at FF
+went from +7.1 to +5.9 ps, again on ``act_tdata`` into the skid (``act_tdata[382]``: clock
+network delay of the reference 171.9 ps in 1.0.2, 170.5 ps in 1.1, data path unchanged to the
+tenth of a picosecond).
+
+Seven bad designs of the ``ACC_SAT`` tests are kept as patches and were run by hand
+(``runs/acc_sat_bench.rst``); only the non-sticky one is a sign-off fault that every sign-off run
+plants again. The change stage picks the changed registers by random simulation, so a change
+that shows in fewer than one of 4,096 random patterns would be missed there; the equivalence
+checks of the finished netlist against the new RTL (sign-off ``equiv`` and ``rtl``, ``make
+check-equiv``) would then fail.
+
 The whole sign-off and the project checks of release 1.1 are in ``runs/release_1_1.rst``.
