@@ -37,3 +37,7 @@ proof_run = sh tools/proof.sh $(1) $(2) $(3) $(4)
 # $(call reset_proof_run,FOLDER NAME "RTL" "BOX FILES" "BOX MODULES" MUTATED_FILE PATCH OPTIONS...)
 # proves a mutant equal to the design under the specified resets.
 reset_proof_run = sh tools/reset_proof.sh $(1)
+
+# $(call bench_vcd,FILES,PLUSARGS,VCD,LOG) runs the engine bench as bench_sim does and dumps the
+# design's signals to VCD.
+bench_vcd = poppy sim --timescale 1ns/1ps --threads 4 -I tb $(1) --top ssa_engine_tb --seed 1 $(2) -vcd $(3) --public-depth 3 > $(4) 2>&1

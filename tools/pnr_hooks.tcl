@@ -20,3 +20,15 @@ proc hook_views {} {
 proc hook_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Activity of a test for report_power: laypnr plays a VCD of the ports of the scope through the
+# netlist from 64 register starts.
+proc hook_power_activity {vcd scope} {
+    report_power_profile -input_vcd $vcd -scope $scope
+}
+
+# Placement and repair price the power of a test: laypnr plays the VCD of the scope's ports and
+# weighs 1% of power as 1% of area. The setting lasts for the session only.
+proc hook_power_test {vcd scope} {
+    set_power_test -input_vcd $vcd -scope $scope
+}

@@ -11,6 +11,9 @@ set blackboxes {}
 set macro_libs {}
 set synth_effort medium
 set synth_late_derate 1.05
+set clock_gating {}                     ;# options of set_clock_gating, empty for none
+set synth_power 0                       ;# weight of power (synthesize -power), 0 for none
+set synth_activity {}                   ;# {VCD scope} of the workload for the power weight
 source flow/$level/setup.tcl
 
 set_thread_count $::env(THREADS)
@@ -42,7 +45,24 @@ read_sdc -read_dir /opt/signoff $sdc
 set_timing_derate -late -cell_delay $synth_late_derate
 set_timing_derate -late -net_delay $synth_late_derate
 
-synthesize -effort $synth_effort
+# CLOCK GATES AND POWER
+if {[llength $clock_gating] > 0} {
+    set_clock_gating {*}$clock_gating
+}
+set power_options {}
+if {$synth_power > 0} {
+    lassign $synth_activity vcd scope
+    read_activity -scope $scope $vcd
+    set power_options [list -power $synth_power]
+}
+
+synthesize -effort $synth_effort {*}$power_options
+
+# Clock gates that synthesis makes need its hints for the equivalence check.
+if {[llength $clock_gating] > 0 || $synth_power > 0} {
+    file delete -force $build/hints
+    write_hints $build/hints
+}
 report_results > $build/synth.rpt
 report_cell_usage -flat > $build/synth_cells.rpt
 report_checks -path_count 5 > $build/synth_paths.rpt
