@@ -18,7 +18,7 @@ include tools/tools.mk
 
 STAGES := floorplan place cts groute droute eco finish
 
-# RELEASE 1.1
+# RELEASES
 # Release 1.0.2's RTL and scripts stay as they are, so that make rebuilds its layout in
 # build/ssa_engine. Release 1.1 changes that layout by a functional ECO. eco/release_1_1.patch
 # holds the RTL and test change, which make applies to a copy of rtl/, tb/ and model/ in
@@ -26,9 +26,26 @@ STAGES := floorplan place cts groute droute eco finish
 # that copy with RELEASE=1.1: its own build/ holds the engine, whose one stage (change) brings
 # the copy's synthesized netlist into release 1.0.2's finished layout, and links to this
 # checkout's tile, which both releases share.
+#
+# Release 1.2 recovers power with release 1.1's function. It is made in a copy of its own,
+# build/release_1_2, with the same patch, where RELEASE=1.2 runs the whole flow at both levels
+# with the settings of flow/LEVEL/release_1_2.tcl on top of the level's own.
 RELEASE ?= 1.0.2
-ECO_COPY := build/release_1_1
 ECO_COPIED := rtl tb model
+ECO_COPY := build/release_1_1
+ifeq ($(RELEASE),1.2)
+ECO_COPY := build/release_1_2
+ECO_HOME := $(realpath $(dir $(realpath Makefile)))
+export FLOW_VARIANT := release_1_2
+# Release 1.2's engine keeps release 1.1's pins, built in this checkout's copy of release 1.1.
+ifeq ($(LEVEL),ssa_engine)
+export PIN_START_LEF := $(ECO_HOME)/build/release_1_1/build/ssa_engine/ssa_engine.lef
+endif
+endif
+# Release 1.2's synthesis and layout read the activity of the bench's workload run (see the
+# power trial below).
+RELEASE_INPUTS_1.2 := build/power/workload.vcd
+RELEASE_INPUTS := $(RELEASE_INPUTS_$(RELEASE))
 ifeq ($(RELEASE),1.1)
 ECO_HOME := $(realpath $(dir $(realpath Makefile)))
 ECO_START := $(ECO_HOME)/build/ssa_engine
@@ -43,7 +60,7 @@ STAGES := change
 endif
 endif
 
-.PHONY: all synth $(STAGES) views gds picture pictures handoff clean eco-copy FORCE
+.PHONY: all synth $(STAGES) views gds picture pictures handoff clean eco-copy power-trial FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -60,15 +77,15 @@ GDS_EMPTY_ssa_engine := fake*
 BELOW_FILES := $(foreach level,$(BELOW),$(addprefix build/$(level)/$(level),.lef .gds $(CORNERS:%=_%.lib)))
 
 RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
-LIB := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl
+LIB := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl $(RELEASE_INPUTS)
 SDC := $(wildcard constraints/$(LEVEL)_*.sdc)
-SETUP := flow/$(LEVEL)/setup.tcl $(TOOL_FILES)
+SETUP := flow/$(LEVEL)/setup.tcl $(TOOL_FILES) $(if $(FLOW_VARIANT),flow/$(LEVEL)/$(FLOW_VARIANT).tcl)
 
-INPUTS_synth     := $(RTL) $(SDC) $(SETUP) flow/lib/kit.tcl $(BELOW_FILES)
-INPUTS_floorplan := $(BUILD)/synth.v $(LIB) $(SDC) $(SETUP) flow/lib/floorplan.tcl \
+INPUTS_synth     := $(RTL) $(SDC) $(SETUP) flow/lib/kit.tcl $(BELOW_FILES) $(RELEASE_INPUTS)
+INPUTS_floorplan := $(BUILD)/synth.v $(LIB) $(SDC) $(SETUP) flow/lib/floorplan.tcl $(PIN_START_LEF) \
                     $(wildcard $(addprefix flow/$(LEVEL)/,floorplan.tcl pins.tcl pdn.tcl macros.tcl)) $(BELOW_FILES)
 INPUTS_place     := $(BUILD)/floorplan.odb $(LIB) $(SDC) $(SETUP) flow/lib/place.tcl
-INPUTS_cts       := $(BUILD)/place.odb $(LIB) $(SDC) $(SETUP) flow/lib/cts.tcl flow/$(LEVEL)/clock.tcl
+INPUTS_cts       := $(BUILD)/place.odb $(LIB) $(SDC) $(SETUP) flow/lib/cts.tcl flow/lib/recover.tcl flow/$(LEVEL)/clock.tcl
 INPUTS_groute    := $(BUILD)/cts.odb $(LIB) $(SDC) $(SETUP) flow/lib/groute.tcl
 INPUTS_droute    := $(BUILD)/groute.odb $(LIB) $(SDC) $(SETUP) flow/lib/droute.tcl
 INPUTS_eco       := $(BUILD)/droute.odb $(LIB) $(SDC) $(SETUP) flow/lib/eco.tcl flow/$(LEVEL)/eco.tcl
@@ -117,13 +134,14 @@ $(ECO_START)/finish.odb $(ECO_START)/synth.v &: FORCE
 endif
 
 # The copy is refreshed at every call, a file only where its content changed, so that a run
-# reading it meanwhile sees whole files.
+# reading it meanwhile sees whole files. make eco-copy RELEASE=1.2 makes release 1.2's copy,
+# whose build/ is its own.
 eco-copy:
 	@new=$(ECO_COPY).new.$$$$; rm -rf $$new; mkdir -p $$new $(ECO_COPY)/build && \
 	cp -r $(ECO_COPIED) $$new/ && patch -s -d $$new -p1 < eco/release_1_1.patch && \
 	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; exit $$status
 	@for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry; done
-	@ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile
+	@if [ "$(RELEASE)" != 1.2 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile; fi
 
 # VIEWS
 # One corner a session, or the fast view takes the slow clock-to-output.
@@ -149,6 +167,27 @@ picture: $(BUILD)/$(STAGE).odb
 	@mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen STAGE=$(STAGE) PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_init -no_splash \
 		-exit flow/lib/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/picture_$(STAGE).log; exit 1)
+
+# POWER TRIAL
+# make power-trial STAGE=cts gives the layout tool's power of that stage's database at the typical
+# corner, with the activity of the bench's workload run played through its netlist. The run's
+# VCD is made from this folder's sources.
+POWER_DIR := build/power
+POWER_VCD := $(POWER_DIR)/workload.vcd
+POWER_SCOPE_ssa_engine := ssa_engine_tb/dut
+POWER_SCOPE_ssa_tile := ssa_engine_tb/dut/gen_row[0]/gen_side[0]/u_tile
+POWER_FILES = $(RTL) $(sort $(wildcard sim/*.v)) model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv tb/ssa_backdoor_pkg.sv tb/ssa_engine_tb.sv
+
+$(POWER_VCD): $(POWER_FILES)
+	@mkdir -p $(POWER_DIR)
+	$(call bench_vcd,$(POWER_FILES),+test=workload,$@.new,$(POWER_DIR)/workload.log) || (tail -5 $(POWER_DIR)/workload.log; exit 1)
+	@grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || (tail -5 $(POWER_DIR)/workload.log; exit 1)
+	@mv $@.new $@
+
+power-trial: $(POWER_VCD)
+	POWER_STAGE=$(STAGE) POWER_VCD=$(POWER_VCD) POWER_SCOPE='$(POWER_SCOPE_$(LEVEL))' \
+		$(call pnr_run,flow/lib/power_trial.tcl,$(LOGS)/power_trial_$(STAGE).log) || (tail -20 $(LOGS)/power_trial_$(STAGE).log; exit 1)
+	@tail -1 $(BUILD)/reports/power_trial_$(STAGE).rpt
 
 # HAND-OFF
 # The views stage writes the abstract that is handed off, and a SPEF for the slow and the fast corner.

@@ -24,6 +24,12 @@ set place_density 0.72
 set route_adjustment 0.25
 set setup_margin 0                      ;# ps, for repair_timing
 set hold_margin 0
+set clock_buffer_sizes {4 6f 8 12f}     ;# of BUFx, in the first flavour
+set clock_root_size 12f
+set clock_cluster 24                    ;# sinks a leaf buffer drives at most
+set power_test {}                       ;# {VCD scope} of a test whose power placement and repair price
+set vt_recovery_steps {}                ;# ps of setup slack, in falling steps, for moving cells to vt_recovery_to
+set vt_recovery_to LVT
 set fill_cells {DECAP* FILLER*}
 set hold_cells {}                       ;# cells freed from the kit's bars for hold repair
 set scan_enable scan_en
@@ -33,8 +39,14 @@ set scan_groups {}                      ;# one {clock_port first_chain chains} a
 set scan_column_width 10.0
 set scan_end_exclude {}                 ;# instance patterns that must not end a chain
 set free_case_ports {}
+set pin_start_lef {}                    ;# an earlier abstract whose pin shapes a level keeps
 
 source $flow_dir/$level/setup.tcl
+
+# A variant may give layout more flavours than synthesis, which then keeps its netlist.
+if {[info exists layout_vts]} {
+    set vts $layout_vts
+}
 
 # Tool-specific additions live outside the flow, in the file that PNR_HOOKS names.
 proc hook {name args} {
@@ -91,6 +103,9 @@ proc open_stage {name} {
     set_layer_rules
     set_route_layers
     hook open
+    if {[llength $::power_test] > 0} {
+        hook power_test {*}$::power_test
+    }
 }
 
 proc save_stage {name} {

@@ -27,6 +27,34 @@ proc swap_scan_flops {} {
         incr count
     }
     puts "scan: $count flops swapped to scan twins"
+
+    # Clock gates that synthesis made from register enables come with the test enable tied low.
+    # It joins the scan enable, so that shift clocks every register behind them. Ties left
+    # without a load go.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test [$inst findITerm SE]
+        set net [$test getNet]
+        if {$net eq "NULL" || $net eq $enable} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+            error "scan: clock gate [$inst getName] has its test enable on [$net getName], which no tie drives"
+        }
+        $test disconnect
+        $test connect $enable
+        incr gates
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+    if {$gates > 0} {
+        puts "scan: $gates clock gates of synthesis take the scan enable"
+    }
     return $count
 }
 

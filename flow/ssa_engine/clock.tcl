@@ -41,6 +41,19 @@ proc tree_buffer {inst} {
     string match clkbuf* [$inst getName]
 }
 
+# True where a clock gate stands between the net and its port
+proc gated {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return 0 }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} { return 1 }
+        set input [clock_input [$driver getInst]]
+        if {$input eq ""} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on the tiles' macro tree and clock them far from their
 # registers, so their clock pins leave the clock net here and join the register tree below.
@@ -63,9 +76,9 @@ puts "clock: [llength $sram_clock_pins] SRAMs held out of the tree"
 # CLOCK TREE
 # Skew is bounded, or the tree builder spends it on data paths. The tiles are sinks with their
 # own insertion delay from their views, so the tree reaches their clock pins early by it.
-set buffers [lmap size {4 6f 8 12f} { kit_cell BUFx$size [lindex $vts 0] }]
-clock_tree_synthesis -buf_list $buffers -root_buf [kit_cell BUFx12f [lindex $vts 0]] \
-    -max_skew $clock_skew -max_slew $clock_slew -sink_clustering_size 24
+set buffers [lmap size $clock_buffer_sizes { kit_cell BUFx$size [lindex $vts 0] }]
+clock_tree_synthesis -buf_list $buffers -root_buf [kit_cell BUFx$clock_root_size [lindex $vts 0]] \
+    -max_skew $clock_skew -max_slew $clock_slew -sink_clustering_size $clock_cluster
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own on the net that feeds the leaf buffers' parent nearest to
@@ -78,6 +91,8 @@ foreach inst [$block getInsts] {
     set net [[net_output $inst] getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
     if {[llength [lmap load $loads { expr {[tree_buffer $load] || [[$load getMaster] isBlock] ? $load : [continue]} }]] > 0} continue
+    # A leaf behind a register clock gate would stop the SRAM with those registers.
+    if {[gated $net]} continue
     lappend leaves [list $inst [clock_port $net]]
 }
 

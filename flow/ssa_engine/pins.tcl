@@ -20,6 +20,48 @@ proc edge_span {edge low high} {
     format "%s:%.3f-%.3f" $edge $low $high
 }
 
+# PINS OF A RELEASED ABSTRACT
+# A release that keeps an earlier release's abstract (pin_start_lef) puts every signal pin on the
+# layer and rectangle that the earlier abstract gives it, because the pin placer's choice follows
+# the netlist. The abstract's coordinates are those of the die, whose origin is 0 0.
+if {$pin_start_lef ne ""} {
+    set source [open $pin_start_lef]
+    set pin ""
+    set shapes [dict create]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} { set layer ""; continue }
+        if {[regexp {^  END (\S+)$} $line]} { set pin ""; continue }
+        if {$pin eq ""} continue
+        regexp {^\s+LAYER (\S+) ;} $line -> layer
+        if {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            dict lappend shapes $pin [list $layer $x0 $y0 $x1 $y1]
+        }
+    }
+    close $source
+    # The shapes are written into the database as they stand, since the pin placer would round a
+    # width of an odd number of database units.
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set tech [ord::get_db_tech]
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
+            error "pins: $name has no single shape in $pin_start_lef"
+        }
+        lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
+        set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $unit)} }]
+        foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    puts "pins: $placed pins placed as in $pin_start_lef"
+    return
+}
+
 # WEST: act_, clk, rst_n
 # Band k's 256 data bits enter level with band k's SRAM pair. The handshake, clock and reset
 # enter at mid-height, in the gap between bands 1 and 2.

@@ -46,3 +46,9 @@ set route_adjustment 0.25
 # The flow times shift and functional paths in one session, so the scan enable is left free and
 # shift paths get hold repair. Sign-off holds it by case analysis in each mode.
 set free_case_ports {scan_en}
+
+# RELEASE VARIANT
+# A release's own settings (FLOW_VARIANT) come last and change only what they name.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file dirname [info script]]/$::env(FLOW_VARIANT).tcl
+}
