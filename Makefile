@@ -60,7 +60,7 @@ STAGES := change
 endif
 endif
 
-.PHONY: all synth $(STAGES) views gds picture pictures handoff clean eco-copy power-trial FORCE
+.PHONY: all synth $(STAGES) views gds picture pictures handoff clean eco-copy power-trial power-units FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -188,6 +188,15 @@ power-trial: $(POWER_VCD)
 	POWER_STAGE=$(STAGE) POWER_VCD=$(POWER_VCD) POWER_SCOPE='$(POWER_SCOPE_$(LEVEL))' \
 		$(call pnr_run,flow/lib/power_trial.tcl,$(LOGS)/power_trial_$(STAGE).log) || (tail -20 $(LOGS)/power_trial_$(STAGE).log; exit 1)
 	@tail -1 $(BUILD)/reports/power_trial_$(STAGE).rpt
+
+# POWER BY UNIT
+# make power-units SIGNOFF_REPORTS=FOLDER splits the power of the sign-off runs of both levels in
+# that folder by unit, the top with the tile's run and the specification's SRAM estimates.
+SIGNOFF_REPORTS ?= build/signoff
+power-units:
+	python3 flow/lib/power_units.py ssa_tile $(SIGNOFF_REPORTS)/ssa_tile
+	python3 flow/lib/power_units.py ssa_engine $(SIGNOFF_REPORTS)/ssa_engine --limits signoff/ssa_engine.limits.toml \
+		--tile-run $(SIGNOFF_REPORTS)/ssa_tile
 
 # HAND-OFF
 # The views stage writes the abstract that is handed off, and a SPEF for the slow and the fast corner.
