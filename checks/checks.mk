@@ -37,10 +37,18 @@ check-hold:
 	@python3 checks/hold_buffers.py build/ssa_tile/final.v build/ssa_engine/final.v
 
 # PINS AND OUTLINE OF A CHANGED LAYOUT
-# Release 1.1's engine abstract against that of release 1.0.2, the layout that it changed.
-LEF_START ?= $(ECO_START)/ssa_engine.lef
+# Each level's abstract, as the flow writes it and as it is handed off, against that of the
+# release it changed: release 1.1's engine against release 1.0.2's, and release 1.2's engine
+# against release 1.1's and its tile against release 1.0.2's. Pairs are START:CHANGED.
+LEF_PAIRS_1.1 = $(foreach file,ssa_engine.lef ssa_engine_abstract.lef,$(ECO_START)/$(file):build/ssa_engine/$(file))
+LEF_PAIRS_1.2 = $(foreach file,ssa_engine.lef ssa_engine_abstract.lef,$(ECO_HOME)/build/release_1_1/build/ssa_engine/$(file):build/ssa_engine/$(file)) \
+	$(foreach file,ssa_tile.lef ssa_tile_abstract.lef,$(ECO_HOME)/build/ssa_tile/$(file):build/ssa_tile/$(file))
+LEF_PAIRS ?= $(LEF_PAIRS_$(RELEASE))
 check-lef-unchanged:
-	@python3 checks/lef_same.py $(LEF_START) build/ssa_engine/ssa_engine.lef
+	@status=0; [ -n "$(strip $(LEF_PAIRS))" ] || { echo "check-lef-unchanged: FAIL, no pairs for release $(RELEASE)"; exit 1; }; \
+	for pair in $(LEF_PAIRS); do \
+		echo "$${pair#*:}:"; python3 checks/lef_same.py $${pair%%:*} $${pair#*:} || status=1; \
+	done; exit $$status
 
 # IR DROP OF BOTH LEVELS, FROM THEIR SIGN-OFF REPORTS
 SIGNOFF_REPORTS ?= build/signoff

@@ -7,11 +7,13 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 4
 CI_TAIL ?= 15
 
-# Release 1.1's engine is made and judged in the patched copy (see the Makefile), from release
-# 1.0.2's layout in this checkout.
-CONFIG_ssa_tile := signoff/ssa_tile.toml
-CONFIG_ssa_engine := signoff/ssa_engine_1_1.toml
-COPY_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) RELEASE=1.1
+# Release 1.1's engine is made and judged in its patched copy (see the Makefile), from release
+# 1.0.2's layout in this checkout, and release 1.2's tile and engine in a copy of their own. The
+# function checks run on release 1.2's configurations, whose RTL and bench are release 1.1's.
+CONFIG_ssa_tile := signoff/ssa_tile_1_2.toml
+CONFIG_ssa_engine := signoff/ssa_engine_1_2.toml
+COPY_MAKE = $(MAKE) --no-print-directory -C build/release_1_1 RELEASE=1.1
+COPY_MAKE_1_2 = $(MAKE) --no-print-directory -C build/release_1_2 RELEASE=1.2
 
 .PHONY: ci ci-selftest signoff
 
@@ -72,13 +74,18 @@ ci:
 	step equiv-ssa_engine ci-equiv-ssa_engine; \
 	step early-ssa_engine ci-early-ssa_engine; \
 	step targets check-targets; \
+	step flow-release_1_2 ci-flow-release_1_2; \
+	step gate-release_1_2 ci-gate-release_1_2; \
+	( step equiv-release_1_2 ci-equiv-release_1_2 ) & \
+	step early-release_1_2 ci-early-release_1_2; \
+	step targets-release_1_2 ci-targets-release_1_2; \
 	wait; \
 	tally
 
 # FUNCTION
 # Lock, design, bench, coverage and mutant checks of each level
 ci-function-%:
-	$(MAKE) --no-print-directory eco-copy
+	$(MAKE) --no-print-directory eco-copy RELEASE=1.2
 	signoff run $(CONFIG_$*) --only $(CI_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_$*_bench
 
 # FLOW AT FULL SIZE
@@ -96,6 +103,31 @@ ci-flow-ssa_engine:
 ci-handoff-%:
 	$(MAKE) LEVEL=$* THREADS=$(CI_THREADS) handoff
 
+# Release 1.2 at both levels in its copy, the tile to its views and the engine through the
+# routed ECO, then the same gate, equivalence, early sign-off and floorplan targets there.
+ci-flow-release_1_2:
+	$(MAKE) --no-print-directory eco-copy RELEASE=1.2
+	$(COPY_MAKE_1_2) LEVEL=ssa_tile THREADS=$(CI_THREADS) handoff
+	$(COPY_MAKE_1_2) LEVEL=ssa_engine THREADS=$(CI_THREADS) eco
+
+ci-gate-release_1_2:
+	@status=0; $(COPY_MAKE_1_2) ci-gate-ssa_tile || status=1; \
+	$(COPY_MAKE_1_2) ci-gate-ssa_engine GATE_DB_ssa_engine=build/ssa_engine/eco.odb || status=1; exit $$status
+
+ci-equiv-release_1_2:
+	$(COPY_MAKE_1_2) check-equiv CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b_1_2 \
+		EQUIV_NETLIST_ssa_tile=$(CURDIR)/build/release_1_2/$(CI_DIR)/ssa_tile/eco.v \
+		EQUIV_NETLIST_ssa_engine=$(CURDIR)/build/release_1_2/$(CI_DIR)/ssa_engine/eco.v
+
+ci-early-release_1_2:
+	@status=0; for level in ssa_tile ssa_engine; do \
+		signoff run signoff/$${level}_1_2.toml --early build/release_1_2/build/$$level/place.def \
+			--out build/signoff/ci_$${level}_1_2_early || status=1; \
+	done; exit $$status
+
+ci-targets-release_1_2:
+	$(COPY_MAKE_1_2) check-targets
+
 # FLOW GATE
 # The gate judges the routed database and writes its netlist for the equivalence check. It
 # passes only with exit 0 and its own PASS line.
@@ -104,7 +136,7 @@ flow_gate = env LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_GATE_OUT=$(CI_DIR)/$(1) $(2
 
 # The engine's gate judges release 1.1's changed database, with release 1.0.2's settings.
 GATE_DB_ssa_tile = build/ssa_tile/eco.odb
-GATE_DB_ssa_engine = $(ECO_COPY)/build/ssa_engine/change.odb
+GATE_DB_ssa_engine = build/release_1_1/build/ssa_engine/change.odb
 
 ci-gate-%:
 	@mkdir -p $(CI_DIR)/$*; rm -f $(CI_DIR)/$*/eco.v; \
@@ -170,23 +202,30 @@ ci-selftest:
 
 # SIGN-OFF
 # Every level is rebuilt from an empty build folder, the tile first since the top takes its
-# views: the tile, release 1.0.2's engine to its finished layout, and release 1.1's engine in
-# the patched copy from that layout. The tile's and release 1.1's configurations then get one
-# whole sign-off run at a time, and the project's own checks follow in the copy, where the
-# engine is release 1.1's.
+# views: the tile, release 1.0.2's engine to its finished layout, release 1.1's engine in its
+# patched copy from that layout, and release 1.2's tile and engine in their own copy. Each
+# configuration then gets one whole sign-off run at a time, releases 1.1 and 1.2 into folders of
+# their own, and the project's own checks follow in release 1.2's copy, on its layouts and
+# sign-off reports.
 SIGNOFF_DIR := build/signoff_run
-SIGNOFF_REPORTS_1_1 := build/signoff/release_1_1
-SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1
+SIGNOFF_REPORTS_1_2 := build/signoff/release_1_2
+SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1 release_1_2
+SIGNOFF_CONFIGS := ssa_tile ssa_engine_1_1 ssa_tile_1_2 ssa_engine_1_2
+SIGNOFF_OUT_ssa_tile := build/signoff/release_1_1/ssa_tile
+SIGNOFF_OUT_ssa_engine_1_1 := build/signoff/release_1_1/ssa_engine
+SIGNOFF_OUT_ssa_tile_1_2 := $(SIGNOFF_REPORTS_1_2)/ssa_tile
+SIGNOFF_OUT_ssa_engine_1_2 := $(SIGNOFF_REPORTS_1_2)/ssa_engine
 SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
 	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
 	check-pe-operands check-mutant-proofs check-reset-proof-18 check-reset-proof-109 check-equiv check-handoff-all \
-	check-handoff-off-grid check-lef-unchanged
+	check-handoff-off-grid check-lef-unchanged check-acc-sat-faults
+COPY_MAKE_1_2 = $(MAKE) --no-print-directory -C build/release_1_2 RELEASE=1.2
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)/logs; touch $(SIGNOFF_DIR)/results; \
 	$(call step_runner,$(SIGNOFF_DIR),signoff) \
 	$(foreach build,$(SIGNOFF_BUILDS),step build-$(build) signoff-build-$(build);) \
-	$(foreach level,$(CI_LEVELS),step $(level) signoff-run-$(level);) \
+	$(foreach config,$(SIGNOFF_CONFIGS),step $(config) signoff-run-$(config);) \
 	$(foreach check,$(SIGNOFF_CHECKS),step $(check) signoff-$(check);) \
 	tally
 
@@ -203,8 +242,15 @@ signoff-build-ssa_engine_1_1:
 	$(COPY_MAKE) LEVEL=ssa_engine clean
 	$(COPY_MAKE) LEVEL=ssa_engine THREADS=$(SIGNOFF_THREADS) handoff
 
+signoff-build-release_1_2:
+	$(MAKE) eco-copy RELEASE=1.2
+	$(COPY_MAKE_1_2) LEVEL=ssa_tile clean
+	$(COPY_MAKE_1_2) LEVEL=ssa_engine clean
+	$(COPY_MAKE_1_2) LEVEL=ssa_tile THREADS=$(SIGNOFF_THREADS) handoff
+	$(COPY_MAKE_1_2) LEVEL=ssa_engine THREADS=$(SIGNOFF_THREADS) handoff
+
 signoff-run-%:
-	signoff run $(CONFIG_$*) --out $(SIGNOFF_REPORTS_1_1)/$*
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT_$*)
 
 signoff-check-%:
-	$(COPY_MAKE) SIGNOFF_REPORTS=$(CURDIR)/$(SIGNOFF_REPORTS_1_1) check-$*
+	$(COPY_MAKE_1_2) SIGNOFF_REPORTS=$(CURDIR)/$(SIGNOFF_REPORTS_1_2) check-$*

@@ -164,3 +164,44 @@ check-reset-proofs-selftest:
 	$(call reset_bad_case,engine_109_never_stalls,$(call reset_proof_run,$(RESET_PROOF_DIR)/selftest/engine_109_never_stalls \
 		engine_109 $(PROOF_109_SIDES) checks/proofs/loader_never_stalls.patch $(PROOF_109_OPTIONS))) \
 	if [ $$status -eq 0 ]; then echo "check-reset-proofs-selftest: PASS"; else echo "check-reset-proofs-selftest: FAIL"; fi; exit $$status
+
+# ACC_SAT BAD DESIGNS
+# Each patch of tests/cases/acc_sat breaks the saturation flag of release 1.1 in one way, and
+# the bench run named beside it must fail on it with its own error. This runs in a release's
+# patched copy (make -C build/release_1_1 RELEASE=1.1 check-acc-sat-faults), and each patch goes
+# on a copy of that copy's sources of its own, with the copy's folder stripped from its paths.
+# The good design must pass the same runs first. A run fails by its BENCH FAIL line. not_sticky
+# is the sign-off fault of releases 1.1 and 1.2 and runs there.
+ACC_SAT_DIR ?= $(CHECKS_F)/acc_sat
+ACC_SAT_CASES := \
+	write_back_missed:saturate:after+the+saturated+group \
+	push_missed:acc_sat:clamp+on+the+last+pass \
+	limit_counted:acc_sat:sums+on+the+limits \
+	stall_retimed:acc_sat:clamp+at+a+stall \
+	reset_missed:acc_sat:after+rst_n+alone \
+	ring_reset_clears:acc_sat:capture+on+edge+5+after+ring_rst_n+alone \
+	group_lag:acc_sat:capture+12+ring+cycles+after+a+clamped+push
+ACC_SAT_FILES = $(addprefix $(1)/,$(RTL) model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv tb/ssa_backdoor_pkg.sv \
+	tb/ssa_engine_tb.sv) $(abspath $(sort $(wildcard sim/*.v)))
+
+.PHONY: check-acc-sat-faults
+check-acc-sat-faults:
+	@status=0; rm -rf $(ACC_SAT_DIR); mkdir -p $(ACC_SAT_DIR)/good; cp -r rtl model tb $(ACC_SAT_DIR)/good/; \
+	for test in saturate acc_sat; do \
+		log=$(ACC_SAT_DIR)/good/$$test.log; \
+		( cd $(ACC_SAT_DIR)/good && $(call bench_sim,$(call ACC_SAT_FILES,.),+test=$$test,$$test.log) ); \
+		if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log; then echo "good design: $$test passes"; \
+		else echo "good design: $$test fails"; tail -3 $$log; status=1; fi; \
+	done; \
+	for case in $(ACC_SAT_CASES); do \
+		name=$${case%%:*}; rest=$${case#*:}; test=$${rest%%:*}; text=$$(echo $${rest#*:} | tr + ' '); \
+		folder=$(ACC_SAT_DIR)/$$name; mkdir -p $$folder; cp -r rtl model tb $$folder/; \
+		if ! patch -s -d $$folder -p3 < tests/cases/acc_sat/$$name.patch; then \
+			echo "$$name: the patch does not apply"; status=1; continue; \
+		fi; \
+		( cd $$folder && $(call bench_sim,$(call ACC_SAT_FILES,.),+test=$$test,run.log) ); \
+		line=$$(grep -m 1 "ERROR.*$$text" $$folder/run.log | cut -c1-150); \
+		if grep -q '^BENCH FAIL' $$folder/run.log && [ -n "$$line" ]; then echo "$$name: $$test fails as it must: $$line"; \
+		else echo "$$name: $$test did not fail on '$$text'"; tail -3 $$folder/run.log; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-acc-sat-faults: PASS"; else echo "check-acc-sat-faults: FAIL"; fi; exit $$status
