@@ -152,9 +152,23 @@ went from +7.1 to +5.9 ps, again on ``act_tdata`` into the skid (``act_tdata[382
 network delay of the reference 171.9 ps in 1.0.2, 170.5 ps in 1.1, data path unchanged to the
 tenth of a picosecond).
 
-Seven bad designs of the ``ACC_SAT`` tests are kept as patches and were run by hand
-(``runs/acc_sat_bench.rst``); only the non-sticky one is a sign-off fault that every sign-off run
-plants again. The change stage picks the changed registers by random simulation, so a change
+Sign-off's count of endpoints under the SDC's exceptions rose from 228 in release 1.0.2 to 232.
+We listed, by our own timing session at SS on both finished databases, every endpoint of a path
+between ``clk`` and ``ring_clk`` (``find_timing_paths`` from each clock to the other, one path an
+endpoint). Release 1.0.2 has 57 data pins and 91 scan-enable pins there, release 1.1 has 58 and
+92, and the new ones are the data and scan-enable pins of ``u_ring.u_shifter.status_q[25]``, the
+ring side's copy of ``ACC_SAT``. Its data comes from the core's held status bit
+``u_ring.u_core_port.status_hold[25]``, so it lies under the ``clk`` to ``ring_clk`` exceptions of
+``constraints/ssa_engine_func.sdc`` (*clk to ring_clk*: ``set_max_delay -ignore_clock_latency
+709`` and ``set_false_path -hold``), as the other held status bits do, and under the crossing's
+``qualified`` scheme of the sign-off configuration. Both counts are four times the data pins
+(4 x 57 = 228, 4 x 58 = 232), so sign-off appears to count each data endpoint four times and no
+scan-enable pin. That counting rule is sign-off's own and was not read.
+
+Seven bad designs of the ``ACC_SAT`` tests are kept as patches. They were first run by hand
+(``runs/acc_sat_bench.rst``), and ``make check-acc-sat-faults`` now applies each to a copy of the
+sources and expects its own run to fail, in ``make signoff``; only the non-sticky one is a
+sign-off fault that every sign-off run plants again. The change stage picks the changed registers by random simulation, so a change
 that shows in fewer than one of 4,096 random patterns would be missed there; the equivalence
 checks of the finished netlist against the new RTL (sign-off ``equiv`` and ``rtl``, ``make
 check-equiv``) would then fail.

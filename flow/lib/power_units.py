@@ -253,6 +253,11 @@ def main():
             writer.writerow([unit, f"{count:.0f}", f"{internal*1e3:.3f}", f"{switching*1e3:.3f}", f"{leakage*1e3:.3f}", f"{value*1e3:.3f}"])
     print(f"{'total':52s} {'':8s} {'':9s} {'':9s} {'':8s} {total*1e3:8.3f}")
 
+    # CLOCK TREE
+    counts = collections.Counter(k[1] if k and k[0] == "fixed" else (k[0] if k else "") for k in kind.values())
+    print(f"clock tree buffers {counts['clock tree']}, clock gates {counts['clock gates']}, "
+          f"registers {counts['register']}, macros {counts['macro']}")
+
 
 if __name__ == "__main__":
     main()
