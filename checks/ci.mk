@@ -203,16 +203,16 @@ ci-selftest:
 # SIGN-OFF
 # Every level is rebuilt from an empty build folder, the tile first since the top takes its
 # views: the tile, release 1.0.2's engine to its finished layout, release 1.1's engine in its
-# patched copy from that layout, and release 1.2's tile and engine in their own copy. Each
-# configuration then gets one whole sign-off run at a time, releases 1.1 and 1.2 into folders of
-# their own, and the project's own checks follow in release 1.2's copy, on its layouts and
-# sign-off reports.
+# patched copy from that layout, and release 1.2's tile and engine in their own copy. Release
+# 1.1's engine is release 1.2's frozen start and the reference of its abstract. Release 1.2's
+# configurations then get one whole sign-off run at a time, and the project's own checks follow
+# in release 1.2's copy, on its layouts and sign-off reports. runs/signoff.csv holds release
+# 1.2's figures, under the level names that every release shares, so a sign-off run of an
+# earlier release would fail its record check here, and those releases keep their own runs.
 SIGNOFF_DIR := build/signoff_run
 SIGNOFF_REPORTS_1_2 := build/signoff/release_1_2
 SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1 release_1_2
-SIGNOFF_CONFIGS := ssa_tile ssa_engine_1_1 ssa_tile_1_2 ssa_engine_1_2
-SIGNOFF_OUT_ssa_tile := build/signoff/release_1_1/ssa_tile
-SIGNOFF_OUT_ssa_engine_1_1 := build/signoff/release_1_1/ssa_engine
+SIGNOFF_CONFIGS := ssa_tile_1_2 ssa_engine_1_2
 SIGNOFF_OUT_ssa_tile_1_2 := $(SIGNOFF_REPORTS_1_2)/ssa_tile
 SIGNOFF_OUT_ssa_engine_1_2 := $(SIGNOFF_REPORTS_1_2)/ssa_engine
 SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
