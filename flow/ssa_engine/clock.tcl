@@ -91,8 +91,6 @@ foreach inst [$block getInsts] {
     set net [[net_output $inst] getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
     if {[llength [lmap load $loads { expr {[tree_buffer $load] || [[$load getMaster] isBlock] ? $load : [continue]} }]] > 0} continue
-    # A leaf behind a register clock gate would stop the SRAM with those registers.
-    if {[gated $net]} continue
     lappend leaves [list $inst [clock_port $net]]
 }
 
@@ -118,11 +116,17 @@ foreach entry $sram_clock_pins {
         error "clock: no leaf buffer of $port for [$sram getName]"
     }
 
-    # Climb from the leaf's input net by the number of levels asked for.
+    # Climb from the leaf's input net by the number of levels asked for, and on above any
+    # register clock gate, which would stop the SRAM with its registers. The SRAM then takes its
+    # clock near the arrival of the registers around it, a level or two early.
     set source [[clock_input $best] getNet]
     for {set level 1} {$level < $sram_clock_levels} {incr level} {
         set driver [net_driver $source]
         if {$driver eq "" || ![tree_buffer [$driver getInst]]} break
+        set source [[clock_input [$driver getInst]] getNet]
+    }
+    while {[gated $source]} {
+        set driver [net_driver $source]
         set source [[clock_input [$driver getInst]] getNet]
     }
 
