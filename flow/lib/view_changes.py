@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Largest change of each pin's timing tables between two Liberty views of one block.
 
-usage: view_changes.py OLD.lib NEW.lib [--top N]
+usage: view_changes.py OLD.lib NEW.lib [--top N] [--skip REGEX]
 
 Tables are matched by pin, related pin, timing type and table name, and compared entry by entry
 for constraints and at the first entry (fastest input, lightest load) for delays. The clock
@@ -52,11 +52,14 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("--top", type=int, default=12)
+    parser.add_argument("--skip", help="pins to leave out, a regular expression")
     args = parser.parse_args()
     old, new = tables(args.old), tables(args.new)
     missing = sorted(set(old) ^ set(new))
     changes = []
     for key in sorted(set(old) & set(new)):
+        if args.skip and re.match(args.skip, key[0]):
+            continue
         # The writer picks each delay table's load points, so delays are compared at the first
         # entry (fastest input, lightest load), and constraints entry by entry.
         if "constraint" in key[3] and len(old[key]) == len(new[key]):
@@ -80,7 +83,9 @@ def main():
     ]
     for title, wanted in groups:
         chosen = [entry for entry in changes if wanted(entry[2][2] or "", entry[2][3])]
-        print(f"{title}: {len(chosen)} tables")
+        rises = [entry for entry in chosen if entry[1] > 0]
+        most = f", most added {rises[0][1]:+.1f} ps at {rises[0][2][0]}" if rises else ""
+        print(f"{title}: {len(chosen)} tables{most}")
         for _, change, (pin, related, kind, name), before, after in chosen[:args.top]:
             print(f"  {pin:24s} {str(related):10s} {str(kind):22s} {name:16s} {change:+8.1f}  (first entry {before:.1f} to {after:.1f})")
 
