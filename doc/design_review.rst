@@ -7,7 +7,9 @@ the plan was fixed before the RTL was written. A second round of cases, found by
 plan and the requirements without running anything, is in the lower table (S1 to S5). S6 was
 raised later by a failing run of the release 1.0.1 build. Release 1.1 (the saturation flag,
 put in by a functional ECO) was reviewed in the same way, with the requirements and the changed
-plan and interface specification only (V1 to V9). Each row names the testbench run
+plan and interface specification only (V1 to V9). Release 1.2's power recovery was reviewed by
+two reviewers given the requirements and the changed plan, who also ran the project's own checks
+on the first release 1.2 build (W1 to W6). Each row names the testbench run
 (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that covers it.
 
 First round
@@ -245,3 +247,67 @@ with the added register stage sound: the worst capture that shows a change is on
      - The bench preloads accumulator entries near the limits through its backdoor, so a
        clamp takes a few passes.
      - ``acc_sat`` (7,896 cycles), ``saturate_ports`` (full length at the ports)
+
+Release 1.2
+-----------
+
+The first release 1.2 plan gated the top's register enables by synthesis and moved cells with
+slack from SLVT to LVT at both levels. The reviewers worked the stall, the resets and scan shift
+through the first build and found them sound (flat stall timing +100.8 ps setup at SS and
++12.1 ps hold at FF, no unknown output after reset, all 48 chains shifting). The faults they
+found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - With the top's enables gated, hold repair put 20,120 delay cells in the top, 14.4% of its
+       cell area against 7%, and 7.06% of the whole engine's. 5,782 of the padded scan inputs
+       join flops behind different clock gates, and most padded data inputs are behind a gate.
+     - serious
+     - The top is not gated. Narrower gate scopes, scan chains ordered by gate, a tighter skew,
+       an evened-out tree and a smaller hold margin all stayed over 7% in routed trials.
+     - ``make check-hold``, ``runs/power_recovery.rst``
+   * - W2
+     - With few ungated leaves left, the SRAM clock taps landed at uneven depths: band 2's SRAMs
+       62 ps before the registers' median and accumulator SRAM 0 37 ps after it, and skew across
+       the hierarchy rose from 55.7 to 99.3 ps at SS.
+     - moderate
+     - An SRAM's tap now climbs from its nearest leaf above any clock gate, so it stays about a
+       level above its own registers. Release 1.2's top has no gates, so its taps are placed as
+       in release 1.1.
+     - ``make check-skew-hier``
+   * - W3
+     - The abstracts stay equal, but the timing views move: the engine's clock insertion at SS,
+       ``act_tlast`` hold by up to 33 ps at FF, ``scan_in[47]`` hold, and the tile's ``stall``
+       hold (5.3 to 17.7 ps at SS). A chip closed on release 1.1's views could miss hold.
+     - moderate
+     - The integration notes list the moved arcs of the built release and say that the views
+       must be taken again.
+     - ``make check-handoff-all``, integration notes
+   * - W4
+     - "Hold only gains" does not hold for a clock gate moved to LVT, which delays its registers,
+       nor quite for an LVT flop, whose hold time is up to 1.4 ps longer than an SLVT one's.
+     - minor
+     - The recovery leaves clock gates and the clock tree alone, and hold is repaired again after
+       routing; the plan says so.
+     - Sign-off ``slack``
+   * - W5
+     - The plan's stall load (about 900 gate enables) came from an earlier trial; the built
+       netlist had 274 gates.
+     - minor
+     - The plan takes the figures of the netlist that was built.
+     - Plan only
+   * - W6
+     - The plan counted the top's recovery apart from the clock gates although one trial held
+       both, and the tile's power-priced placement (0.08 mW) lies within the trials' spread.
+     - minor
+     - The plan quotes the taken measures' trial once, and the sign-off figure of the built tile.
+     - ``runs/power_recovery.rst``
+

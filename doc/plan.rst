@@ -406,68 +406,71 @@ bits, so the crossing scheme is unchanged.
 Power recovery
 --------------
 
-Release 1.2 lowers the engine's workload power without changing what the chip sees: the clock,
-the constraints, the function, the outline, the pins and both abstracts stay as in release 1.1.
-Release 1.1 draws 368.69 mW at TT on the workload by sign-off's power check. Of that, 180.6 mW is
-the SRAMs (86.6 mW from their Liberty at the workload's activity and 94.0 mW of the
-specification's estimates), 126.6 mW the eight tiles at 15.83 mW each, and 61.5 mW the top's
-own logic. The goal of 350.2 mW is 18.5 mW less, about a tenth of the 188.1 mW of logic. The
-split by unit, and how it was made, is in ``runs/power_recovery.rst``.
+Release 1.2 lowers the engine's workload power without changing the clock, the constraints, the
+function, the outline, the pins or either abstract of release 1.1. Release 1.1 draws 368.69 mW at
+TT on the workload by sign-off's power check. Of that, 180.6 mW is the SRAMs (86.6 mW from their
+Liberty at the workload's activity and 94.0 mW of the specification's estimates), 126.6 mW the
+eight tiles at 15.83 mW each, and 61.5 mW the top's own logic. The goal of 350.2 mW is 18.5 mW
+less, about a tenth of the 188.1 mW of logic. The split by unit, and how it was made, is in
+``runs/power_recovery.rst``.
 
 The table shows three things. Registers draw more than half of the logic's power, and most of it
 is their clock pins. The top has no clock gate at all, so all 14,447 of its flops clock every
 cycle, and 10,800 AO32 cells hold the registers that have an enable; many of those enables are
 rarely true in the workload (the skid's spare register, the accumulator's read and catch
-registers, the FIFO entries, the TLAST flags and one of the two capture registers of each band).
-The tile is gated already, and its registers change on 13% to 16% of the cycles in which they
-are clocked, except the operand weight register, which reloads an unchanged value. Third, 15.7%
-of the cells are SLVT, and most of the flops and logic keep tens of picoseconds of setup slack.
+registers, the FIFO entries and one of the two capture registers of each band). The tile is
+gated already, and its registers change on 13% to 16% of the cycles in which they are clocked,
+except the operand weight register, which reloads an unchanged value. Third, 15.7% of the cells
+are SLVT, and most flops and much of the logic keep tens of picoseconds of setup slack.
 
 .. list-table::
    :header-rows: 1
 
    * - measure
      - reads the table
-     - saving (trial after the tree)
-     - risk
-   * - clock gates from register enables at the top, chosen by synthesis priced on the
-       workload's power, 16 to 64 bits a gate
-     - top registers 32.9 mW, hold multiplexers in the feeder's skew logic 5.4 mW
-     - 7.5 mW of the top's logic
-     - the stall reaches about 900 gate enables, which are timed at the gate's earlier clock;
-       more clock tree levels and skew at the top; gates need the scan enable in shift;
-       the SRAMs' clocks must stay on ungated leaves
-   * - cells with setup slack moved from SLVT to LVT after the tree, in steps of 120, 80, 50,
-       30 and 20 ps, never below the setup margin
-     - SLVT cells 15.7%, flops and adders with slack
-     - 0.3 mW a tile, 0.5 mW at the top
-     - setup margin spent where slack was spare; hold only gains
-   * - placement and repair priced on the workload's power
+     - saving in the trials
+     - risk, and the outcome
+   * - tile: cells with setup slack moved from SLVT to LVT after the tree, in steps of 120, 80,
+       50, 30 and 20 ps, never below the setup margin; clock gates and the clock tree stay
+     - SLVT cells, flops and adders with slack
+     - 0.29 mW a tile after the tree
+     - setup margin spent where slack was spare. Each moved cell is slower, so hold slack only
+       grows on its own paths, and hold is repaired again after routing. Taken.
+   * - tile: placement and repair priced on the workload's power
      - wire load of busy nets
-     - 0.1 mW a tile
-     - longer wires on quiet nets
-   * - the same Vt recovery into RVT
+     - 0.08 mW a tile, within the trials' spread of 0.2 mW
+     - longer wires on quiet nets. Taken, since the tile kept 4.8% of delay cells.
+   * - top: clock gates from register enables, chosen by synthesis priced on the workload's
+       power, 16 to 1,024 bits a gate (about 270 gates; the stall reaches 2,312 endpoints)
+     - top registers 32.9 mW, hold multiplexers in the feeder's skew logic 5.4 mW
+     - 7.5 to 9 mW of the top's logic after routing
+     - the gated branches of the tree end later than the SRAM clocks, the ports' reference
+       register and the ungated flops around them, so hold repair needs 8% to 14% of the top's
+       cell area in delay cells, against the 7% allowed. Narrower scopes (skid, capture and skew
+       registers left ungated), scan chains ordered by clock gate, a tighter skew, an evened-out
+       tree and a smaller hold margin did not bring it under 7%. Not taken.
+   * - top: SLVT to LVT recovery and power-priced placement
+     - as at the tile
+     - none beyond the top's spread of about 1 mW; power pricing added 1,900 delay cells
+     - not taken
+   * - both levels: recovery into RVT
      - as above
      - 0.85 mW a tile (sign-off 15.05 mW on one build), 1.3 mW at the top
      - not taken: RVT cells add RVTN and RVTP blockages to both abstracts
-   * - leaf clusters of 16 or 40, BUFx4 and BUFx6f only, skew of 12 ps
-     - clock tree 1.55 mW a tile, 10.0 mW at the top
-     - none, within the 0.2 mW spread of the trials
+   * - tile: leaf clusters of 16 or 40, BUFx4 and BUFx6f only, skew of 12 ps
+     - clock tree 1.55 mW a tile
+     - none, within the spread
      - not taken
-   * - tile hold margin 3 ps in place of 6 ps
-     - hold buffers 0.54 mW a tile
-     - none at the tree
-     - not taken
-   * - tile synthesis priced on power
+   * - tile: synthesis priced on power
      - multipliers and adders 3.5 mW a tile
      - none, and 16 ps short of the clock by synthesis' estimate
      - not taken
    * - RTL: clock the operand weight register only when the Booth code differs
      - 576 flops, 0.55 mW a tile, clocked on 48% of cycles, changing on 0.4%
      - about 0.4 mW a tile (estimate from the table)
-     - not taken: it does not close the gap alone, the PEs have no reset, so an unknown
-       register must compare as different in four-state simulation, and the compare adds
-       mutants with no effect at the ports
+     - not taken: the PEs have no reset, so an unknown register must compare as different in
+       four-state simulation, and the compare adds mutants that the ports cannot see, where the
+       tile's control mutants stand at 16 of 20 against a bar of 14
    * - SRAM clocks gated by their enables
      - the accumulator SRAMs' 46.3 mW is all clock-pin energy (1.345 pJ an edge on each clock
        pin in the kit's model), and the workload never reads nor writes them
@@ -475,16 +478,23 @@ of the cells are SLVT, and most of the flops and logic keep tens of picoseconds 
      - not taken: a real SRAM draws its access energy only when selected, so most of this
        saving rests on the kit's model and would not be seen in silicon
 
-Every measure was judged after the clock tree by the layout tool's power at TT, with the bench's
-workload run played through the netlist from a VCD of the level's ports (``make power-trial``).
-On release 1.1's tile this gave 16.00 mW against sign-off's 15.83 mW.
+Every measure was judged by the layout tool's power at TT, with the bench's workload run played
+through the netlist from a VCD of the level's ports (``make power-trial``), after the clock tree
+and, for the top's clock gates, after routing as well. On release 1.1's tile this gave 16.00 mW
+against sign-off's 15.83 mW.
 
-With the three measures taken, we expect about 15.45 mW a tile and about 54 mW of top logic, so
-the engine should come to about 358 mW, above the goal. The tile's own goal in its release 1.2
-configuration is 15.65 mW: release 1.1's 15.83 mW less the 0.37 mW that the trials gave the
-taken measures, with the trials' spread of 0.2 mW left as margin. The engine's goal stays at
-350.2 mW, and a miss is listed with its figure. Reaching it would need either RVT, which changes
-the abstracts, or gated SRAM clocks, whose saving rests on the SRAM model.
+Release 1.2 therefore recovers power in the tiles only. Its tile came to 15.50 mW by sign-off's
+power check, 0.33 mW under release 1.1's, and the top is built again with release 1.1's settings
+around it, so the engine should come to about 366 mW, well above the goal. The tile's own goal
+in its release 1.2 configuration is 15.65 mW: release 1.1's 15.83 mW less the 0.37 mW that the
+trials gave the taken measures, with the trials' spread of 0.2 mW left as margin. The engine's
+goal stays at 350.2 mW, and its miss is listed with its figure. Reaching it needs a way to gate
+the top's registers within the hold budget (a tree whose gated branches end with the rest), RVT
+with a changed abstract, or gated SRAM clocks, whose saving rests on the SRAM model.
+
+The timing views change although the abstracts do not: the tiles' input hold tables and the
+engine's clock insertion and port tables move with the new placements, so the chip must take
+release 1.2's Liberty (``doc/integration.rst``).
 
 RTL freeze
 ----------
