@@ -12,6 +12,53 @@ Unless a figure says otherwise, it comes from the ``make signoff`` run of commit
 clean checkout (``runs/ssa_engine_signoff.rst``): the sign-off command's reports of both levels
 and the project's checks in that run, the hand-off check (``make check-handoff-all``) among them.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the tiles' power with release 1.1's function, ports and constraints. Each
+tile is placed and clocked anew with cells moved from SLVT to LVT where they had setup slack, and
+the top is built again around the new tiles with release 1.1's settings, its pins placed from
+release 1.1's abstract. ``make check-lef-unchanged`` holds both abstracts to their releases
+(the engine's to 1.1's, the tile's to 1.0.2's) line for line, so the chip's floorplan, pin
+access and supply connections need no change.
+
+The other views must be taken again, because the new placements move the timing at the ports.
+Comparing release 1.2's engine Liberty with release 1.1's, table by table at the first entry of
+each delay table and at every entry of each constraint table (``flow/lib/view_changes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tables
+     - largest increase at SS
+     - largest increase at FF
+   * - hold, functional ports
+     - 77.7 ps (``act_tdata[65]``)
+     - 39.1 ps (``act_tdata[250]``)
+   * - setup, functional ports
+     - 94.2 ps (``act_tdata[789]``)
+     - 51.9 ps (``act_tdata[789]``)
+   * - clock to output
+     - 91.7 ps (``wgt_tready``)
+     - 49.8 ps (``wgt_tready``)
+   * - hold, scan ports
+     - 116.2 ps (``scan_in[7]``)
+     - 57.9 ps (``scan_in[7]``)
+   * - ``clk`` insertion
+     - 8.1 ps (least), -15.8 ps (most)
+     - 4.2 ps (least), -9.6 ps (most)
+
+Other ports moved the other way by similar amounts, since the top's placement and its port
+buffers were built again. The scan ports move most, because the chains are stitched by the new
+placement; they are timed only in scan shift at 100 MHz. A chip closed on release 1.1's views
+must be timed again on release 1.2's. The views are built with::
+
+    make eco-copy RELEASE=1.2
+    make -C build/release_1_2 RELEASE=1.2 LEVEL=ssa_engine handoff
+
+and left in ``build/release_1_2/build/ssa_engine/handoff/``. The chip's power budget takes the
+engine's release 1.2 figure (README), and its IR drop stays within the shares below.
+
 Release 1.1
 -----------
 

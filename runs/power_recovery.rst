@@ -624,3 +624,301 @@ adds about 1,900 delay cells. Trials that differ only in settings that should no
 by about 1.5 points of share and 1 mW at the top. Release 1.2 therefore keeps release 1.1's
 settings at the top, with the pins placed from release 1.1's abstract, and recovers power in the
 tiles.
+
+Result
+------
+
+Release 1.2's figures are those of ``make signoff`` on a clean checkout of commit be1ebe3
+(``release_1_2.rst``), split by ``make power-units`` against release 1.1's run. By kind, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, 1.1
+     - tile, 1.2
+     - engine, 1.1
+     - engine, 1.2
+   * - total
+     - 15.830
+     - 15.501
+     - 368.690
+     - 366.469
+   * - clock
+     - 2.857
+     - 2.875
+     - 10.449
+     - 11.029
+   * - sequential
+     - 8.078
+     - 7.886
+     - 32.890
+     - 32.650
+   * - combinational
+     - 4.895
+     - 4.741
+     - 18.121
+     - 18.210
+   * - macro (tiles and SRAMs)
+     - 0
+     - 0
+     - 307.229
+     - 304.580
+   * - internal
+     - 10.302
+     - 10.069
+     - 123.857
+     - 124.122
+   * - switching
+     - 5.446
+     - 5.382
+     - 22.005
+     - 22.154
+   * - leakage
+     - 0.082
+     - 0.050
+     - 2.189
+     - 2.181
+
+The tile by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (mW)
+     - release 1.2 (mW)
+     - change
+   * - PE sum registers
+     - 2.830
+     - 2.783
+     - -0.047
+   * - multipliers
+     - 2.224
+     - 2.181
+     - -0.043
+   * - PE product registers
+     - 1.849
+     - 1.830
+     - -0.019
+   * - clock tree
+     - 1.552
+     - 1.614
+     - +0.062
+   * - PE operand registers
+     - 1.331
+     - 1.251
+     - -0.080
+   * - clock gates
+     - 1.305
+     - 1.261
+     - -0.044
+   * - sum adders
+     - 1.231
+     - 1.227
+     - -0.004
+   * - weight pipe registers
+     - 1.180
+     - 1.177
+     - -0.003
+   * - activation row registers
+     - 0.708
+     - 0.665
+     - -0.043
+   * - hold buffers
+     - 0.538
+     - 0.585
+     - +0.047
+   * - port logic
+     - 0.443
+     - 0.308
+     - -0.135
+   * - clock gate enables
+     - 0.176
+     - 0.166
+     - -0.010
+   * - operand select and Booth encode
+     - 0.151
+     - 0.141
+     - -0.010
+   * - weight shadow registers
+     - 0.144
+     - 0.144
+     - +0.000
+   * - weight pipe logic
+     - 0.065
+     - 0.065
+     - +0.000
+   * - weight capture logic
+     - 0.064
+     - 0.063
+     - -0.001
+   * - weight active registers
+     - 0.035
+     - 0.036
+     - +0.001
+   * - other logic (scan path and enable)
+     - 0.003
+     - 0.004
+     - +0.001
+   * - activation row logic
+     - 0.000
+     - 0.000
+     - +0.000
+
+
+The engine by unit (the SRAMs' parts are unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (mW)
+     - release 1.2 (mW)
+     - change
+   * - tiles, by their own run
+     - 126.638
+     - 124.011
+     - -2.627
+   * - activation SRAMs (256x256), specification estimate
+     - 64.000
+     - 64.000
+     - +0.000
+   * - accumulator SRAMs (128x64)
+     - 46.302
+     - 46.302
+     - +0.000
+   * - activation SRAMs (256x256)
+     - 32.400
+     - 32.377
+     - -0.023
+   * - accumulator SRAMs (128x64), specification estimate
+     - 24.000
+     - 24.000
+     - +0.000
+   * - feeder skew registers
+     - 12.181
+     - 12.022
+     - -0.159
+   * - clock tree
+     - 10.021
+     - 10.601
+     - +0.580
+   * - weight SRAMs (256x64)
+     - 7.889
+     - 7.889
+     - +0.000
+   * - feeder capture and slot line
+     - 7.585
+     - 7.579
+     - -0.006
+   * - activation stream skid
+     - 7.032
+     - 7.020
+     - -0.012
+   * - weight SRAMs (256x64), specification estimate
+     - 6.000
+     - 6.000
+     - +0.000
+   * - feeder skew logic
+     - 5.417
+     - 5.384
+     - -0.033
+   * - accumulator registers
+     - 4.276
+     - 4.242
+     - -0.034
+   * - result FIFO
+     - 3.532
+     - 3.497
+     - -0.035
+   * - SRAM inputs
+     - 3.306
+     - 3.457
+     - +0.151
+   * - weight loader
+     - 2.650
+     - 2.656
+     - +0.006
+   * - hold buffers
+     - 1.775
+     - 1.639
+     - -0.136
+   * - tile inputs
+     - 1.320
+     - 1.295
+     - -0.025
+   * - accumulator logic
+     - 0.968
+     - 1.083
+     - +0.115
+   * - sequencer, reset and stall
+     - 0.813
+     - 0.810
+     - -0.003
+   * - port logic
+     - 0.380
+     - 0.401
+     - +0.021
+   * - configuration ring
+     - 0.141
+     - 0.138
+     - -0.003
+   * - other logic (scan path and enable)
+     - 0.064
+     - 0.065
+     - +0.001
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, 1.1
+     - tile, 1.2
+     - engine, 1.1
+     - engine, 1.2
+   * - cells placed; cell area (sign-off)
+     - 23,553; 3,727 um2
+     - 23,509; 3,726 um2
+     - 70,675; 10,091 um2
+     - 69,914; 10,041 um2
+   * - clock tree buffers; clock gates; registers
+     - 157; 120; 4,688
+     - 167; 120; 4,688
+     - 913; 0; 14,447
+     - 675; 0; 14,447
+   * - setup slack SS; hold slack FF (sign-off)
+     - +12.2 ps; +8.0 ps
+     - +21.7 ps; +7.5 ps
+     - +31.7 ps; +2.24 ps
+     - +41.9 ps; +1.82 ps
+   * - SLVT share of cells
+     - 19.2%
+     - 10.2%
+     - 6.2% top, 15.7% whole
+     - 5.7% top, 9.0% whole
+   * - delay cells for hold, share of cell area
+     - 4.79%
+     - 4.79%
+     - 5.49% top, 4.97% whole
+     - 5.39% top, 4.94% whole
+   * - IR drop, VDD / VSS
+     - 0.517 / 0.408%
+     - 0.421 / 0.392%
+     - 1.170 / 1.008%
+     - 1.170 / 1.008%
+
+The tile saves 0.33 mW (2.1%), mostly in its registers and logic, from cells now LVT (SLVT cells
+fell from 19.2% to 10.2% of the tile's cells) and shorter busy nets; its clock tree spends a
+little more. Its leakage at TT fell by 39%, but leakage is 0.3% of its power. The top, built
+again with release 1.1's settings around the new tiles, came out 0.41 mW higher than release
+1.1's, within the top's spread between builds, with 238 fewer clock buffers but 0.58 mW more
+clock power. The engine saves 2.22 mW (0.6%), against the 18.5 mW that the goal asks.
+
+What limits it: the engine's logic power is mostly registers that the workload keeps busy. The
+top's registers can only be gated at a cost in hold cells over the budget; RVT would change
+both abstracts; and the largest single item that could move, the accumulator SRAMs' clock
+energy while the workload never uses them, rests on the kit's SRAM model. The setup slack that
+the tile and the engine gained (+9.5 ps and +10.2 ps) is not spent: the tile's recovery stops at
+the setup margin after the tree, and routing then found more slack.

@@ -297,3 +297,39 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - not recorded (incremental route)
      - 0
      - 105,728 die, 10,091 cells
+   * - ``ssa_tile`` release 1.2 working build (SLVT to LVT recovery, power-priced placement), whole sign-off with ``--record``
+     - ``power_recovery.rst``
+     - GDS and views; SIGNOFF PASS, 15.50 mW
+     - +21.7
+     - 0
+     - +7.46
+     - 1 track on 1 edge
+     - 0
+     - 5,058 die, 3,726 cells
+   * - ``ssa_engine`` release 1.2 first build (clock gates at the top), whole sign-off
+     - ``power_recovery.rst``
+     - GDS and views; SIGNOFF FAIL on ``goals`` (358.27 mW); ``make check-hold`` FAIL (14.39% of the top's cell area)
+     - +30.9
+     - 0
+     - +6.51
+     - not recorded
+     - 0
+     - 105,728 die, 9,231 cells
+   * - top clock-gate trials, 16 routed builds
+     - ``power_recovery.rst``
+     - routed ECO; delay cells 8.05% to 12.18% of the top's cell area with gates, 5.91% without
+     - +14.6 to +46.4 (layout tool)
+     - 0
+     - +2.4 to +7.9 (layout tool)
+     - not recorded
+     - not run
+     - not recorded
+   * - ``ssa_engine`` release 1.2 working build (release 1.1's settings at the top), whole sign-off with ``--record``
+     - ``power_recovery.rst``
+     - GDS and views; SIGNOFF OPEN on ``goals`` (366.47 mW against 350.2 mW)
+     - +41.9
+     - 0
+     - +1.82
+     - 5 tracks on 5 edges (release 1.0.2: 5)
+     - 0
+     - 105,728 die, 10,041 cells
