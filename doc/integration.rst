@@ -56,8 +56,13 @@ must be timed again on release 1.2's. The views are built with::
     make eco-copy RELEASE=1.2
     make -C build/release_1_2 RELEASE=1.2 LEVEL=ssa_engine handoff
 
-and left in ``build/release_1_2/build/ssa_engine/handoff/``. The chip's power budget takes the
-engine's release 1.2 figure (README), and its IR drop stays within the shares below.
+and left in ``build/release_1_2/build/ssa_engine/handoff/``. The chip's tree targets the
+engine's release 1.2 insertion: by the hand-off check's flat timing in ``make signoff`` of
+be1ebe3, ``clk`` reaches the 51,875 register clock pins in 267.7 to 311.3 ps at SS (mean
+284.7 ps) and 158.9 to 185.8 ps at FF (mean 174.1 ps), and ``ring_clk`` in 84.8 to 87.1 ps at SS.
+The chip's power budget takes 366.47 mW an engine at TT on the workload (368.69 mW in release
+1.1), and the static drop of both levels at the engine's pins is 1.591% on VDD and 1.401% on VSS
+(1.687% and 1.417%).
 
 Release 1.1
 -----------

@@ -333,3 +333,12 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 5 tracks on 5 edges (release 1.0.2: 5)
      - 0
      - 105,728 die, 10,041 cells
+   * - ``make signoff`` of be1ebe3 (release 1.2)
+     - ``release_1_2.rst``
+     - tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals`` (366.47 mW); project checks 21 passed, 0 failed; release runs tile PASS, engine FAIL on the same goal
+     - +41.9
+     - 0
+     - +1.82
+     - 5 tracks on 5 edges
+     - 0
+     - 105,728 die, 10,041 cells
