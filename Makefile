@@ -42,8 +42,8 @@ ifeq ($(LEVEL),ssa_engine)
 export PIN_START_LEF := $(ECO_HOME)/build/release_1_1/build/ssa_engine/ssa_engine.lef
 endif
 endif
-# Release 1.2's synthesis and layout read the activity of the bench's workload run (see the
-# power trial below).
+# Release 1.2's tile layout reads the activity of the bench's workload run (see the power trial
+# below), and so may synthesis.
 RELEASE_INPUTS_1.2 := build/power/workload.vcd
 RELEASE_INPUTS := $(RELEASE_INPUTS_$(RELEASE))
 ifeq ($(RELEASE),1.1)

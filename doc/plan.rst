@@ -441,7 +441,7 @@ are SLVT, and most flops and much of the logic keep tens of picoseconds of setup
      - 0.08 mW a tile, within the trials' spread of 0.2 mW
      - longer wires on quiet nets. Taken, since the tile kept 4.8% of delay cells.
    * - top: clock gates from register enables, chosen by synthesis priced on the workload's
-       power, 16 to 1,024 bits a gate (about 270 gates; the stall reaches 2,312 endpoints)
+       power, 16 to 1,024 bits a gate (274 gates in the first build)
      - top registers 32.9 mW, hold multiplexers in the feeder's skew logic 5.4 mW
      - 7.5 to 9 mW of the top's logic after routing
      - the gated branches of the tree end later than the SRAM clocks, the ports' reference
