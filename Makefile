@@ -15,6 +15,7 @@ include tools/tools.mk
 -include checks/ci.mk
 -include checks/handoff.mk
 -include checks/function.mk
+-include checks/spares.mk
 
 STAGES := floorplan place cts groute droute eco finish
 
@@ -30,9 +31,25 @@ STAGES := floorplan place cts groute droute eco finish
 # Release 1.2 recovers power with release 1.1's function. It is made in a copy of its own,
 # build/release_1_2, with the same patch, where RELEASE=1.2 runs the whole flow at both levels
 # with the settings of flow/LEVEL/release_1_2.tcl on top of the level's own.
+#
+# Release 1.3 adds a pool of spare cells to release 1.2's finished layouts at both levels. It is
+# made in build/release_1_3, with the same patch, where RELEASE=1.3 runs one stage (spares) on
+# release 1.2's finished database of the level, with the settings of flow/LEVEL/release_1_3.tcl.
 RELEASE ?= 1.0.2
 ECO_COPIED := rtl tb model
 ECO_COPY := build/release_1_1
+ifeq ($(RELEASE),1.3)
+ECO_COPY := build/release_1_3
+ECO_HOME := $(realpath $(dir $(realpath Makefile)))
+export FLOW_VARIANT := release_1_3
+export SPARES_START := $(ECO_HOME)/build/release_1_2/build/$(LEVEL)
+VARIANT_FILES := flow/$(LEVEL)/release_1_2.tcl
+STAGES := spares
+CHECK_DB_ssa_tile := build/ssa_tile/final.odb
+CHECK_DB_ssa_engine := build/ssa_engine/final.odb
+CHANNELS_DB := build/ssa_engine/final.odb
+UTILIZATION_STAGES := final
+endif
 ifeq ($(RELEASE),1.2)
 ECO_COPY := build/release_1_2
 ECO_HOME := $(realpath $(dir $(realpath Makefile)))
@@ -45,6 +62,7 @@ endif
 # Release 1.2's tile layout reads the activity of the bench's workload run (see the power trial
 # below), and so may synthesis.
 RELEASE_INPUTS_1.2 := build/power/workload.vcd
+RELEASE_INPUTS_1.3 := build/power/workload.vcd
 RELEASE_INPUTS := $(RELEASE_INPUTS_$(RELEASE))
 ifeq ($(RELEASE),1.1)
 ECO_HOME := $(realpath $(dir $(realpath Makefile)))
@@ -79,7 +97,7 @@ BELOW_FILES := $(foreach level,$(BELOW),$(addprefix build/$(level)/$(level),.lef
 RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
 LIB := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl $(RELEASE_INPUTS)
 SDC := $(wildcard constraints/$(LEVEL)_*.sdc)
-SETUP := flow/$(LEVEL)/setup.tcl $(TOOL_FILES) $(if $(FLOW_VARIANT),flow/$(LEVEL)/$(FLOW_VARIANT).tcl)
+SETUP := flow/$(LEVEL)/setup.tcl $(TOOL_FILES) $(if $(FLOW_VARIANT),flow/$(LEVEL)/$(FLOW_VARIANT).tcl) $(VARIANT_FILES)
 
 INPUTS_synth     := $(RTL) $(SDC) $(SETUP) flow/lib/kit.tcl $(BELOW_FILES) $(RELEASE_INPUTS)
 INPUTS_floorplan := $(BUILD)/synth.v $(LIB) $(SDC) $(SETUP) flow/lib/floorplan.tcl $(PIN_START_LEF) \
@@ -92,6 +110,8 @@ INPUTS_eco       := $(BUILD)/droute.odb $(LIB) $(SDC) $(SETUP) flow/lib/eco.tcl 
 INPUTS_finish    := $(BUILD)/eco.odb $(LIB) $(SDC) $(SETUP) flow/lib/finish.tcl
 INPUTS_change    := $(ECO_START)/finish.odb $(ECO_START)/synth.v $(BUILD)/synth.v $(LIB) $(SDC) $(SETUP) \
                     flow/lib/change.tcl flow/lib/change_patch.py $(wildcard flow/$(LEVEL)/change.tcl) $(BELOW_FILES)
+SPARE_PLAN       := flow/$(LEVEL)/spares.tsv flow/$(LEVEL)/spare_clusters.tsv
+INPUTS_spares    := $(SPARES_START)/finish.odb $(LIB) $(SDC) $(SETUP) flow/lib/spares.tcl $(SPARE_PLAN) $(BELOW_FILES)
 INPUTS_views     := $(BUILD)/finish.odb $(LIB) $(SDC) $(SETUP) flow/lib/views.tcl flow/lib/tables.tcl \
                     flow/lib/constraint_tables.py
 INPUTS_gds       := $(BUILD)/finish.def flow/lib/merge_gds.py $(GDS_LEFS_$(LEVEL)) $(GDS_FILES_$(LEVEL))
@@ -133,6 +153,65 @@ $(ECO_START)/finish.odb $(ECO_START)/synth.v &: FORCE
 	$(MAKE) -C $(ECO_HOME) LEVEL=ssa_engine RELEASE=1.0.2 finish
 endif
 
+# SPARE CELLS
+# The spare stage also writes its database as the finished one. Release 1.2's layout of the level
+# is made by its own copy's make call. make spare-plan derives the clusters' centres again from
+# that layout, with the pitch and reach of the level's spares.tsv.
+ifeq ($(RELEASE),1.3)
+$(BUILD)/finish.odb: $(BUILD)/spares.odb
+$(SPARES_START)/finish.odb: FORCE
+	$(MAKE) -C $(ECO_HOME) eco-copy RELEASE=1.2
+	$(MAKE) -C $(ECO_HOME)/build/release_1_2 RELEASE=1.2 LEVEL=$(LEVEL) finish
+endif
+
+# make spare-reach measures, on the same layout, the wire and cell delays, the reach of a changed
+# path and the control logic's kinds from which the plan derives the pool.
+.PHONY: spare-plan spare-reach
+spare-reach: $(SPARES_START)/finish.odb
+	@mkdir -p build/spare_reach
+	BUILD_DIR=$(SPARES_START) TILE_VIEWS=$(ECO_HOME)/build/release_1_2/build/ssa_tile REACH_DIR=$(CURDIR)/build/spare_reach/$(LEVEL) \
+		$(call pnr_run,flow/lib/spare_reach.tcl,build/spare_reach/$(LEVEL).log) || (tail -20 build/spare_reach/$(LEVEL).log; exit 1)
+	@grep -h '^reach' build/spare_reach/$(LEVEL).log | tail -5
+
+spare-plan: $(SPARES_START)/finish.odb
+	@mkdir -p $(LOGS)
+	SPARE_CLUSTERS=flow/$(LEVEL)/spare_clusters.tsv $(call pnr_run,flow/lib/spare_plan.tcl,$(LOGS)/spare_plan.log) || (tail -20 $(LOGS)/spare_plan.log; exit 1)
+	@grep '^spare_plan:' $(LOGS)/spare_plan.log
+
+# SPARE MAPPING
+# make spare-map maps a change onto the spare pool of each level's release 1.3 layout, with no
+# change to the layout: at the top release 1.1's change (the cells added between release 1.0.2's
+# and release 1.1's layouts, located in release 1.3's layout), at the tile the weight-load control
+# of the last row taken as new. It writes each change, a table and a summary per level into
+# SPARE_MAP_DIR and prints one result line per level. SPARE_MAP_FROM_PLAN=1 takes the pool from
+# the plan's clusters instead of the layouts' spares.
+SPARE_MAP_DIR ?= build/spare_map
+SPARE_MAP_LAYOUTS ?= build/release_1_3/build
+SPARE_MAP_FROM_PLAN ?=
+SPARE_MAP_KIT := $(FLOW_HOME)/platforms/asap7
+SPARE_MAP_LEFS := $(foreach vt,L SL R,--lef $(SPARE_MAP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_MAP_LIBS := $(foreach file,$(wildcard $(SPARE_MAP_KIT)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*),--liberty $(file))
+SPARE_MAP_TILE_CONE := --register 'gen_row[7].wpipe_q[64]$$_DFF_P_' --pin 'gen_row[7].u_gate_shadow.u_icg/ENA'
+spare_map = python3 flow/lib/spare_map.py $(1) $(SPARE_MAP_LIBS)
+
+.PHONY: spare-map
+spare-map:
+	@mkdir -p $(SPARE_MAP_DIR)
+	$(call spare_map,changed) $(SPARE_MAP_LEFS) --before build/ssa_engine/finish.def \
+		--after build/release_1_1/build/ssa_engine/final.def --netlist build/release_1_1/build/ssa_engine/final.v \
+		--patch build/release_1_1/build/ssa_engine/change_patch.tcl --pool $(SPARE_MAP_LAYOUTS)/ssa_engine/final.def \
+		--out $(SPARE_MAP_DIR)/ssa_engine_change.tsv > $(SPARE_MAP_DIR)/ssa_engine_change.log
+	$(call spare_map,cone) --netlist $(SPARE_MAP_LAYOUTS)/ssa_tile/final.v $(SPARE_MAP_TILE_CONE) \
+		--out $(SPARE_MAP_DIR)/ssa_tile_change.tsv > $(SPARE_MAP_DIR)/ssa_tile_change.log
+	@for level in ssa_tile ssa_engine; do \
+		$(call spare_map,assign) $(SPARE_MAP_LEFS) --level $$level --change $(SPARE_MAP_DIR)/$${level}_change.tsv \
+			--pool $(SPARE_MAP_LAYOUTS)/$$level/final.def --plan flow/$$level/spares.tsv \
+			$(if $(SPARE_MAP_FROM_PLAN),--clusters flow/$$level/spare_clusters.tsv) \
+			--out $(SPARE_MAP_DIR)/$$level.tsv --summary $(SPARE_MAP_DIR)/$$level.txt || exit 1; \
+		echo; \
+	done
+	@grep -h '^result' $(SPARE_MAP_DIR)/ssa_tile.txt $(SPARE_MAP_DIR)/ssa_engine.txt
+
 # The copy is refreshed at every call, a file only where its content changed, so that a run
 # reading it meanwhile sees whole files. make eco-copy RELEASE=1.2 makes release 1.2's copy,
 # whose build/ is its own.
@@ -141,7 +220,7 @@ eco-copy:
 	cp -r $(ECO_COPIED) $$new/ && patch -s -d $$new -p1 < eco/release_1_1.patch && \
 	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; exit $$status
 	@for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry; done
-	@if [ "$(RELEASE)" != 1.2 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile; fi
+	@if [ "$(ECO_COPY)" = build/release_1_1 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile; fi
 
 # VIEWS
 # One corner a session, or the fast view takes the slow clock-to-output.
