@@ -20,8 +20,9 @@ CHECK_DB_ssa_engine ?= build/ssa_engine/$(CHECK_STAGE).odb
 check-targets:
 	@status=0; $(foreach level,$(CHECK_LEVELS),( $(call layout_check,$(level),$(CHECK_DB_$(level)),targets.tcl) ) || status=1;) exit $$status
 
+UTILIZATION_STAGES ?= place final
 check-utilization:
-	@status=0; for stage in place final; do \
+	@status=0; for stage in $(UTILIZATION_STAGES); do \
 		( $(call layout_check,ssa_tile,build/ssa_tile/$$stage.odb,utilization.tcl) ) || status=1; \
 	done; exit $$status
 
@@ -38,11 +39,13 @@ check-hold:
 
 # PINS AND OUTLINE OF A CHANGED LAYOUT
 # Each level's abstract, as the flow writes it and as it is handed off, against that of the
-# release it changed: release 1.1's engine against release 1.0.2's, and release 1.2's engine
-# against release 1.1's and its tile against release 1.0.2's. Pairs are START:CHANGED.
+# release it changed: release 1.1's engine against release 1.0.2's, and the engines of releases
+# 1.2 and 1.3 against release 1.1's and their tiles against release 1.0.2's. Pairs are
+# START:CHANGED.
 LEF_PAIRS_1.1 = $(foreach file,ssa_engine.lef ssa_engine_abstract.lef,$(ECO_START)/$(file):build/ssa_engine/$(file))
 LEF_PAIRS_1.2 = $(foreach file,ssa_engine.lef ssa_engine_abstract.lef,$(ECO_HOME)/build/release_1_1/build/ssa_engine/$(file):build/ssa_engine/$(file)) \
 	$(foreach file,ssa_tile.lef ssa_tile_abstract.lef,$(ECO_HOME)/build/ssa_tile/$(file):build/ssa_tile/$(file))
+LEF_PAIRS_1.3 = $(LEF_PAIRS_1.2)
 LEF_PAIRS ?= $(LEF_PAIRS_$(RELEASE))
 check-lef-unchanged:
 	@status=0; [ -n "$(strip $(LEF_PAIRS))" ] || { echo "check-lef-unchanged: FAIL, no pairs for release $(RELEASE)"; exit 1; }; \
@@ -79,3 +82,20 @@ ir-feed:
 # Every check must fail on its bad case in tests/cases/checks and pass on its clean one.
 check-selftest:
 	@PNR="$(PNR)" THREADS=$(THREADS) sh checks/selftest.sh
+
+# EARLIER RELEASES
+# The finished DEFs of releases 1.0.2, 1.1 and 1.2, as this checkout builds them, against those
+# of their release runs. The self-test changes one recorded hash and must see the check fail.
+RELEASE_DEFS ?= runs/release_defs.tsv
+.PHONY: check-release-builds check-release-builds-selftest
+check-release-builds:
+	@python3 checks/release_defs.py $(RELEASE_DEFS)
+
+check-release-builds-selftest:
+	@folder=build/checks_release_defs; mkdir -p $$folder; \
+	awk -F'\t' 'BEGIN {OFS = FS} !/^#/ && !done {$$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2); done = 1} {print}' \
+		$(RELEASE_DEFS) > $$folder/bad.tsv; \
+	if python3 checks/release_defs.py $$folder/bad.tsv > $$folder/bad.log; then \
+		echo "check-release-builds-selftest: FAIL, a changed hash passed"; exit 1; \
+	fi; \
+	grep -m 1 '^FAIL' $$folder/bad.log; echo "check-release-builds-selftest: PASS"

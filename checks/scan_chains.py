@@ -248,13 +248,20 @@ def main():
         cache = {}
         results = [walk_chain(args.top, index, modules, graphs, cache) for index in range(chains)]
 
-        # Every scan flop of every module must sit on exactly one chain.
+        # Every scan flop of every module must sit on exactly one chain, but a spare flop whose
+        # clock a tie cell holds, which waits for a metal change to join a leaf and a chain.
         for name in {module_name for module_name, _ in cache}:
+            module = modules[name]
+            tie_nets = {bit for master, _, pins in module.instances if master.startswith("TIE")
+                        for connection in pins.values() for bit in connection}
+            spares = {inst for master, inst, pins in module.instances
+                      if SCAN_FLOPS.match(master) and inst.startswith("spare_")
+                      and pins.get("CLK") and all(bit in tie_nets for bit in pins["CLK"])}
             on_chains = [flop for (owner, _), (_, _, flops) in cache.items() if owner == name for flop in flops]
-            all_flops = [inst for master, inst, _ in modules[name].instances if SCAN_FLOPS.match(master)]
+            all_flops = [inst for master, inst, _ in module.instances if SCAN_FLOPS.match(master) and inst not in spares]
             if len(on_chains) != len(set(on_chains)) or set(on_chains) != set(all_flops):
                 raise NetlistError(f"{name}: {len(all_flops)} scan flops, {len(set(on_chains))} on chains")
-            print(f"scan_chains {name}: {len(all_flops)} scan flops, all on chains")
+            print(f"scan_chains {name}: {len(all_flops)} scan flops, all on chains; {len(spares)} spare flops with a tied clock")
     except (NetlistError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"scan_chains {args.top}: FAIL, {error}")
         return 1

@@ -39,6 +39,16 @@ proc some {items} {
     join $shown ", "
 }
 
+# A pin on a net that only a tie cell drives
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -281,12 +291,16 @@ part scan {
     incr plan [expr {$tiles * $chains_per_tile}]
     verdict scan_plan [expr {$plan == $chains($level)}] "the flow stitches $plan chains ($tiles tiles), target $chains($level)"
 
+    # A spare flop whose clock is tied waits for a metal change to join a clock leaf and a chain.
     set scan_flops {}
     set plain_flops {}
+    set spare_flops {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} continue
-        if {[$inst findITerm SI] ne "NULL"} {
+        if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [tied [$inst findITerm CLK]]} {
+            lappend spare_flops [$inst getName]
+        } elseif {[$inst findITerm SI] ne "NULL"} {
             dict set scan_flops $inst 0
         } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]} {
             lappend plain_flops [$inst getName]
@@ -341,6 +355,7 @@ part scan {
     }
     set loose [lmap {inst used} $scan_flops { expr {$used ? [continue] : [$inst getName]} }]
 
+    note scan "[llength $spare_flops] spare flops with a tied clock on no chain"
     verdict scan [expr {[llength $ports] == $chains($level)}] "[llength $ports] scan-in ports, target $chains($level)"
     verdict scan [expr {[llength $plain_flops] == 0 && [llength $loose] == 0}] \
         "[dict size $scan_flops] scan flops, [llength $loose] on no chain, [llength $plain_flops] flops without scan[expr {[llength $loose] + [llength $plain_flops] ? ": [some [concat $loose $plain_flops]]" : ""}]"

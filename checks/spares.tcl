@@ -1,0 +1,400 @@
+source [file dirname [info script]]/layout_common.tcl
+
+set plan_path $::env(SPARES_PLAN)
+set clusters_path $::env(SPARES_CLUSTERS)
+set shown 20                            ;# failure lines printed per part
+
+# Prints each problem on a FAIL line of its own, or one PASS line when there is none.
+proc report {name problems text} {
+    foreach problem [lrange $problems 0 [expr {$::shown - 1}]] {
+        verdict $name 0 $problem
+    }
+    set more [expr {[llength $problems] - $::shown}]
+    if {$more > 0} {
+        verdict $name 0 "$more more like these"
+        incr ::failures [expr {$more - 1}]
+    }
+    if {[llength $problems] == 0} {
+        verdict $name 1 $text
+    }
+}
+
+proc plan_lines {path} {
+    if {![file exists $path]} { error "no file $path" }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set lines {}
+    set number 0
+    foreach line [split $text \n] {
+        incr number
+        set fields [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+        if {[llength $fields] > 0} { lappend lines $number $fields }
+    }
+    return $lines
+}
+
+proc positive_integer {value} {
+    expr {[string is digit -strict $value] && [scan $value %d] > 0}
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc signal_iterms {inst direction} {
+    lmap iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set type [$mterm getIoType]
+        if {$direction eq "input" ? $type ni {INPUT INOUT} : $type ne "OUTPUT"} continue
+        set iterm
+    }
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# PLAN
+set reach ""
+set pitch ""                            ;# cluster pitch of the planner, shown only
+set tie_master ""
+set tie_fanout ""
+set kinds [dict create]                 ;# spare master, count a cluster
+set planned [dict create]               ;# cluster, planned centre
+part plan {
+    set problems {}
+    foreach {number fields} [plan_lines $plan_path] {
+        lassign $fields key value count
+        set size [llength $fields]
+        if {$key eq "reach_um" && $size == 2 && $reach eq "" && [string is double -strict $value] && $value > 0} {
+            set reach $value
+        } elseif {$key eq "pitch_um" && $size == 2 && $pitch eq "" && [string is double -strict $value] && $value > 0} {
+            set pitch $value
+        } elseif {$key eq "tie" && $size == 2 && $tie_master eq ""} {
+            set tie_master $value
+        } elseif {$key eq "tie_fanout" && $size == 2 && $tie_fanout eq "" && [positive_integer $value]} {
+            set tie_fanout $value
+        } elseif {$key eq "spare" && $size == 3 && ![dict exists $kinds $value] && [positive_integer $count]} {
+            dict set kinds $value $count
+        } else {
+            lappend problems "$plan_path line $number cannot be read: [join $fields]"
+        }
+    }
+    foreach {key value} [list reach_um $reach tie $tie_master tie_fanout $tie_fanout] {
+        if {$value eq ""} { lappend problems "$plan_path gives no $key" }
+    }
+    if {[dict size $kinds] == 0} { lappend problems "$plan_path lists no spare" }
+
+    foreach {number fields} [plan_lines $clusters_path] {
+        lassign $fields key name x y
+        if {$key eq "cluster" && [llength $fields] == 4 && [regexp {^[A-Za-z0-9_]+$} $name] && ![dict exists $planned $name] \
+                && [string is double -strict $x] && [string is double -strict $y]} {
+            dict set planned $name [list $x $y]
+        } else {
+            lappend problems "$clusters_path line $number cannot be read: [join $fields]"
+        }
+    }
+    if {[dict size $planned] == 0} { lappend problems "$clusters_path lists no cluster" }
+
+    report plan $problems [format "%d clusters of %d spares in %d kinds, reach %s um%s, %s ties at most %d inputs" \
+        [dict size $planned] [tcl::mathop::+ {*}[dict values $kinds]] [dict size $kinds] $reach \
+        [expr {$pitch eq "" ? "" : ", pitch $pitch um"}] $tie_master $tie_fanout]
+}
+
+# DESIGN
+# A plan that cannot be read leaves nothing to compare, so the check ends after the database
+# has been tried too.
+set block [open_design $::env(CHECK_DB)]
+if {$failures > 0} { finish }
+set db [ord::get_db]
+part masters {
+    set missing {}
+    foreach master [concat $tie_master [dict keys $kinds]] {
+        if {[$db findMaster $master] eq "NULL"} { lappend missing "the database has no master $master" }
+    }
+    report masters $missing "the plan's [expr {[dict size $kinds] + 1}] masters are in the library"
+}
+if {$failures > 0} { finish }
+
+# CELLS BY CLUSTER
+# Spare and tie cells are found by name. The cluster is the longest match, so that a
+# cluster name may hold an underscore.
+set spares [dict create]
+set ties [dict create]
+set strays {}
+set registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[regexp {^spare_(.+)_(tie)?(\d+)$} $name -> cluster tie]} {
+        if {![dict exists $planned $cluster]} {
+            lappend strays $inst
+        } elseif {$tie ne ""} {
+            dict lappend ties $cluster $inst
+        } else {
+            dict lappend spares $cluster $inst
+        }
+    } elseif {[string match spare_* $name]} {
+        lappend strays $inst
+    } elseif {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+        lappend registers $inst
+    }
+}
+set spare_count [llength [concat {*}[dict values $spares]]]
+set tie_count [llength [concat {*}[dict values $ties]]]
+
+# FAULTS FOR THE SELF-TEST
+# SPARES_FAULT names one fault to make in the database, which is then written to SPARES_FAULT_DB
+# in place of a check.
+if {[info exists ::env(SPARES_FAULT)]} {
+    set first [lindex [lsort -dictionary [lmap inst [concat {*}[dict values $spares]] { $inst getName }]] 0]
+    set spare [$block findInst $first]
+    switch $::env(SPARES_FAULT) {
+        untied_input {
+            set iterm [lindex [signal_iterms $spare input] 0]
+            set net [$iterm getNet]
+            $iterm disconnect
+            puts "fault untied_input: [pin_name $iterm] taken off [$net getName]"
+        }
+        loaded_output {
+            set iterm [lindex [signal_iterms $spare output] 0]
+            foreach register $registers {
+                set load [$register findITerm D]
+                if {$load ne "NULL" && [$load getNet] ne "NULL"} break
+            }
+            $iterm connect [$load getNet]
+            puts "fault loaded_output: [pin_name $iterm] put on [[$load getNet] getName], the net of [pin_name $load]"
+        }
+        missing_cluster {
+            set cluster [lindex [dict keys $planned] end]
+            set cells {}
+            if {[dict exists $spares $cluster]} { lappend cells {*}[dict get $spares $cluster] }
+            if {[dict exists $ties $cluster]} { lappend cells {*}[dict get $ties $cluster] }
+            set nets {}
+            foreach inst $cells {
+                foreach iterm [signal_iterms $inst output] {
+                    if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+                }
+            }
+            foreach inst $cells { odb::dbInst_destroy $inst }
+            foreach net [lsort -unique $nets] {
+                if {[$net getITermCount] == 0} { odb::dbNet_destroy $net }
+            }
+            puts "fault missing_cluster: cluster $cluster removed ([llength $cells] cells)"
+        }
+        default { error "no fault $::env(SPARES_FAULT)" }
+    }
+    write_db $::env(SPARES_FAULT_DB)
+    exit 0
+}
+
+# CLUSTERS AGAINST THE PLAN
+set centres [dict create]               ;# cluster, mean of its spare cells' centres
+part clusters {
+    set problems {}
+    note clusters [format "%-10s %5s %6s %4s  %-20s %s" cluster kinds spares ties "centre (um)" "planned (um)"]
+    dict for {cluster place} $planned {
+        set held [dict create]
+        set sum_x 0.0
+        set sum_y 0.0
+        set cells [expr {[dict exists $spares $cluster] ? [dict get $spares $cluster] : {}}]
+        foreach inst $cells {
+            dict incr held [[$inst getMaster] getName]
+            lassign [centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set tie_cells [expr {[dict exists $ties $cluster] ? [dict get $ties $cluster] : {}}]
+        if {[llength $cells] == 0 && [llength $tie_cells] == 0} {
+            lappend problems "cluster $cluster holds no spare and no tie cell"
+            note clusters [format "%-10s %5d %6d %4d  %-20s (%.3f, %.3f)" $cluster 0 0 0 - {*}$place]
+            continue
+        }
+        dict for {master count} $kinds {
+            set found [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
+            if {$found != $count} { lappend problems "cluster $cluster holds $found $master, the plan $count" }
+        }
+        dict for {master found} $held {
+            if {![dict exists $kinds $master]} { lappend problems "cluster $cluster holds $found $master, which the plan does not list" }
+        }
+        set tied 0
+        foreach inst $tie_cells {
+            set master [[$inst getMaster] getName]
+            if {$master eq $tie_master} {
+                incr tied
+            } else {
+                lappend problems "[$inst getName] is a $master, not a $tie_master"
+            }
+        }
+        if {$tied == 0} { lappend problems "cluster $cluster has no $tie_master" }
+
+        set where -
+        if {[llength $cells] > 0} {
+            dict set centres $cluster [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+            set where [format "(%.3f, %.3f)" {*}[dict get $centres $cluster]]
+        }
+        note clusters [format "%-10s %5d %6d %4d  %-20s (%.3f, %.3f)" $cluster [dict size $held] [llength $cells] \
+            [llength $tie_cells] $where {*}$place]
+    }
+    foreach inst $strays {
+        lappend problems "[$inst getName] ([[$inst getMaster] getName]) belongs to no cluster of the plan"
+    }
+    report clusters $problems "[dict size $planned] clusters, each with the plan's spares and at least one $tie_master"
+}
+
+# PLACEMENT STATUS
+part placement {
+    set problems {}
+    foreach inst [concat {*}[dict values $spares] {*}[dict values $ties] $strays] {
+        set status [$inst getPlacementStatus]
+        if {$status ni {FIRM LOCKED}} { lappend problems "[$inst getName] is $status, not fixed" }
+    }
+    report placement $problems "$spare_count spares and $tie_count tie cells are fixed"
+}
+
+# SPARE INPUTS
+# Each must be on the net of a tie cell of its own cluster, and that net must reach no port.
+part inputs {
+    set problems {}
+    set inputs 0
+    dict for {cluster cells} $spares {
+        foreach inst $cells {
+            foreach iterm [signal_iterms $inst input] {
+                incr inputs
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend problems "[pin_name $iterm] is not connected"
+                    continue
+                }
+                set drivers [lmap other [$net getITerms] {
+                    expr {[[$other getMTerm] getIoType] eq "OUTPUT" ? $other : [continue]}
+                }]
+                set driver [lindex $drivers 0]
+                if {[llength [$net getBTerms]] > 0} {
+                    lappend problems "[pin_name $iterm] is on [$net getName], which reaches a port"
+                } elseif {[llength $drivers] != 1} {
+                    lappend problems "[pin_name $iterm] is on [$net getName], which has [llength $drivers] drivers"
+                } elseif {![dict exists $ties $cluster] || [$driver getInst] ni [dict get $ties $cluster]} {
+                    lappend problems "[pin_name $iterm] is on [$net getName], driven by [pin_name $driver]\
+                        ([[[$driver getInst] getMaster] getName]), not by a tie cell of cluster $cluster"
+                }
+            }
+        }
+    }
+    report inputs $problems "$inputs spare inputs, each on a tie cell of its own cluster"
+}
+
+# TIE NETS
+part ties {
+    set problems {}
+    set largest 0
+    set unused 0
+    dict for {cluster cells} $ties {
+        set members [expr {[dict exists $spares $cluster] ? [dict get $spares $cluster] : {}}]
+        foreach inst $cells {
+            set name [$inst getName]
+            set outputs [signal_iterms $inst output]
+            set nets [lsort -unique [lmap iterm $outputs { expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]} }]]
+            if {[llength $nets] == 0} {
+                incr unused
+                continue
+            }
+            foreach net $nets {
+                if {[$net getName] ne "${name}_net"} { lappend problems "$name drives [$net getName], not ${name}_net" }
+                if {[llength [$net getBTerms]] > 0} { lappend problems "[$net getName] reaches a port" }
+                set loads 0
+                foreach iterm [$net getITerms] {
+                    if {$iterm in $outputs} continue
+                    set load [$iterm getInst]
+                    if {$load ni $members || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                        lappend problems "[$net getName] drives [pin_name $iterm] ([[$load getMaster] getName]),\
+                            which is not a spare input of cluster $cluster"
+                    }
+                    incr loads
+                }
+                if {$loads > $tie_fanout} { lappend problems "[$net getName] drives $loads pins, more than $tie_fanout" }
+                set largest [expr {max($largest, $loads)}]
+            }
+        }
+    }
+    report ties $problems "$tie_count tie cells, at most $largest inputs on a tie net (limit $tie_fanout)[expr {$unused ? ", $unused unused" : ""}]"
+}
+
+# SPARE OUTPUTS
+part outputs {
+    set problems {}
+    set outputs 0
+    foreach inst [concat {*}[dict values $spares]] {
+        foreach iterm [signal_iterms $inst output] {
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set others [expr {[$net getITermCount] - 1 + [llength [$net getBTerms]]}]
+            if {$others > 0} { lappend problems "[pin_name $iterm] drives [$net getName], which has $others more pins" }
+        }
+    }
+    report outputs $problems "$outputs spare outputs, none loaded"
+}
+
+# REACH OF EVERY REGISTER
+# Kinds held by the same clusters share one search.
+part reach {
+    set problems {}
+    set points {}
+    foreach register $registers { lappend points {*}[centre $register] }
+    if {[llength $registers] == 0} { lappend problems "no register found at this level" }
+    set searches [dict create]
+    dict for {master count} $kinds {
+        set holders {}
+        dict for {cluster place} $centres {
+            foreach inst [dict get $spares $cluster] {
+                if {[[$inst getMaster] getName] eq $master} { lappend holders $cluster; break }
+            }
+        }
+        if {[llength $holders] == 0} {
+            lappend problems "no cluster holds $master"
+        } else {
+            dict lappend searches $holders $master
+        }
+    }
+    dict for {holders masters} $searches {
+        set places [concat {*}[lmap cluster $holders { dict get $centres $cluster }]]
+        set worst -1.0
+        set worst_index 0
+        set beyond 0
+        set index 0
+        foreach {x y} $points {
+            set best Inf
+            foreach {cx cy} $places {
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best} { set best $distance }
+            }
+            if {$best > $reach} { incr beyond }
+            if {$best > $worst} {
+                set worst $best
+                set worst_index $index
+            }
+            incr index
+        }
+        if {$worst < 0} continue
+        set register [lindex $registers $worst_index]
+        lassign [centre $register] x y
+        foreach master $masters {
+            set text [format "%s: %d registers, largest %.3f um at %s (%.3f, %.3f), limit %s um" $master [llength $registers] \
+                $worst [$register getName] $x $y $reach]
+            if {$beyond > 0} {
+                lappend problems "$text, $beyond registers beyond"
+            } else {
+                note reach $text
+            }
+        }
+    }
+    report reach $problems "[llength $registers] registers within $reach um of a cluster holding each kind"
+}
+
+note summary [format "%s: %d clusters, %d spares, %d tie cells, %d registers" $level [dict size $planned] $spare_count \
+    $tie_count [llength $registers]]
+finish
