@@ -496,6 +496,183 @@ The timing views change although the abstracts do not: the tiles' input hold tab
 engine's clock insertion and port tables move with the new placements, so the chip must take
 release 1.2's Liberty (``doc/integration.rst``).
 
+Spare cells
+-----------
+
+Release 1.3 adds a pool of spare cells to both levels, so that a late fix to the logic can be made
+in metal and vias only. The function, clock, constraints, outline, pins and abstracts stay those of
+release 1.2. The pool must serve three kinds of change:
+
+- at the top, one change of release 1.1's size anywhere in the control logic (sequencer, stall,
+  ring and status, accumulator and result control, feeder and loader control): 29 gates and four
+  flops, and the 15 buffers that repair added to it;
+- in each tile, a few gates and one flop in the control (weight load, clock-gate enables, stall
+  fan-out);
+- at either level, a buffer or an inverter for a timing fix on any path.
+
+Kinds
+~~~~~
+
+We chose the kinds from the cells that release 1.1's change and each level's control logic use,
+as ``make spare-reach`` counts them on release 1.2's finished layouts. Release 1.1's change used
+14 inverters, AND2 to AND5, OR2 and OR3, NOR2, AO21, AOI21 and four AO32, almost all at x1 in LVT,
+with SDFHx1 flops and BUFx2/BUFx3 repair buffers (five of its repair cells were HB1xp67, which the
+flow bars outside hold repair). The top's control is mostly inverters, AO32 and AO332 enable
+multiplexers and AND and OR gates. The tile's control is OR4/OR5 zero detection, AND3/AND5 weight
+capture, NAND2, NOR2 and inverters. Gates are x1 and x2, buffers x2 and x4, so that a spare can
+drive a net across the reach below. Every spare is LVT, which the abstracts already allow and which
+leaks a tenth of SLVT. RVT would add blockages to both abstracts.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - kind
+     - top
+     - tile
+   * - INVx2
+     - 4
+     - 2
+   * - BUFx2, BUFx4
+     - 2, 2
+     - 1, 1
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - 1, 1
+   * - AND2x2, OR2x2
+     - 2, 2
+     - 1, 1
+   * - AND3x1, OR3x1
+     - 0, 1
+     - 1, 1
+   * - AND4x1, AND5x1
+     - 1, 1
+     - 0, 0
+   * - AO21x1, AOI21x1
+     - 1, 1
+     - 1, 1
+   * - AO32x1, XOR2x1
+     - 2, 1
+     - 0, 0
+   * - SDFHx1 (flop)
+     - 2
+     - 1
+   * - spares, tie cells (TIELOx1)
+     - 26, 8
+     - 13, 4
+
+A cluster holds every kind, so a register within reach of one cluster is within reach of all of
+them. A change that needs more than one cluster holds draws on the next cluster within reach.
+
+Reach
+~~~~~
+
+A changed path runs from a register of the level over a wire of length L to a cluster, through
+the change's gates, and back over L to the capturing register. It must close at SS in 709 ps
+less the 21 ps setup uncertainty, with the 5% OCV derate. ``make spare-reach`` takes the terms
+from release 1.2's finished layouts at SS:
+
+- the data time that present control paths get (the period less uncertainty, setup and the
+  clock arrival difference), at its 10th percentile: 625.7 ps at the top and 604.5 ps in the
+  tile;
+- the cells' delays from the kit's Liberty at the real slews and loads, which agree with the
+  layout's own delays within 2 ps. An x1 gate adds about 0.74 ps for each um of wire it drives,
+  and BUFx4 0.17 ps;
+- the wire itself from the extracted layout, 0.067 L + 0.00043 L\ :sup:`2` ps at the top;
+- release 1.1's deepest cone as the change, AND4, AND5, AND5, OR3 and AOI21, about 210 ps.
+
+With 30 ps kept back (the sign-off timer reads routed paths up to 10 ps worse than the layout
+tool, the 10th percentile leaves paths out, and an ECO route detours), such a path closes up to
+L = 143 um at the top and 137 um in the tile when the last gate drives the wire back, and 177 um
+and 173 um through a spare BUFx4. A change with 100 ps more logic closes up to 95 um and 88 um.
+We take a reach of 100 um at the top and 75 um in the tile. Paths from ports have far less time
+(247 ps at the top), and a change there does not fit at any useful length.
+
+Splicing one spare gate into a present path costs more, since both the old driver and the spare
+drive a wire of length L: at the top it fits up to 27 um for an endpoint at the 10th percentile
+of slack and 64 um at the median. The clusters therefore stand closer than the reach. Their
+centres lie on a square grid over the core, 60 um apart at the top and 35 um in the tile, each
+moved off any macro by its nearest edge, and a centre that no register is within reach of is
+dropped (``make spare-plan``, which writes ``flow/LEVEL/spare_clusters.tsv``). On release 1.2's
+layouts this gives 28 clusters at the top and four in each tile. Every register lies within 55 um
+of a cluster at the top and 34 um in the tile. Every tile register and every top register except
+eight accumulator data registers in the bottom right corner (``catch_q`` and ``read_q`` bits of
+the last bank) lies within reach of at least two clusters.
+
+Ties, names and flops
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare goes to a TIELOx1 of its own cluster, eight inputs at most on one tie
+cell, so nothing floats and no spare switches. Outputs are left unconnected. Every spare and tie
+cell is fixed and named ``spare_<cluster>_<n>`` or ``spare_<cluster>_tie<n>``, and tie nets
+``spare_<cluster>_tie<n>_net``, so that a later change and sign-off's ``[frozen]`` exception can
+name them.
+
+The spare flops are not clocked and not on a scan chain: their clock is tied low like their other
+inputs. We weighed that against clocking them from the tree and stitching them into the chains:
+
+- clock power. A clocked pool would add 88 clock pins (56 at the top and four in each tile) that
+  toggle on every edge. Tied, the pool draws leakage only;
+- the layout. Clocked spares would change the clock tree's sinks and the chains of release 1.2,
+  so that neither the tree nor the netlist could be kept frozen, and hold would be repaired again;
+- scan coverage. A tied flop is untested until it is used, and the metal change that uses it also
+  takes its clock pin to a leaf net and its scan pins into the chain, as release 1.1's change did
+  for its four flops (beside a flop of the same clock, not behind a clock gate and not on the input
+  skid's leaves). A used flop therefore has the hold of that leaf's other flops;
+- equivalence. An unconnected flop has no observable output, and both sign-off's equivalence and
+  ``make check-equiv`` compare only what the ports and registers see.
+
+Cost
+~~~~
+
+.. list-table:: The pool on release 1.3's layouts
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - tie cells
+     - share of cells
+     - cell area
+     - share of cell area
+     - leakage at TT
+   * - top
+     - 28
+     - 728
+     - 224
+     - 1.34%
+     - 91.9 um\ :sup:`2`
+     - 0.91%
+     - 0.97 uW
+   * - each tile
+     - 4
+     - 52
+     - 16
+     - 0.29%
+     - 6.2 um\ :sup:`2`
+     - 0.17%
+     - 0.07 uW
+
+Leakage is the kit's Liberty figure at TT with every input low. At SS it is about ten times as
+much (9.3 uW at the top). The pool draws no clock or switching power.
+
+How the pool goes in
+~~~~~~~~~~~~~~~~~~~~
+
+The pool goes into release 1.2's finished databases by a scripted stage (``flow/lib/spares.tcl``),
+as release 1.1's change went into release 1.0.2's. Each cluster's cells start packed around its
+centre, fill is taken out, and the legalizer moves them to the nearest free sites while every
+start cell is locked. The tie nets are then routed by an incremental global route and the
+detailed router, which keeps every other wire, and fill is put back. No start cell moves, is
+resized or is reconnected, and the clock tree, the scan chains and the abstracts stay. Paths of the
+start change only through the extraction of the tie wires and fill beside them, and the views
+through the pool's leakage.
+
+Putting the pool into the flow before placement was the other way. It places the pool with the
+logic and leaves no trace in the stage list, but every cell is placed, clocked and routed again,
+so timing, hold and both sets of views move as in a new release, and ``[frozen]`` can keep only
+ports, pins and outline. We chose the stage, which lets sign-off keep the netlist, the logic, the
+clock tree and the placement of release 1.2 as well.
+
 RTL freeze
 ----------
 
