@@ -309,3 +309,5 @@ endif
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/power.mk
