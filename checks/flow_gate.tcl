@@ -290,6 +290,17 @@ foreach file [glob -nocomplain constraints/${level}_*.sdc] {
     regexp {_([^_/]+)\.sdc$} $file -> name
     lappend modes $name
 }
+proc spare_clock_tied {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set constraints_read 0
 part constraints {
     extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
@@ -307,17 +318,23 @@ part constraints {
         }
     }
 
+    # A spare flop's clock pin on a tie net is unclocked until a metal change takes it to a leaf.
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
     set heading ""
+    set spares 0
     foreach line [split $text \n] {
         if {[regexp {^Warning: (.*)} $line -> heading]} {
             continue
         }
         if {$heading ne "" && [regexp {^\s+(\S.*)} $line -> object]} {
+            if {[regexp {^(spare_[^/]+)/CLK$} $object -> spare] && [spare_clock_tied $spare]} {
+                incr spares
+                continue
+            }
             fail constraints "$object: [string trimright $heading .]"
         }
     }
-    summary constraints "$gate_sdc matches every object, and every endpoint is constrained"
+    summary constraints "$gate_sdc matches every object, and every endpoint is constrained ($spares spare flops with a tied clock left out)"
 }
 
 # SLACK
