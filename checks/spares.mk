@@ -33,7 +33,9 @@ SPARES_SELFTEST_DIR ?= build/checks_spares/selftest
 SPARES_FAULTS := \
 	untied_input:'^FAIL inputs .* is not connected' \
 	loaded_output:'^FAIL outputs .* drives .*, which has [0-9]* more pins' \
-	missing_cluster:'^FAIL clusters .*cluster .* holds no spare and no tie cell'
+	missing_cluster:'^FAIL clusters .*cluster .* holds no spare and no tie cell' \
+	clocked_flop:'^FAIL inputs .*/CLK is on .*not by a tie cell' \
+	in_blockage:'^FAIL blockages .* lies in a placement blockage'
 
 spares_case = ( status=0; ( $(call spares_level,$(SPARES_SELFTEST_LEVEL),$(1),$(2)) ) || status=1; $(spares_verdict) )
 

@@ -185,6 +185,24 @@ if {[info exists ::env(SPARES_FAULT)]} {
             }
             puts "fault missing_cluster: cluster $cluster removed ([llength $cells] cells)"
         }
+        clocked_flop {
+            set flop [lindex [lsort -dictionary [lmap inst [concat {*}[dict values $spares]] {
+                expr {[$inst findITerm CLK] ne "NULL" ? [$inst getName] : [continue]}
+            }]] 0]
+            set iterm [[$block findInst $flop] findITerm CLK]
+            foreach register $registers {
+                set leaf [[$register findITerm CLK] getNet]
+                if {$leaf ne "NULL"} break
+            }
+            $iterm disconnect
+            $iterm connect $leaf
+            puts "fault clocked_flop: [pin_name $iterm] put on [$leaf getName], the clock net of [$register getName]"
+        }
+        in_blockage {
+            set box [$spare getBBox]
+            odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            puts "fault in_blockage: a placement blockage put over [$spare getName]"
+        }
         default { error "no fault $::env(SPARES_FAULT)" }
     }
     write_db $::env(SPARES_FAULT_DB)
@@ -253,6 +271,23 @@ part placement {
         if {$status ni {FIRM LOCKED}} { lappend problems "[$inst getName] is $status, not fixed" }
     }
     report placement $problems "$spare_count spares and $tie_count tie cells are fixed"
+}
+
+# PLACEMENT BLOCKAGES
+# The blockages keep the routing channels free of cells, and the legalizer does not see them.
+part blockages {
+    set problems {}
+    set boxes [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    foreach inst [concat {*}[dict values $spares] {*}[dict values $ties]] {
+        set cell [$inst getBBox]
+        foreach box $boxes {
+            if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+                lappend problems "[$inst getName] lies in a placement blockage"
+                break
+            }
+        }
+    }
+    report blockages $problems "no spare or tie cell in the [llength $boxes] placement blockages"
 }
 
 # SPARE INPUTS
