@@ -9,7 +9,10 @@ raised later by a failing run of the release 1.0.1 build. Release 1.1 (the satur
 put in by a functional ECO) was reviewed in the same way, with the requirements and the changed
 plan and interface specification only (V1 to V9). Release 1.2's power recovery was reviewed by
 two reviewers given the requirements and the changed plan, who also ran the project's own checks
-on the first release 1.2 build (W1 to W6). Each row names the testbench run
+on the first release 1.2 build (W1 to W6). Release 1.3's spare cells were reviewed by one reviewer
+who had no part in their plan, given the requirements and the changed plan, who also ran the
+project's checks and probes of their own on the first release 1.3 build (X1 to X9). Each row names
+the testbench run
 (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that covers it.
 
 First round
@@ -311,3 +314,89 @@ found are these.
      - The plan quotes the taken measures' trial once, and the sign-off figure of the built tile.
      - ``runs/power_recovery.rst``
 
+Release 1.3
+-----------
+
+The first release 1.3 build placed 28 top clusters on a plain 60 um grid, each moved off any macro
+by its nearest edge. The review looked for faults across scan shift, reset, equivalence, DRC and
+IR, and at the metal-only change that the pool is for. It found scan shift, the four-state reset
+check, equivalence of the unconnected flops, the abstracts, tie net lengths and fanouts, and the
+static drop sound, and no kind with a floating internal node. X2, X3 and X6 changed the build;
+the cluster rule of the plan (*Spare cells*) is the fix of X2 and X3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Nothing shows that release 1.1's change can be made in metal on the pool. Mapped onto it,
+       10 of the change's 48 cells connect to a cell beyond the 100 um reach (115.6 um at most),
+       because the change itself spans the die, and no mapped change has been routed and timed.
+       A probe that wired one small change into every cluster routed with no router violation.
+     - serious
+     - Open. The mapping trial records the assignment and every connection beyond reach. Wiring
+       and timing a mapped change is the metal-only change stage of a later release, judged by
+       sign-off with ``base_layers`` kept.
+     - ``make spare-map``, ``runs/release_1_3.rst``
+   * - X2
+     - Five clusters stood 49 to 68 um from the nearest register, so a used spare flop needed a
+       long stretch of a live clock leaf. Hanging one such flop on a leaf cut the top's hold at
+       FF from 6.9 to 5.7 ps in the layout tool, and the pool has no delay cell.
+     - moderate
+     - Centres are now the median place of their square's registers, and kept only with 16
+       registers within 20 um.
+     - ``make spare-plan``, ``make check-spares``
+   * - X3
+     - Clusters lay in the placement blockages that keep the channels between tile rows free for
+       routing (the legalizer does not see them), 2.1 um from the feeder SRAMs' pin edges, and in
+       the channels at the tiles' activation pins.
+     - moderate
+     - Centres keep 8 um from an SRAM, 4 um from a tile and 6 um from a blockage. ``make
+       check-spares`` fails any spare in a placement blockage.
+     - ``make check-spares`` and its self-test
+   * - X4
+     - The stage's router rerouted pieces of 26 existing top nets and 6 tile nets beside the new
+       tie wires, feeder SRAM read nets and tile activation inputs among them, which the plan said
+       it kept. Flat timing of the stall and broadcast groups did not move.
+     - moderate
+     - The plan says so. Listing those nets in the stage's own figures is left open; sign-off
+       reports them within ``nets_rerouted``.
+     - ``make check-flat-timing``, sign-off ``frozen``
+   * - X5
+     - The reach leaves out the load that the new wire puts on the register that it taps. At the
+       full reach, 20 of the tile's 112 and 37 of the top's 1,512 control register outputs lack
+       the slack for it. The plan's count of registers with one cluster in reach was wrong.
+     - moderate
+     - The plan states the tap limit: such a change takes a nearer cluster or a spare buffer at
+       the tap. The count is taken again on the built clusters. Not in ``make check-spares``.
+     - Plan only
+   * - X6
+     - Sign-off's ``[frozen]`` exception lets a spare flop's clock pin move onto a live clock leaf
+       unseen. ``make check-spares`` catches it, but its self-test did not try it.
+     - minor
+     - The self-test now puts a spare flop on a clock leaf, and a cluster under a blockage.
+     - ``make check-spares-selftest``
+   * - X7
+     - Sign-off's DRC samples windows, and five clusters of the first build lay in none of them.
+       The kit's deck on every cluster's clip found only classes that stock blocks break too.
+     - minor
+     - Not changed; the run record says which clusters the sampled windows covered.
+     - Sign-off ``drc``, the review's clip run
+   * - X8
+     - The pool has no tie-high cell, no AND3 at the top and no XOR in the tile, and every input
+       tied low costs a kind up to a quarter more leakage than its best state.
+     - minor
+     - Not changed: the whole cost is under 0.2 uW at the top, and a constant one comes from a
+       spare inverter or NAND2. The plan says so.
+     - Plan only
+   * - X9
+     - Plan text disagreed with the build: wires kept, the hold of a used flop, the views' change,
+       and tie routes that climb to M4.
+     - minor
+     - The plan's text was corrected.
+     - Plan only

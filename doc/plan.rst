@@ -589,20 +589,34 @@ We take a reach of 100 um at the top and 75 um in the tile. Paths from ports hav
 
 Splicing one spare gate into a present path costs more, since both the old driver and the spare
 drive a wire of length L: at the top it fits up to 27 um for an endpoint at the 10th percentile
-of slack and 64 um at the median. The clusters therefore stand closer than the reach. Their
-centres lie on a square grid over the core, 60 um apart at the top and 35 um in the tile, each
-moved off any macro by its nearest edge, and a centre that no register is within reach of is
-dropped (``make spare-plan``, which writes ``flow/LEVEL/spare_clusters.tsv``). On release 1.2's
-layouts this gives 28 clusters at the top and four in each tile. Every register lies within 55 um
-of a cluster at the top and 34 um in the tile. Every tile register and every top register except
-eight accumulator data registers in the bottom right corner (``catch_q`` and ``read_q`` bits of
-the last bank) lies within reach of at least two clusters.
+of slack and 64 um at the median. A new wire also loads the register that it taps. At the full
+reach, 37 of the top's 1,512 control registers and 20 of the tile's 112 lack the slack for that
+load (design review X5). Such a change therefore takes a nearer cluster, or puts a spare buffer
+at the tap.
+
+The clusters stand where the registers are, and closer together than the reach
+(``make spare-plan``, which writes ``flow/LEVEL/spare_clusters.tsv``). The core is cut into
+squares of 60 um at the top and 35 um in the tile. A square with at least 16 registers gets a
+centre at the median place of its registers, moved clear of the macros (8 um from an SRAM, whose
+pin edge and hold buffers fill that strip, and 4 um from a tile) and 6 um clear of the placement
+blockages over the channels between tile rows, which keep those channels for routing. A centre
+is kept only if 16 registers stand within 20 um of it, so that a spare flop finds a clock leaf
+close by, and only once where two squares share a channel. On release 1.2's layouts this gives 17
+clusters at the top, in the feeder band channels, the channel between the tile columns and along
+the accumulator and the loader, and four in each tile. Every register lies within 82 um of a
+cluster at the top and 35 um in the tile. Every tile register and every one of the top's 1,512
+control registers lies within reach of at least two clusters, so a change of release 1.1's size
+has 48 gates and four flops to draw on. 216 top data registers (the loader's input skid, the
+result FIFO and some accumulator bits) are within reach of one.
 
 Ties, names and flops
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every input of a spare goes to a TIELOx1 of its own cluster, eight inputs at most on one tie
-cell, so nothing floats and no spare switches. Outputs are left unconnected. Every spare and tie
+cell, so nothing floats and no spare switches. Outputs are left unconnected. With every input low,
+a kind leaks up to a quarter more than in its best state, under 0.2 uW over the top's pool. The
+pool has no tie-high cell, and a change that needs a constant one takes it from a spare inverter
+or NAND2 whose inputs stay on a tie-low net. Every spare and tie
 cell is fixed and named ``spare_<cluster>_<n>`` or ``spare_<cluster>_tie<n>``, and tie nets
 ``spare_<cluster>_tie<n>_net``, so that a later change and sign-off's ``[frozen]`` exception can
 name them.
@@ -610,14 +624,17 @@ name them.
 The spare flops are not clocked and not on a scan chain: their clock is tied low like their other
 inputs. We weighed that against clocking them from the tree and stitching them into the chains:
 
-- clock power. A clocked pool would add 88 clock pins (56 at the top and four in each tile) that
+- clock power. A clocked pool would add 66 clock pins (34 at the top and four in each tile) that
   toggle on every edge. Tied, the pool draws leakage only;
 - the layout. Clocked spares would change the clock tree's sinks and the chains of release 1.2,
   so that neither the tree nor the netlist could be kept frozen, and hold would be repaired again;
 - scan coverage. A tied flop is untested until it is used, and the metal change that uses it also
   takes its clock pin to a leaf net and its scan pins into the chain, as release 1.1's change did
   for its four flops (beside a flop of the same clock, not behind a clock gate and not on the input
-  skid's leaves). A used flop therefore has the hold of that leaf's other flops;
+  skid's leaves). Every cluster has registers within 20 um, so the leaf is stretched by about that
+  much and the flop has about the hold of the leaf's other flops. A longer stretch costs hold at
+  FF (a 68 um stretch cost the top 1.2 ps), and the pool has no delay cell, so a flop is taken
+  from the cluster nearest to a leaf of its clock;
 - equivalence. An unconnected flop has no observable output, and both sign-off's equivalence and
   ``make check-equiv`` compare only what the ports and registers see.
 
@@ -636,13 +653,13 @@ Cost
      - share of cell area
      - leakage at TT
    * - top
-     - 28
-     - 728
-     - 224
-     - 1.34%
-     - 91.9 um\ :sup:`2`
-     - 0.91%
-     - 0.97 uW
+     - 17
+     - 442
+     - 136
+     - 0.82%
+     - 55.8 um\ :sup:`2`
+     - 0.55%
+     - 0.59 uW
    * - each tile
      - 4
      - 52
@@ -653,7 +670,7 @@ Cost
      - 0.07 uW
 
 Leakage is the kit's Liberty figure at TT with every input low. At SS it is about ten times as
-much (9.3 uW at the top). The pool draws no clock or switching power.
+much (5.6 uW at the top). The pool draws no clock or switching power.
 
 How the pool goes in
 ~~~~~~~~~~~~~~~~~~~~
@@ -662,10 +679,11 @@ The pool goes into release 1.2's finished databases by a scripted stage (``flow/
 as release 1.1's change went into release 1.0.2's. Each cluster's cells start packed around its
 centre, fill is taken out, and the legalizer moves them to the nearest free sites while every
 start cell is locked. The tie nets are then routed by an incremental global route and the
-detailed router, which keeps every other wire, and fill is put back. No start cell moves, is
-resized or is reconnected, and the clock tree, the scan chains and the abstracts stay. Paths of the
-start change only through the extraction of the tie wires and fill beside them, and the views
-through the pool's leakage.
+detailed router, and fill is put back. No start cell moves, is resized or is reconnected, and the
+clock tree, the scan chains and the abstracts stay. The router does reroute short pieces of some
+existing nets beside the new tie wires (26 at the top and 6 in the tile on the first build), so
+paths of the start change through those wires and through the extraction beside the tie wires,
+by at most a few picoseconds in the views.
 
 Putting the pool into the flow before placement was the other way. It places the pool with the
 logic and leaves no trace in the stage list, but every cell is placed, clocked and routed again,
