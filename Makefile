@@ -212,6 +212,17 @@ spare-map:
 	done
 	@grep -h '^result' $(SPARE_MAP_DIR)/ssa_tile.txt $(SPARE_MAP_DIR)/ssa_engine.txt
 
+# make spare-drc-windows SIGNOFF_REPORTS=DIR says which spare clusters of each level lay in the
+# windows that a sign-off run's DRC sampled (DIR/LEVEL/drc), on release 1.3's final DEFs.
+# It needs a Python with the klayout module (PYTHON_EXE, or python3).
+.PHONY: spare-drc-windows
+spare-drc-windows:
+	@test -n "$(SIGNOFF_REPORTS)" || (echo "spare-drc-windows: set SIGNOFF_REPORTS"; exit 1)
+	@for level in ssa_tile ssa_engine; do \
+		echo "$$level:"; \
+		$(or $(PYTHON_EXE),python3) flow/lib/spare_drc_windows.py $(SIGNOFF_REPORTS)/$$level/drc $(SPARE_MAP_LAYOUTS)/$$level/final.def || exit 1; \
+	done
+
 # The copy is refreshed at every call, a file only where its content changed, so that a run
 # reading it meanwhile sees whole files. make eco-copy RELEASE=1.2 makes release 1.2's copy,
 # whose build/ is its own.
