@@ -339,7 +339,8 @@ the cluster rule of the plan (*Spare cells*) is the fix of X2 and X3.
        because the change itself spans the die, and no mapped change has been routed and timed.
        A probe that wired one small change into every cluster routed with no router violation.
      - serious
-     - Open. The mapping trial records the assignment and every connection beyond reach. Wiring
+     - Open. The mapping trial records the assignment and every connection beyond reach (on
+       release 1.3's build, 5 cells, 140.6 um at most). Wiring
        and timing a mapped change is the metal-only change stage of a later release, judged by
        sign-off with ``base_layers`` kept.
      - ``make spare-map``, ``runs/release_1_3.rst``
@@ -385,8 +386,10 @@ the cluster rule of the plan (*Spare cells*) is the fix of X2 and X3.
      - Sign-off's DRC samples windows, and five clusters of the first build lay in none of them.
        The kit's deck on every cluster's clip found only classes that stock blocks break too.
      - minor
-     - Not changed; the run record says which clusters the sampled windows covered.
-     - Sign-off ``drc``, the review's clip run
+     - Not changed. ``make spare-drc-windows`` says which clusters a sign-off run's windows
+       covered: on release 1.3's run 14 of the top's 17 and all four of the tile's
+       (``runs/release_1_3.rst``).
+     - Sign-off ``drc``, the review's clip run, ``make spare-drc-windows``
    * - X8
      - The pool has no tie-high cell, no AND3 at the top and no XOR in the tile, and every input
        tied low costs a kind up to a quarter more leakage than its best state.

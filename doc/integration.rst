@@ -12,6 +12,130 @@ Unless a figure says otherwise, it comes from the ``make signoff`` run of commit
 clean checkout (``runs/ssa_engine_signoff.rst``): the sign-off command's reports of both levels
 and the project's checks in that run, the hand-off check (``make check-handoff-all``) among them.
 
+Release 1.3
+-----------
+
+Release 1.3 adds a pool of spare cells to both levels for later changes in metal only, with
+release 1.2's function, clock, constraints, outline, pins and abstracts (plan, *Spare cells*).
+The spares went into release 1.2's finished layouts by a stage that locks every start cell, so
+no start cell moved, was resized or was reconnected.
+
+What the chip takes again, from ``make signoff`` of commit ef68717 (``runs/release_1_3.rst``):
+
+- the GDS, the final netlist and the SPEF of both levels, which now hold the spare and tie
+  cells and their tie wires;
+- the Liberty views at SS, TT and FF. They moved by at most 0.9 ps at the engine
+  (``act_tdata[924]`` setup at SS; 0.6 ps at TT and 0.4 ps at FF) and 0.2 ps at the tile, by
+  ``flow/lib/view_changes.py`` against release 1.2's views of the same run. The ``clk`` and
+  ``ring_clk`` insertion tables did not move. A chip closed on release 1.2's views keeps that
+  margin, but its sign-off must read release 1.3's;
+- not the LEF abstracts, which ``make check-lef-unchanged`` holds equal line for line (the
+  engine's to release 1.1's, the tile's to release 1.0.2's), and not the SDC files, which are
+  equal to release 1.2's byte for byte.
+
+The views are built with::
+
+    make eco-copy RELEASE=1.3
+    make -C build/release_1_3 RELEASE=1.3 LEVEL=ssa_engine handoff
+
+after release 1.2's (see *Release 1.2*), and left in ``build/release_1_3/build/ssa_engine/handoff/``.
+
+Power budget
+~~~~~~~~~~~~
+
+Sign-off gives one figure, 366.47 mW an engine at TT on the workload, and misses the
+specification's goal of 350.2 mW. The workload never reads or writes the accumulator SRAMs. The
+parts below let the chip budget each one apart. The second column comes from a bench run that
+accumulates across passes and writes results back through the accumulator SRAMs
+(``saturate_ports``: 134,609 cycles, two groups of passes, 96 result words), played by the
+layout tool's power trial through release 1.3's final databases at TT (``make power-peak``, in
+release 1.3's copy of the same ``make signoff`` run): the top at its ports and each of the eight
+tiles at its own ports.
+
+.. list-table:: Engine power at TT, mW
+   :header-rows: 1
+
+   * - part
+     - workload, sign-off ``power``
+     - ``saturate_ports``, power trial
+     - larger of the two
+   * - eight tiles
+     - 124.01 (15.50 each)
+     - 111.11 (11.40 in each west tile, 16.08 to 16.57 in each east one)
+     - 124.01
+   * - top logic, without clock tree and SRAMs
+     - 51.29
+     - 54.89
+     - 54.89
+   * - top clock tree
+     - 10.60
+     - 11.30
+     - 11.30
+   * - activation SRAMs (eight 256x256), Liberty
+     - 32.38
+     - 31.76
+     - 32.38
+   * - weight SRAMs (two 256x64), Liberty
+     - 7.89
+     - 7.86
+     - 7.89
+   * - accumulator SRAMs (six 128x64), Liberty
+     - 46.30
+     - 46.37
+     - 46.37
+   * - SRAM estimates of the specification (8, 3 and 4 mW each)
+     - 94.00
+     - 94.00
+     - 94.00
+   * - engine
+     - 366.47
+     - 357.29
+     - 370.84
+
+Which figures are estimates:
+
+- the SRAM rows. The kit's SRAM views are typical-only, and the specification's 94 mW is added
+  to their Liberty power as a full-rate estimate at every corner;
+- the kit's SRAM Liberty charges its clock pin's energy on every rising edge, with no condition
+  on the chip enable, so an idle SRAM draws as much clock power as a busy one. That is why the
+  accumulator SRAMs read 46.30 mW on the workload, which never accesses them, and 46.37 mW on
+  ``saturate_ports``, which does. A real SRAM with its clock gated by the enable would draw less
+  on both;
+- the power trial's figures. They are the layout tool's analysis, not the sign-off command's,
+  and both runs take activity from a simulation without cell delays, so glitch power is left
+  out.
+
+``saturate_ports`` draws less than the workload because its tiles draw less: the four west
+tiles 11.40 mW each, the same in every row, against 15.50 mW on the workload. Its top logic and
+clock tree draw more, since results flow through the accumulator and the result FIFO. The column
+*larger of the two*, 370.84 mW, is a sum of parts from two runs and two tools, not a run; it is
+the figure to budget a peak with until a run that keeps every tile and the accumulator busy at
+once is made, which this release did not do.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later change of release 1.3 that uses the pool changes metal and vias only: M1 to M7 and V1
+to V6 at the top, M1 to M6 and V1 to V5 in the tile, where the signal routing lies. The base
+layers (wells, diffusion, gates and the cells' local interconnect up to V0) and the power grid
+on M8 and M9 stay. The pool is named so that the change and its sign-off can pick it out:
+
+- spare cells ``spare_<cluster>_<n>`` (for example ``spare_c10_24``), tie cells
+  ``spare_<cluster>_tie<n>`` and tie nets ``spare_<cluster>_tie<n>_net``, all fixed, with every
+  input on a ``TIELOx1`` of the cluster and every output unconnected;
+- at the top, 17 clusters of 26 spares and 8 tie cells; in each tile, four clusters of 13 spares
+  and 4 tie cells. The kinds, the cluster places and the reach are in the plan (*Spare cells*)
+  and in ``flow/LEVEL/spares.tsv`` and ``flow/LEVEL/spare_clusters.tsv``;
+- the spare flops (``SDFHx1``) have their clock tied low, so a change that uses one also takes
+  its clock pin to a leaf net of its clock and its scan pins into a chain.
+
+A change inside the tile changes all eight copies, since the tile is hardened once. After a
+metal-only change the chip takes again the GDS, the netlist, the SPEF and the Liberty views of
+the level changed (and of the engine, for a tile change); the LEF abstracts stay as long as the
+change adds no pin, which a change of the pool's size does not need. No metal-only change has
+been made or timed on this release: ``make spare-map`` maps release 1.1's change and a tile
+change onto the pool, without routing (``runs/release_1_3.rst``).
+
 Release 1.2
 -----------
 

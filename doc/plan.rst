@@ -681,9 +681,10 @@ centre, fill is taken out, and the legalizer moves them to the nearest free site
 start cell is locked. The tie nets are then routed by an incremental global route and the
 detailed router, and fill is put back. No start cell moves, is resized or is reconnected, and the
 clock tree, the scan chains and the abstracts stay. The router does reroute short pieces of some
-existing nets beside the new tie wires (26 at the top and 6 in the tile on the first build), so
-paths of the start change through those wires and through the extraction beside the tie wires,
-by at most a few picoseconds in the views.
+existing nets beside the new tie wires (36 at the top, three clock leaf nets among them, and 3 in
+the tile on release 1.3's build, sign-off's ``nets_rerouted`` less the tie nets), so paths of the
+start change through those wires and through the extraction beside the tie wires, by at most a
+few picoseconds in the views (0.9 ps on release 1.3's).
 
 Putting the pool into the flow before placement was the other way. It places the pool with the
 logic and leaves no trace in the stage list, but every cell is placed, clocked and routed again,
