@@ -251,11 +251,13 @@ $(BUILD)/$(LEVEL).gds: $(BUILD)/gds.stamp
 
 # PICTURES
 # make picture STAGE=place draws that stage's DEF, by the open viewer offscreen.
+# PICTURE_HIGHLIGHT='spare_*' draws only the macros and the cells of that name, highlighted.
 STAGE ?= finish
 PICTURE_WIDTH ?= 1200
+PICTURE_HIGHLIGHT ?=
 picture: $(BUILD)/$(STAGE).odb
 	@mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen STAGE=$(STAGE) PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_init -no_splash \
+	QT_QPA_PLATFORM=offscreen STAGE=$(STAGE) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_HIGHLIGHT='$(PICTURE_HIGHLIGHT)' openroad -no_init -no_splash \
 		-exit flow/lib/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/picture_$(STAGE).log; exit 1)
 
 # POWER TRIAL

@@ -14,12 +14,20 @@ foreach file [concat [kit_cell_lefs $vts] $macro_lefs] { read_lef $file }
 read_def $build/$stage.def
 
 # Supply straps and fill hide the cells at this scale. The display settings hold only inside a
-# GUI session, which runs offscreen here.
+# GUI session, which runs offscreen here. With PICTURE_HIGHLIGHT set to an instance name pattern
+# (such as spare_*), the picture shows only the macros and the matching cells, highlighted, and
+# is written as STAGE_highlight.png.
+set highlight [expr {[info exists ::env(PICTURE_HIGHLIGHT)] ? $::env(PICTURE_HIGHLIGHT) : ""}]
 proc draw {file} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {$::highlight ne ""} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        select -type Inst -name $::highlight -highlight 0
+    }
     gui::fit
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -27,4 +35,5 @@ proc draw {file} {
                   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
     save_image -area $area -width $::env(PICTURE_WIDTH) $file
 }
-gui::show "draw [file normalize $build/pictures/$stage.png]" false
+set name [expr {$highlight eq "" ? "$stage.png" : "${stage}_highlight.png"}]
+gui::show "draw [file normalize $build/pictures/$name]" false
