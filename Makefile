@@ -212,6 +212,15 @@ spare-map:
 	done
 	@grep -h '^result' $(SPARE_MAP_DIR)/ssa_tile.txt $(SPARE_MAP_DIR)/ssa_engine.txt
 
+# make spare-rerouted lists, for each level, the existing nets whose wires differ between release
+# 1.2's final DEF and release 1.3's, beside the tie nets that the spare stage added.
+.PHONY: spare-rerouted
+spare-rerouted:
+	@for level in ssa_tile ssa_engine; do \
+		echo "$$level:"; \
+		python3 flow/lib/rerouted_nets.py build/release_1_2/build/$$level/final.def $(SPARE_MAP_LAYOUTS)/$$level/final.def || exit 1; \
+	done
+
 # make spare-drc-windows SIGNOFF_REPORTS=DIR says which spare clusters of each level lay in the
 # windows that a sign-off run's DRC sampled (DIR/LEVEL/drc), on release 1.3's final DEFs.
 # It needs a Python with the klayout module (PYTHON_EXE, or python3).

@@ -365,9 +365,10 @@ the cluster rule of the plan (*Spare cells*) is the fix of X2 and X3.
        tie wires, feeder SRAM read nets and tile activation inputs among them, which the plan said
        it kept. Flat timing of the stall and broadcast groups did not move.
      - moderate
-     - The plan says so. Listing those nets in the stage's own figures is left open; sign-off
-       reports them within ``nets_rerouted``.
-     - ``make check-flat-timing``, sign-off ``frozen``
+     - The plan says so. ``make spare-rerouted`` lists them (on release 1.3's build 36 at the
+       top, three clock leaf nets among them, and 3 in the tile); the stage's own figures still
+       do not, and sign-off reports them within ``nets_rerouted``.
+     - ``make check-flat-timing``, sign-off ``frozen``, ``make spare-rerouted``
    * - X5
      - The reach leaves out the load that the new wire puts on the register that it taps. At the
        full reach, 20 of the tile's 112 and 37 of the top's 1,512 control register outputs lack

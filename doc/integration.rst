@@ -125,7 +125,9 @@ on M8 and M9 stay. The pool is named so that the change and its sign-off can pic
   input on a ``TIELOx1`` of the cluster and every output unconnected;
 - at the top, 17 clusters of 26 spares and 8 tie cells; in each tile, four clusters of 13 spares
   and 4 tie cells. The kinds, the cluster places and the reach are in the plan (*Spare cells*)
-  and in ``flow/LEVEL/spares.tsv`` and ``flow/LEVEL/spare_clusters.tsv``;
+  and in ``flow/LEVEL/spares.tsv`` and ``flow/LEVEL/spare_clusters.tsv``, and
+  ``runs/ssa_engine_release_1_3_spares.png`` and ``runs/ssa_tile_release_1_3_spares.png`` show
+  where the clusters stand;
 - the spare flops (``SDFHx1``) have their clock tied low, so a change that uses one also takes
   its clock pin to a leaf net of its clock and its scan pins into a chain.
 

@@ -342,3 +342,21 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 5 tracks on 5 edges
      - 0
      - 105,728 die, 10,041 cells
+   * - ``make signoff`` of 164cb16 (release 1.3 first build, 28 top spare clusters on a plain grid), stopped after ``make check-equiv``
+     - ``release_1_3.rst``
+     - tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals``; project checks through ``make check-equiv`` passed; views moved up to 1.6 ps
+     - not recorded
+     - 0
+     - not recorded
+     - not reported
+     - 0
+     - 105,728 die
+   * - ``make signoff`` of ef68717 (release 1.3)
+     - ``release_1_3.rst``
+     - tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals`` (366.47 mW); project checks 23 passed, 0 failed; release runs tile PASS, engine FAIL on the same goal
+     - +41.9
+     - 0
+     - +1.47
+     - not reported (incremental route of the tie nets)
+     - 0
+     - 105,728 die, 10,097 cells
