@@ -178,7 +178,71 @@ The pool
      - 0.17%
      - 0.07 uW
 
-The kinds and counts of one cluster are in the plan (*Spare cells*). Cell areas are the kit's
+.. list-table:: Spare and tie cells by kind in the final DEFs (all LVT)
+   :header-rows: 1
+
+   * - kind
+     - top, per cluster
+     - top, 17 clusters
+     - tile, per cluster
+     - tile, 4 clusters
+   * - INVx2
+     - 4
+     - 68
+     - 2
+     - 8
+   * - BUFx2, BUFx4
+     - 2, 2
+     - 34, 34
+     - 1, 1
+     - 4, 4
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - 34, 34
+     - 1, 1
+     - 4, 4
+   * - AND2x2, OR2x2
+     - 2, 2
+     - 34, 34
+     - 1, 1
+     - 4, 4
+   * - AND3x1, OR3x1
+     - 0, 1
+     - 0, 17
+     - 1, 1
+     - 4, 4
+   * - AND4x1, AND5x1
+     - 1, 1
+     - 17, 17
+     - 0, 0
+     - 0, 0
+   * - AO21x1, AOI21x1
+     - 1, 1
+     - 17, 17
+     - 1, 1
+     - 4, 4
+   * - AO32x1, XOR2x1
+     - 2, 1
+     - 34, 17
+     - 0, 0
+     - 0, 0
+   * - SDFHx1 (flop, clock tied)
+     - 2
+     - 34
+     - 1
+     - 4
+   * - TIELOx1
+     - 8
+     - 136
+     - 4
+     - 16
+   * - all
+     - 34
+     - 578
+     - 17
+     - 68
+
+The reasons for the kinds are in the plan (*Spare cells*). Cell areas are the kit's
 LEF sizes of the spare and tie cells in the final DEFs. Leakage is sign-off's own figure: the sum
 over the ``spare_*`` instances in the ``power`` check's instance table of the release runs
 (``power/instances.tsv``), at TT with every input tied low, 0.579 uW at the top and 0.070 uW in
