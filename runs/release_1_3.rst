@@ -513,6 +513,7 @@ the whole runs above were made instead. Before the recording runs, the tile was 
 more into ``build/signoff/release_1_3/ssa_tile`` on the same build (``SIGNOFF PASS ssa_tile: 29
 passed``, the same figures), so that folder now holds that run.
 
-CI (``.ci/run`` with an empty HOME, on a clean clone of commit 929aefe, which differs from the
-release's only by documents, run records and the picture target) gave ``ci: 23 passed, 0
-failed``.
+CI (``.ci/run`` with an empty HOME) gave ``ci: 23 passed, 0 failed`` on a clean clone of commit
+929aefe, which differs from the release's build only by documents, run records and the picture
+target, and again on commit 35952db, which adds this record, the renewed ``runs/signoff.csv``
+and ``make spare-rerouted``.
