@@ -331,13 +331,66 @@ Configuration word
      - ``SETS``
      - 0 to 8
      - 0 streamed, K resident sets
-   * - 31:28
-     - 
-     - 0
-     - reserved, ignored
+   * - 28
+     - ``CLR_ACT_TLAST_ERR``
+     - 0, 1
+     - clear ``ACT_TLAST_ERR`` (release 1.4; reserved before)
+   * - 29
+     - ``CLR_WGT_TLAST_ERR``
+     - 0, 1
+     - clear ``WGT_TLAST_ERR`` (release 1.4; reserved before)
+   * - 30
+     - ``CLR_CFG_ERR``
+     - 0, 1
+     - clear ``CFG_ERR`` (release 1.4; reserved before)
+   * - 31
+     - ``CLR_ACC_SAT``
+     - 0, 1
+     - clear ``ACC_SAT`` (release 1.4; reserved before)
 
 A word with a field out of range is rejected in the core: it sets ``CFG_ERR`` and changes
-nothing else.
+nothing else, apart from the clears below.
+
+Clearing the sticky flags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4, bits 31 to 28 clear the four sticky status flags one by one, so that a host
+that has read a flag can clear it without a core reset, which would also empty the buffers, the
+result FIFO and the running group. Releases before 1.4 ignore these bits. The core acts on a
+word on the ``clk`` edge on which it applies it, the edge on which a configuration in it would
+become pending, and that edge is the change for the lag rule of the status word. The cases:
+
+* **Clear-only word.** A word with ``N`` (bits 7:0) zero and at least one clear bit set only
+  clears. ``N`` zero is never a valid configuration, so the core tells the two apart by it:
+  the word changes neither the configuration in effect nor the pending one, does not count in
+  ``CFG_COUNT`` and does not set ``CFG_ERR``. Bits 27 to 8 of such a word are ignored.
+* **Clear and configure.** A word with ``N``, ``P`` and ``SETS`` in range and clear bits set
+  is a configuration, which waits as pending as any other, and on the same edge it clears the
+  flags that it names.
+* **Clear in a rejected word.** A word with ``N`` non-zero and a field out of range (or ``N``
+  zero and no clear bit) is rejected and sets ``CFG_ERR``. The other flags that it names are
+  cleared; its ``CLR_CFG_ERR`` has no effect, since the set wins (next case).
+* **Set and clear on one edge.** A flag that its own condition sets on the edge that clears it
+  stays set: the set is never lost. A ``tlast`` error, a clamped entry taken by the
+  accumulator, or a rejected word on that edge leaves its flag set.
+* **While the stall holds.** The clear does not wait for the stall. An entry that the stall
+  holds sets nothing until the edge that takes it (see Saturation flag), so a clamped entry
+  held across the clear sets ``ACC_SAT`` again when it is taken.
+* **Resets.** ``rst_n`` clears every flag and wins over a clear on the same edge. An update
+  whose transfer is in progress when a reset asserts is applied after both resets have ended,
+  with the held word, or not at all (see Resets): a host that needs the clear to take effect
+  reads the status after the reset and sends it again. ``ring_rst_n`` does not clear the flags
+  and does not drop a word that the core has taken.
+* **A second update while** ``RING_BUSY`` **is high** is ignored as always, its clears with it.
+  A host sends a clear only while ``RING_BUSY`` is low and can confirm it by a capture taken
+  after the lag.
+* **When it shows.** A capture taken at least 12 ``ring_clk`` cycles after the edge that
+  cleared a flag shows it clear, unless the flag was set again since. Since the core applies
+  a word within two ``ring_clk`` cycles and four ``clk`` cycles of the update edge, a capture
+  at least 14 ``ring_clk`` cycles after the update edge shows the clear.
+* **Earlier hosts.** A host written for an earlier release writes zeros in bits 31 to 28, and
+  sees no change: every such word, the all-zero word (rejected, as before) included, is
+  handled as before.
 
 When a configuration takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,7 +478,9 @@ writes the entry back, and on the last pass it pushes the entry into the result 
 * While the stall holds an entry, nothing is set. The entry sets the flag once, on the edge
   that takes it, and that edge is the change for the lag rule above.
 
-Only ``rst_n`` clears the flag.
+``rst_n`` clears the flag, and from release 1.4 so does a configuration word with
+``CLR_ACC_SAT`` set (see Clearing the sticky flags); a clamped entry taken on the edge of that
+clear leaves the flag set. Before release 1.4 only ``rst_n`` cleared it.
 
 Resets
 ------
@@ -442,7 +497,9 @@ Resets
      - stream skid buffers, the activation buffer and weight store pointers (their contents
        are discarded), the configuration (active and pending), counters, sticky errors and
        ``ACC_SAT``, the result FIFO, the stall, the core side of both ring handshakes; the
-       array is flushed with empty slots while ``rst_n`` is held
+       array is flushed with empty slots while ``rst_n`` is held. From release 1.4 the
+       configuration word's clear bits also clear the sticky flags one by one, without a
+       reset
      - SRAM contents, which are never read before they are written again
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
@@ -516,5 +573,9 @@ Ordering where requests meet
    * - a clamped entry and ``rst_n`` on ``ACC_SAT``
      - The reset wins. An entry taken on the edge that enters reset may set the flag, and the
        reset clears it on the next edge.
+   * - a flag's set and its clear bit (release 1.4)
+     - The set wins: a flag set on the edge of its clear stays set.
+   * - a clear bit and ``rst_n`` (release 1.4)
+     - The reset wins, and clears every flag.
    * - result FIFO space and the stall
      - The stall follows FIFO space alone, so results are never dropped.
