@@ -1,0 +1,45 @@
+CHECKS_CLEAR ?= build/checks_clear
+
+.PHONY: check-clear-rtl check-clear-netlist
+
+# STICKY FLAG CLEARS ON THE RTL AND ON THE FINAL NETLISTS
+# Release 1.4's bench runs of the configuration word's clear bits. They run in release 1.4's
+# copy, whose rtl/, tb/ and model/ carry the change. The six runs take about 14 s on the
+# netlists of the engine and the tile, against 7 s on the RTL.
+CLEAR_TESTS ?= clear_flags clear_words clear_stall clear_ring clear_resets clear_edge
+CLEAR_NETLIST_TESTS ?= $(CLEAR_TESTS)
+CLEAR_NETLISTS ?= build/ssa_engine/final.v build/ssa_tile/final.v
+CLEAR_BENCH_FILES := model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv tb/ssa_engine_tb.sv
+CLEAR_RTL_FILES ?= tb/ssa_backdoor_pkg.sv $(sort $(wildcard sim/*.v)) $(sort $(wildcard rtl/*.v))
+CLEAR_NETLIST_FILES ?= $(NETLIST_SIM_OPTIONS) $(CELL_MODELS) $(SCAN_MODELS_ssa_engine) $(CLEAR_NETLISTS)
+
+# $(call clear_run,VIEW,TEST,FILES) passes only with exit 0, a BENCH PASS line and no BENCH FAIL line.
+clear_run = folder=$(CHECKS_CLEAR)/$(1)_$(2); mkdir -p $$folder; \
+	$(call bench_sim,$(3) $(CLEAR_BENCH_FILES),+test=$(2) +period_ns=0.709,$$folder/sim.log); code=$$?; \
+	grep -h -e '^ERROR' -e '^BENCH' $$folder/sim.log | sed 's/^/$(1) $(2) /'; \
+	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$folder/sim.log && ! grep -q '^BENCH FAIL' $$folder/sim.log; then \
+		echo "clear $(1) $(2): PASS"; \
+	else \
+		echo "clear $(1) $(2): FAIL (exit $$code, $$folder/sim.log)"; exit 1; \
+	fi
+
+check-clear-rtl:
+	@status=0; $(foreach test,$(CLEAR_TESTS),( $(call clear_run,rtl,$(test),$(CLEAR_RTL_FILES)) ) || status=1;) exit $$status
+
+check-clear-netlist: $(CELL_MODELS)
+	@status=0; $(foreach test,$(CLEAR_NETLIST_TESTS),( $(call clear_run,netlist,$(test),$(CLEAR_NETLIST_FILES)) ) || status=1;) exit $$status
+
+# SELF-TEST ON RELEASE 1.3'S NETLISTS
+# Release 1.3 ignores the clear bits, so every run must fail on its netlists.
+CLEAR_SELFTEST_NETLISTS ?= ../release_1_3/build/ssa_engine/final.v ../release_1_3/build/ssa_tile/final.v
+
+.PHONY: check-clear-netlist-selftest
+check-clear-netlist-selftest: $(CELL_MODELS)
+	@status=0; $(foreach test,$(CLEAR_NETLIST_TESTS),\
+		if ( $(call clear_run,selftest,$(test),$(NETLIST_SIM_OPTIONS) $(CELL_MODELS) $(SCAN_MODELS_ssa_engine) $(CLEAR_SELFTEST_NETLISTS)) ) \
+			> $(CHECKS_CLEAR)/selftest_$(test).log 2>&1; then \
+			echo "$(test): passed on release 1.3's netlists"; status=1; \
+		else \
+			echo "$(test): fails as it must: $$(grep -m 1 ERROR $(CHECKS_CLEAR)/selftest_$(test).log | cut -c1-140)"; \
+		fi;) \
+	if [ $$status -eq 0 ]; then echo "check-clear-netlist-selftest: PASS"; else echo "check-clear-netlist-selftest: FAIL"; fi; exit $$status
