@@ -10,12 +10,15 @@ export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
+include tools/metal.mk
 -include checks/checks.mk
 -include checks/checks_b.mk
 -include checks/ci.mk
 -include checks/handoff.mk
 -include checks/function.mk
 -include checks/spares.mk
+-include checks/clear.mk
+-include checks/masks.mk
 
 STAGES := floorplan place cts groute droute eco finish
 
@@ -35,9 +38,33 @@ STAGES := floorplan place cts groute droute eco finish
 # Release 1.3 adds a pool of spare cells to release 1.2's finished layouts at both levels. It is
 # made in build/release_1_3, with the same patch, where RELEASE=1.3 runs one stage (spares) on
 # release 1.2's finished database of the level, with the settings of flow/LEVEL/release_1_3.tcl.
+#
+# Release 1.4 adds per-flag clears of the sticky status flags to release 1.3's engine in metal only.
+# eco/release_1_4.patch holds its RTL, model and bench change, which make applies on top of release
+# 1.1's in build/release_1_4. There RELEASE=1.4 synthesizes the top with release 1.2's settings and
+# runs one stage (metal) on release 1.3's finished engine: the change between release 1.2's and
+# release 1.4's synthesized tops, made on release 1.3's spare cells with new wires and vias only.
+# Its tile is release 1.3's, linked from release 1.3's copy.
 RELEASE ?= 1.0.2
 ECO_COPIED := rtl tb model
 ECO_COPY := build/release_1_1
+ECO_PATCHES := eco/release_1_1.patch
+ifeq ($(RELEASE),1.4)
+ECO_COPY := build/release_1_4
+ECO_PATCHES := eco/release_1_1.patch eco/release_1_4.patch
+ECO_HOME := $(realpath $(dir $(realpath Makefile)))
+export FLOW_VARIANT := release_1_2
+export METAL_START := $(ECO_HOME)/build/release_1_3/build/ssa_engine
+export METAL_OLD_SYNTH := $(ECO_HOME)/build/release_1_2/build/ssa_engine/synth.v
+ifeq ($(LEVEL),ssa_engine)
+STAGES := metal
+endif
+CHECK_DB_ssa_tile := build/ssa_tile/final.odb
+CHECK_DB_ssa_engine := build/ssa_engine/final.odb
+CHANNELS_DB := build/ssa_engine/final.odb
+UTILIZATION_STAGES := final
+SPARES_USED_ssa_engine := build/ssa_engine/reports/metal_spares.tsv
+endif
 ifeq ($(RELEASE),1.3)
 ECO_COPY := build/release_1_3
 ECO_HOME := $(realpath $(dir $(realpath Makefile)))
@@ -63,6 +90,7 @@ endif
 # below), and so may synthesis.
 RELEASE_INPUTS_1.2 := build/power/workload.vcd
 RELEASE_INPUTS_1.3 := build/power/workload.vcd
+RELEASE_INPUTS_1.4 := build/power/workload.vcd
 RELEASE_INPUTS := $(RELEASE_INPUTS_$(RELEASE))
 ifeq ($(RELEASE),1.1)
 ECO_HOME := $(realpath $(dir $(realpath Makefile)))
@@ -112,6 +140,10 @@ INPUTS_change    := $(ECO_START)/finish.odb $(ECO_START)/synth.v $(BUILD)/synth.
                     flow/lib/change.tcl flow/lib/change_patch.py $(wildcard flow/$(LEVEL)/change.tcl) $(BELOW_FILES)
 SPARE_PLAN       := flow/$(LEVEL)/spares.tsv flow/$(LEVEL)/spare_clusters.tsv
 INPUTS_spares    := $(SPARES_START)/finish.odb $(LIB) $(SDC) $(SETUP) flow/lib/spares.tcl $(SPARE_PLAN) $(BELOW_FILES)
+INPUTS_metal_synth := $(INPUTS_synth) flow/$(LEVEL)/metal_cells.txt $(SYNTH_METAL_FILES)
+INPUTS_metal     := $(METAL_START)/finish.odb $(METAL_OLD_SYNTH) $(BUILD)/synth.v $(BUILD)/metal_synth/synth.v $(LIB) $(SDC) \
+                    $(SETUP) flow/lib/metal.tcl flow/lib/change_patch.py flow/lib/spare_map.py flow/lib/metal_plan.py \
+                    flow/lib/rerouted_nets.py $(SPARE_PLAN) $(BELOW_FILES)
 INPUTS_views     := $(BUILD)/finish.odb $(LIB) $(SDC) $(SETUP) flow/lib/views.tcl flow/lib/tables.tcl \
                     flow/lib/constraint_tables.py
 INPUTS_gds       := $(BUILD)/finish.def flow/lib/merge_gds.py $(GDS_LEFS_$(LEVEL)) $(GDS_FILES_$(LEVEL))
@@ -124,13 +156,18 @@ $(BUILD)/%.stamp: FORCE
 	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(foreach stage,synth $(STAGES) views gds,$(eval $(BUILD)/$(stage).stamp: $(INPUTS_$(stage))))
+$(foreach stage,synth metal_synth $(STAGES) views gds,$(eval $(BUILD)/$(stage).stamp: $(INPUTS_$(stage))))
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call synth_run,$(LOGS)/synth.log) || (tail -20 $(LOGS)/synth.log; exit 1)
 	@grep -h -i -E '^ *(cells|area|registers|wns|tns)' $(BUILD)/synth.rpt || true
+
+# A metal-only change is mapped onto the spare pool's kinds by a synthesis of its own, of which only
+# the changed registers' cones are taken.
+$(BUILD)/metal_synth/synth.v: $(BUILD)/metal_synth.stamp
+	BUILD_DIR=$(BUILD)/metal_synth SYNTH_ONLY_CELLS=flow/$(LEVEL)/metal_cells.txt $(call synth_metal_run,$(LOGS)/metal_synth.log) || (tail -20 $(LOGS)/metal_synth.log; exit 1)
 
 # LAYOUT STAGES
 # Each stage starts from the database of the stage before it and saves its own odb and def.
@@ -162,6 +199,16 @@ $(BUILD)/finish.odb: $(BUILD)/spares.odb
 $(SPARES_START)/finish.odb: FORCE
 	$(MAKE) -C $(ECO_HOME) eco-copy RELEASE=1.2
 	$(MAKE) -C $(ECO_HOME)/build/release_1_2 RELEASE=1.2 LEVEL=$(LEVEL) finish
+endif
+
+# METAL-ONLY CHANGE
+# The metal stage also writes its database as the finished one. Release 1.3's engine and release
+# 1.2's synthesized top are made by their own copies' make calls.
+ifeq ($(RELEASE),1.4)
+$(BUILD)/finish.odb: $(BUILD)/metal.odb
+$(METAL_START)/finish.odb $(METAL_OLD_SYNTH) &: FORCE
+	$(MAKE) -C $(ECO_HOME) eco-copy RELEASE=1.3
+	$(MAKE) -C $(ECO_HOME)/build/release_1_3 RELEASE=1.3 LEVEL=ssa_engine build/ssa_engine/finish.odb
 endif
 
 # make spare-reach measures, on the same layout, the wire and cell delays, the reach of a changed
@@ -222,25 +269,35 @@ spare-rerouted:
 	done
 
 # make spare-drc-windows SIGNOFF_REPORTS=DIR says which spare clusters of each level lay in the
-# windows that a sign-off run's DRC sampled (DIR/LEVEL/drc), on release 1.3's final DEFs.
+# windows that a sign-off run's DRC sampled (DIR/LEVEL/drc), on release 1.3's final DEFs. With
+# METAL_DRC_RUNS='DIR ...' it says instead which spares that release 1.4's change used, and which
+# nets it changed, lay in the windows of those engine runs (DIR/drc, one seed each) taken together.
 # It needs a Python with the klayout module (PYTHON_EXE, or python3).
+METAL_DRC_RUNS ?=
+METAL_LAYOUT := build/release_1_4/build/ssa_engine
 .PHONY: spare-drc-windows
 spare-drc-windows:
+ifneq ($(METAL_DRC_RUNS),)
+	@$(or $(PYTHON_EXE),python3) flow/lib/spare_drc_windows.py --change $(SPARE_MAP_LAYOUTS)/ssa_engine/final.def \
+		$(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/reports/metal_spares.tsv $(addsuffix /drc,$(METAL_DRC_RUNS))
+else
 	@test -n "$(SIGNOFF_REPORTS)" || (echo "spare-drc-windows: set SIGNOFF_REPORTS"; exit 1)
 	@for level in ssa_tile ssa_engine; do \
 		echo "$$level:"; \
 		$(or $(PYTHON_EXE),python3) flow/lib/spare_drc_windows.py $(SIGNOFF_REPORTS)/$$level/drc $(SPARE_MAP_LAYOUTS)/$$level/final.def || exit 1; \
 	done
+endif
 
 # The copy is refreshed at every call, a file only where its content changed, so that a run
 # reading it meanwhile sees whole files. make eco-copy RELEASE=1.2 makes release 1.2's copy,
 # whose build/ is its own.
 eco-copy:
 	@new=$(ECO_COPY).new.$$$$; rm -rf $$new; mkdir -p $$new $(ECO_COPY)/build && \
-	cp -r $(ECO_COPIED) $$new/ && patch -s -d $$new -p1 < eco/release_1_1.patch && \
+	cp -r $(ECO_COPIED) $$new/ && for patch in $(ECO_PATCHES); do patch -s -d $$new -p1 < $$patch || exit 1; done && \
 	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; exit $$status
 	@for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry; done
 	@if [ "$(ECO_COPY)" = build/release_1_1 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile; fi
+	@if [ "$(ECO_COPY)" = build/release_1_4 ]; then ln -sfn $(CURDIR)/build/release_1_3/build/ssa_tile $(ECO_COPY)/build/ssa_tile; fi
 
 # VIEWS
 # One corner a session, or the fast view takes the slow clock-to-output.
@@ -323,6 +380,10 @@ ifneq ($(BELOW),)
 ifeq ($(RELEASE),1.1)
 $(BELOW_FILES) &: FORCE
 	$(foreach level,$(BELOW),$(MAKE) -C $(ECO_HOME) LEVEL=$(level) views gds;)
+else ifeq ($(RELEASE),1.4)
+$(BELOW_FILES) &: FORCE
+	$(MAKE) -C $(ECO_HOME) eco-copy RELEASE=1.3
+	$(foreach level,$(BELOW),$(MAKE) -C $(ECO_HOME)/build/release_1_3 RELEASE=1.3 LEVEL=$(level) views gds;)
 else
 $(BELOW_FILES) &: FORCE
 	$(foreach level,$(BELOW),$(MAKE) LEVEL=$(level) views gds;)

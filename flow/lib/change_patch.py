@@ -256,6 +256,70 @@ class Simulation:
         return self.words[net]
 
 
+# REUSED NETS
+# With --reuse, a gate of the change whose output has the same function as a gate output of the
+# start, where that gate is still in the layout, is not copied: the change taps the layout's net.
+# Functions are compared on a second set of words whose patterns are biased towards zeros and
+# towards ones in turn, so that wide AND and OR terms (a 16-bit count at zero, say) are exercised.
+# A match rests on simulation, and the equivalence checks on the finished layout judge it.
+BIASES = [(0, 1), (0, 1), ("and", 2), ("or", 2), ("and", 3), ("or", 3), ("and", 5), ("or", 5)]
+
+
+def biased_word(key):
+    seed = int.from_bytes(hashlib.sha256(repr(("biased", key)).encode()).digest()[:8], "big")
+    generator = random.Random(seed)
+    group = PATTERNS // len(BIASES)
+    word = 0
+    for index, (kind, depth) in enumerate(BIASES):
+        if kind == 0:
+            bits = generator.getrandbits(group)
+        else:
+            bits = generator.getrandbits(group)
+            for _ in range(depth - 1):
+                other = generator.getrandbits(group)
+                bits = bits & other if kind == "and" else bits | other
+        word |= bits << (index * group)
+    return word
+
+
+class BiasedSimulation(Simulation):
+    def of(self, net):
+        global leaf_word
+        plain = leaf_word
+        leaf_word = biased_word
+        try:
+            return Simulation.of(self, net)
+        finally:
+            leaf_word = plain
+
+
+def reuse_map(old, new, layout, functions):
+    """Nets of the new netlist with the function of a gate output of the start kept in the layout"""
+    old_words, new_words = BiasedSimulation(old, functions), BiasedSimulation(new, functions)
+    plain_old, plain_new = Simulation(old, functions), Simulation(new, functions)
+    found = {}
+    for name, (master, pins) in old.instances.items():
+        if is_boundary(master) or not is_cell(master) or name not in layout.instances:
+            continue
+        if layout.instances[name][0] != master and KIT_CELL.match(layout.instances[name][0]) is None:
+            continue
+        for (pin, bit), net in pins.items():
+            if old.driver.get(net) != (name, pin, bit):
+                continue
+            word = old_words.of(net)
+            if word in (0, MASK):
+                continue
+            found.setdefault((word, plain_old.of(net)), (name, pin))
+    matches = {}
+
+    def reused(net):
+        if net not in matches:
+            key = (new_words.of(net), plain_new.of(net))
+            matches[net] = found.get(key)
+        return matches[net] is not None
+    return reused, matches
+
+
 def sinks(netlist):
     """Register and macro inputs and output ports, each with the net that reaches it"""
     found = {}
@@ -286,8 +350,9 @@ def source(netlist, net):
     raise Failed(f"{netlist.path}: buffer chain at {net}")
 
 
-def cone(netlist, roots):
-    """Gates between the roots and the registers, macros and ports that feed them"""
+def cone(netlist, roots, reused=None):
+    """Gates between the roots and the registers, macros and ports that feed them, or the nets
+    of the layout that the reused map gives"""
     gates, leaves = set(), set()
     stack = [source(netlist, root) for root in roots]
     seen = set()
@@ -300,6 +365,9 @@ def cone(netlist, roots):
         if driver is None:
             raise Failed(f"{netlist.path}: net {net} has no driver")
         if driver[0] == "port" or is_boundary(netlist.instances[driver[0]][0]):
+            leaves.add(net)
+            continue
+        if reused is not None and reused(net):
             leaves.add(net)
             continue
         gates.add(driver[0])
@@ -319,6 +387,7 @@ def main():
     parser.add_argument("--prefix", default="change_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--reuse", action="store_true", help="tap gate outputs of the start of the same function")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -350,7 +419,8 @@ def main():
 
     # NEW CELLS
     roots = [new_sinks[key] for key in changed if key[2] not in CLOCK_PINS]
-    gates, leaves = cone(new, roots)
+    reused, matches = reuse_map(old, new, layout, functions) if args.reuse else (None, {})
+    gates, leaves = cone(new, roots, reused)
     for key in changed:
         if key[2] in CLOCK_PINS:
             if new.driver.get(new_sinks[key]) != ("port", new_sinks[key]):
@@ -370,6 +440,9 @@ def main():
 
     # Leaves are nets of the layout, found by the register, macro pin or port that drives them.
     def leaf_reference(net):
+        if matches.get(net):
+            name, pin = matches[net]
+            return f"pin {{{name}}} {{{pin}}}"
         driver = new.driver[net]
         if driver[0] == "port":
             return f"port {{{driver[1]}}}"
@@ -477,6 +550,8 @@ def main():
         "gates_added": len(gates),
         "gates_by_master": dict(sorted(by_master.items())),
         "leaves": len(leaves),
+        "reused_nets": sorted(f"{name}/{pin}" for name, pin in (match for match in matches.values() if match)
+                              if any(matches.get(net) == (name, pin) for net in leaves)),
         "nets_added": len(nets),
         "cells_removed": sorted(dead),
     }

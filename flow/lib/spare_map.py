@@ -633,6 +633,68 @@ def command_changed(args):
     print_rules(rules)
 
 
+def command_patch(args):
+    """The change of a patch of the change stage, its outside connections at the pins that it names."""
+    change = Change()
+    reference = re.compile(r"^(net|pin|port) \{([^}]*)\}(?: \{([^}]*)\})?$")
+    words = re.compile(r"^(change_cell|change_register|change_connect|change_reconnect|change_remove) (.*)$")
+
+    def net_of(text, number):
+        match = reference.match(text)
+        if not match:
+            fail(f"{args.patch}:{number}: unknown reference '{text}'")
+        kind, first, second = match.groups()
+        if kind == "net":
+            return first, None
+        if kind == "port":
+            return f"port:{first}", ("port", first, "port")
+        return f"{first}/{second}", ("join", first, second, "tapped")
+
+    for number, line in enumerate(open(args.patch), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = words.match(line)
+        if not match:
+            fail(f"{args.patch}:{number}: unknown line '{line}'")
+        command, rest = match.groups()
+        if command == "change_cell":
+            name, master = rest.split()
+            change.cells[name] = (master, "gate", None)
+        elif command == "change_register":
+            found = re.match(r"^\{([^}]*)\} (\S+) (\S+)$", rest)
+            if not found:
+                fail(f"{args.patch}:{number}: unknown register line '{line}'")
+            name, master, clock = found.groups()
+            change.cells[name] = (master, "register", None)
+            change.clocks[(name, "CLK")] = clock
+        elif command == "change_connect":
+            found = re.match(r"^\{?([^ }]*)\}? (\S+) (.*)$", rest)
+            name, pin, text = found.groups()
+            net, place = net_of(text, number)
+            change.pins[name][pin] = net
+            if place and place not in change.places[net]:
+                change.places[net].append(place)
+        elif command == "change_reconnect":
+            found = re.match(r"^\{([^}]*)\} \{([^}]*)\} (.*)$", rest)
+            if not found:
+                fail(f"{args.patch}:{number}: unknown reconnect line '{line}'")
+            name, pin, text = found.groups()
+            net, place = net_of(text, number)
+            entry = ("join", name, pin, "rewired input")
+            if entry not in change.places[net]:
+                change.places[net].append(entry)
+            if place and place not in change.places[net]:
+                change.places[net].append(place)
+    for name in change.pins:
+        if name not in change.cells:
+            fail(f"{args.patch}: pins of {name}, which has no cell line")
+    change.write(args.out, [f"change of {args.patch}"])
+    roles = collections.Counter(role for _, role, _ in change.cells.values())
+    print(f"patch: {len(change.cells)} cells (" + ", ".join(f"{count} {role}" for role, count in sorted(roles.items()))
+          + f"), {sum(len(entries) for entries in change.places.values())} outside connections")
+
+
 def connect(change, netlist, masters, place):
     """Pins of the change's cells, each outside connection placed by the rule given."""
     rules = []
@@ -898,7 +960,7 @@ def solve_targets(change, points, fixed):
 
 # A cell takes a spare of its own function where one is free within reach, then one spare of
 # another kind, then two spares. Within each, the nearest pair of cell and spare goes first.
-def assign_stage(names, options, targets, spares, reach, result):
+def assign_stage(names, options, targets, spares, reach, result, rank_um=None):
     by_kind = collections.defaultdict(list)
     for spare in spares:
         by_kind[kind_of(spare.master)].append(spare)
@@ -915,7 +977,10 @@ def assign_stage(names, options, targets, spares, reach, result):
                 gap = distance(spare, targets[name])
                 if gap <= reach:
                     edges.append((option.rank, gap, name, spare.name, option, spare))
-    edges.sort(key=lambda edge: edge[:4])
+    if rank_um is None:
+        edges.sort(key=lambda edge: edge[:4])
+    else:
+        edges.sort(key=lambda edge: (edge[0] * rank_um + edge[1],) + edge[2:4])
     for rank, gap, name, _, option, spare in edges:
         if name in result or spare.owner is not None:
             continue
@@ -1028,19 +1093,52 @@ def command_assign(args):
     options = options_of(change, masters, pool_masters)
     result = {}
     first = [name for name in change.cells if name in anchors]
-    assign_stage(first, options, anchors, spares, reach, result)
+    assign_stage(first, options, anchors, spares, reach, result, args.rank_um)
     fixed = {}
-    for name in first:
-        if name in result:
-            taken = result[name][1]
-            fixed[name] = (sum(s.x for s in taken) / len(taken), sum(s.y for s in taken) / len(taken))
-        else:
-            fixed[name] = anchors[name]
+
+    def fix(names, wanted):
+        for name in names:
+            if name in result:
+                taken = result[name][1]
+                fixed[name] = (sum(s.x for s in taken) / len(taken), sum(s.y for s in taken) / len(taken))
+            else:
+                fixed[name] = wanted[name]
+
+    fix(first, anchors)
+    if args.registers_first:
+        # Flops go first, from their connections, and the gate that drives a register's input is
+        # wanted at that register, so that the last stage of each changed path is short.
+        registers = [name for name, (_, role, _) in change.cells.items() if role == "register" and name not in fixed]
+        targets = solve_targets(change, points, fixed)
+        assign_stage(registers, options, targets, spares, reach, result, args.rank_um)
+        fix(registers, targets)
+        drivers = {}
+        for net, entries in change.places.items():
+            for entry in entries:
+                if entry[0] == "join" and entry[3] == "rewired input":
+                    name = layout.find(entry[1])
+                    if name is not None:
+                        drivers[net] = layout.centre(name, sizes)
+        for name in registers:
+            for pin, net in change.pins[name].items():
+                if pin == "D" and name in fixed:
+                    drivers[net] = fixed[name]
+        driving = {}
+        for name, pins in change.pins.items():
+            if name in fixed:
+                continue
+            for pin, net in pins.items():
+                if pin in ("Y", "QN") and net in drivers:
+                    driving[name] = drivers[net]
+        assign_stage(list(driving), options, driving, spares, reach, result, args.rank_um)
+        fix(list(driving), driving)
+        first = list(fixed)
+        anchors = dict(fixed)
     targets = solve_targets(change, points, fixed)
     for name in first:
         targets[name] = anchors[name]
-    rest = [name for name in change.cells if name not in anchors]
-    assign_stage(rest, options, targets, spares, reach, result)
+    rest = [name for name in change.cells if name not in fixed]
+    assign_stage(rest, options, targets, spares, reach, result, args.rank_um)
 
     # SPANS
     # The longest wire of each cell once every cell sits at its spare: from its spare to each
@@ -1161,6 +1259,9 @@ def main():
     cone.add_argument("--netlist", required=True)
     cone.add_argument("--register", action="append", default=[])
     cone.add_argument("--pin", action="append", default=[], help="INSTANCE/PIN whose cone is taken")
+    patch = commands.add_parser("patch", help="the change of a change stage's patch")
+    patch.add_argument("--patch", required=True, help="the patch that flow/lib/change_patch.py wrote")
+    patch.add_argument("--out", required=True)
     assign = commands.add_parser("assign", help="spares for each cell of a change")
     assign.add_argument("--level", required=True)
     assign.add_argument("--change", required=True)
@@ -1169,6 +1270,10 @@ def main():
     assign.add_argument("--clusters", help="spare_clusters.tsv: take the pool from the plan instead of the DEF")
     assign.add_argument("--reach", type=float, help="reach in um in place of the plan's")
     assign.add_argument("--summary")
+    assign.add_argument("--registers-first", action="store_true",
+                        help="place flops first, and each gate that drives a register input at the register")
+    assign.add_argument("--rank-um", type=float,
+                        help="weigh a spare of another kind as this many um further, in place of taking kinds first")
     for command in (changed, cone, assign):
         command.add_argument("--liberty", action="append", required=True, help="the kit's Liberty, every Vt")
         command.add_argument("--out", required=True)
@@ -1177,10 +1282,11 @@ def main():
     args = parser.parse_args()
     keys = ("before", "after", "netlist", "patch", "pool", "change", "plan", "clusters")
     paths = [getattr(args, key, None) for key in keys]
-    for path in paths + args.liberty + getattr(args, "lef", []):
+    for path in paths + getattr(args, "liberty", []) + getattr(args, "lef", []):
         if path and not os.path.isfile(path):
             fail(f"cannot run: no file {path}")
-    {"changed": command_changed, "cone": command_cone, "assign": command_assign}[args.command](args)
+    {"changed": command_changed, "cone": command_cone, "assign": command_assign,
+     "patch": command_patch}[args.command](args)
 
 
 if __name__ == "__main__":
