@@ -84,7 +84,7 @@ check-selftest:
 	@PNR="$(PNR)" THREADS=$(THREADS) sh checks/selftest.sh
 
 # EARLIER RELEASES
-# The finished DEFs of releases 1.0.2, 1.1 and 1.2, as this checkout builds them, against those
+# The finished DEFs of releases 1.0.2, 1.1, 1.2 and 1.3, as this checkout builds them, against those
 # of their release runs. The self-test changes one recorded hash and must see the check fail.
 RELEASE_DEFS ?= runs/release_defs.tsv
 .PHONY: check-release-builds check-release-builds-selftest

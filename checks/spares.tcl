@@ -123,6 +123,7 @@ if {$failures > 0} { finish }
 # Spare and tie cells are found by name. The cluster is the longest match, so that a
 # cluster name may hold an underscore.
 set spares [dict create]
+set cluster_of [dict create]            ;# spare name, its cluster
 set ties [dict create]
 set strays {}
 set registers {}
@@ -136,6 +137,7 @@ foreach inst [$block getInsts] {
             dict lappend ties $cluster $inst
         } else {
             dict lappend spares $cluster $inst
+            dict set cluster_of $name $cluster
         }
     } elseif {[string match spare_* $name]} {
         lappend strays $inst
@@ -202,6 +204,47 @@ if {[info exists ::env(SPARES_FAULT)]} {
             set box [$spare getBBox]
             odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
             puts "fault in_blockage: a placement blockage put over [$spare getName]"
+        }
+        used_spares {
+            # Every spare on the first cluster's least loaded tie net is used, so that the tie is
+            # left driving nothing. Inputs go to a register's data net, outputs to new nets.
+            set cluster [lindex [lsort -dictionary [dict keys $ties]] 0]
+            set fewest {}
+            foreach tie [lsort -dictionary [lmap inst [dict get $ties $cluster] { $inst getName }]] {
+                set net [[lindex [signal_iterms [$block findInst $tie] output] 0] getNet]
+                set loaded [lsort -unique [lmap iterm [$net getITerms] {
+                    expr {[[$iterm getMTerm] getIoType] eq "OUTPUT" ? [continue] : [[$iterm getInst] getName]}
+                }]]
+                if {[llength $fewest] == 0 || [llength $loaded] < [llength $fewest]} { set fewest $loaded }
+            }
+            foreach register $registers {
+                set load [$register findITerm D]
+                if {$load ne "NULL" && [$load getNet] ne "NULL"} break
+            }
+            set source [$load getNet]
+            set rows [list [join {spare change_cell master pin net} \t]]
+            set index 0
+            foreach name [lsort -dictionary $fewest] {
+                set inst [$block findInst $name]
+                set master [[$inst getMaster] getName]
+                foreach iterm [signal_iterms $inst input] {
+                    $iterm disconnect
+                    $iterm connect $source
+                    lappend rows [join [list $name change_$index $master [[$iterm getMTerm] getName] [$source getName]] \t]
+                }
+                foreach iterm [signal_iterms $inst output] {
+                    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+                    set net [odb::dbNet_create $block ${name}_[[$iterm getMTerm] getName]]
+                    $iterm connect $net
+                    lappend rows [join [list $name change_$index $master [[$iterm getMTerm] getName] [$net getName]] \t]
+                }
+                incr index
+            }
+            set table [file rootname $::env(SPARES_FAULT_DB)].tsv
+            set handle [open $table w]
+            puts $handle [join $rows \n]
+            close $handle
+            puts "fault used_spares: [join [lsort -dictionary $fewest] {, }] put on [$source getName] and new output nets, listed in $table"
         }
         default { error "no fault $::env(SPARES_FAULT)" }
     }
@@ -290,6 +333,108 @@ part blockages {
     report blockages $problems "no spare or tie cell in the [llength $boxes] placement blockages"
 }
 
+# USED SPARES
+# SPARES_USED names the table of a change that uses spares, one row for each pin of a used spare.
+# Every spare that the table names is left out of the checks of unused spares below, also where
+# its own rows fail.
+set used_path [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+set used [dict create]                  ;# spare, its pins and wanted nets
+if {$used_path ne ""} {
+    part used {
+        if {![file exists $used_path]} { error "no file $used_path" }
+        set handle [open $used_path]
+        set lines [split [string trimright [read $handle] \n] \n]
+        close $handle
+        set header [join {spare change_cell master pin net} \t]
+        if {[lindex $lines 0] ne $header} { error "$used_path does not begin with the line: [join $header]" }
+
+        set problems {}
+        set change_of [dict create]
+        set master_of [dict create]
+        set spare_of [dict create]      ;# change cell, its spare
+        set number 1
+        foreach line [lrange $lines 1 end] {
+            incr number
+            set fields [split $line \t]
+            if {[llength $fields] != 5 || "" in $fields} {
+                lappend problems "$used_path line $number cannot be read: $line"
+                continue
+            }
+            lassign $fields name change master pin net
+            if {[dict exists $used $name $pin]} {
+                lappend problems "$used_path line $number lists $name/$pin again"
+                continue
+            }
+            dict set used $name $pin $net
+            if {![dict exists $change_of $name]} {
+                dict set change_of $name $change
+                dict set master_of $name $master
+            } elseif {[dict get $change_of $name] ne $change || [dict get $master_of $name] ne $master} {
+                lappend problems "$used_path line $number gives $name as $change ($master), an earlier line\
+                    as [dict get $change_of $name] ([dict get $master_of $name])"
+            }
+            if {![dict exists $spare_of $change]} {
+                dict set spare_of $change $name
+            } elseif {[dict get $spare_of $change] ne $name} {
+                lappend problems "$used_path line $number puts $change on $name, an earlier line on [dict get $spare_of $change]"
+            }
+        }
+
+        # Net names are compared without escapes, which the change stage may write differently.
+        set pins 0
+        dict for {name wanted} $used {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend problems "$name ([dict get $change_of $name]) does not exist in the database"
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![dict exists $cluster_of $name]} {
+                lappend problems "$name ([dict get $change_of $name]) is a $master, not a spare of the plan"
+                continue
+            }
+            if {$master ne [dict get $master_of $name]} {
+                lappend problems "$name is a $master, the table gives [dict get $master_of $name]"
+                continue
+            }
+            set found [dict create]
+            foreach iterm [concat [signal_iterms $inst input] [signal_iterms $inst output]] {
+                dict set found [[$iterm getMTerm] getName] $iterm
+            }
+            foreach pin [dict keys $wanted] {
+                if {![dict exists $found $pin]} { lappend problems "$name ($master) has no pin $pin" }
+            }
+            dict for {pin iterm} $found {
+                if {![dict exists $wanted $pin]} {
+                    lappend problems "$name/$pin is not in the table"
+                    continue
+                }
+                incr pins
+                set want [dict get $wanted $pin]
+                set net [$iterm getNet]
+                set here [expr {$net eq "NULL" ? "-" : [$net getName]}]
+                if {$want eq "-"} {
+                    set match [expr {$net eq "NULL" || [$net getITermCount] + [llength [$net getBTerms]] == 1}]
+                } else {
+                    set match [expr {[string map {\\ {}} $here] eq [string map {\\ {}} $want]}]
+                }
+                if {!$match} {
+                    lappend problems "$name/$pin is on [expr {$here eq "-" ? "no net" : $here}], the table wants\
+                        [expr {$want eq "-" ? "no net" : $want}]"
+                    continue
+                }
+                if {$net eq "NULL"} continue
+                set tied [regexp {^spare_.+_tie\d+_net$} $here]
+                foreach other [$net getITerms] {
+                    if {[regexp {^spare_.+_tie\d+$} [[$other getInst] getName]]} { set tied 1 }
+                }
+                if {$tied} { lappend problems "$name/$pin is still on the tie net $here" }
+            }
+        }
+        report used $problems "[dict size $used] used spares, $pins pins, each on the table's net and off the tie nets"
+    }
+}
+
 # SPARE INPUTS
 # Each must be on the net of a tie cell of its own cluster, and that net must reach no port.
 part inputs {
@@ -297,6 +442,7 @@ part inputs {
     set inputs 0
     dict for {cluster cells} $spares {
         foreach inst $cells {
+            if {[dict exists $used [$inst getName]]} continue
             foreach iterm [signal_iterms $inst input] {
                 incr inputs
                 set net [$iterm getNet]
@@ -326,7 +472,7 @@ part inputs {
 part ties {
     set problems {}
     set largest 0
-    set unused 0
+    set idle {}
     dict for {cluster cells} $ties {
         set members [expr {[dict exists $spares $cluster] ? [dict get $spares $cluster] : {}}]
         foreach inst $cells {
@@ -334,7 +480,7 @@ part ties {
             set outputs [signal_iterms $inst output]
             set nets [lsort -unique [lmap iterm $outputs { expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]} }]]
             if {[llength $nets] == 0} {
-                incr unused
+                lappend idle $name
                 continue
             }
             foreach net $nets {
@@ -351,11 +497,16 @@ part ties {
                     incr loads
                 }
                 if {$loads > $tie_fanout} { lappend problems "[$net getName] drives $loads pins, more than $tie_fanout" }
+                if {$loads == 0} { lappend idle $name }
                 set largest [expr {max($largest, $loads)}]
             }
         }
     }
-    report ties $problems "$tie_count tie cells, at most $largest inputs on a tie net (limit $tie_fanout)[expr {$unused ? ", $unused unused" : ""}]"
+    set idle [lsort -unique $idle]
+    report ties $problems "$tie_count tie cells, at most $largest inputs on a tie net (limit $tie_fanout)[expr {[llength $idle] ? ", [llength $idle] unused" : ""}]"
+
+    # A change may take every load of a tie cell and leave the cell in place.
+    if {[llength $idle] > 0} { note ties "drive nothing: [join $idle {, }]" }
 }
 
 # SPARE OUTPUTS
@@ -363,6 +514,7 @@ part outputs {
     set problems {}
     set outputs 0
     foreach inst [concat {*}[dict values $spares]] {
+        if {[dict exists $used [$inst getName]]} continue
         foreach iterm [signal_iterms $inst output] {
             incr outputs
             set net [$iterm getNet]
@@ -430,6 +582,34 @@ part reach {
     report reach $problems "[llength $registers] registers within $reach um of a cluster holding each kind"
 }
 
-note summary [format "%s: %d clusters, %d spares, %d tie cells, %d registers" $level [dict size $planned] $spare_count \
-    $tie_count [llength $registers]]
+# SPARES LEFT
+# Unused spares by kind and cluster, the pool of the next change
+set width [expr {max(4, [tcl::mathfunc::max {*}[lmap cluster [dict keys $planned] { string length $cluster }]] + 1)}]
+set line [format %-20s kind]
+foreach cluster [dict keys $planned] { append line [format %${width}s $cluster] }
+note left "$line[format %7s total]"
+set column_totals [dict create]
+dict for {master count} $kinds {
+    set line [format %-20s $master]
+    set row_total 0
+    dict for {cluster place} $planned {
+        set left 0
+        if {[dict exists $spares $cluster]} {
+            foreach inst [dict get $spares $cluster] {
+                if {[[$inst getMaster] getName] eq $master && ![dict exists $used [$inst getName]]} { incr left }
+            }
+        }
+        append line [format %${width}d $left]
+        incr row_total $left
+        dict incr column_totals $cluster $left
+    }
+    note left "$line[format %7d $row_total]"
+}
+set line [format %-20s total]
+dict for {cluster place} $planned { append line [format %${width}d [dict get $column_totals $cluster]] }
+note left "$line[format %7d [tcl::mathop::+ {*}[dict values $column_totals]]]"
+
+set used_text [expr {$used_path eq "" ? "" : " ([dict size $used] used)"}]
+note summary [format "%s: %d clusters, %d spares%s, %d tie cells, %d registers" $level [dict size $planned] $spare_count \
+    $used_text $tie_count [llength $registers]]
 finish
