@@ -8,14 +8,15 @@ CI_SIGNOFF_CORES ?= 4
 CI_TAIL ?= 15
 
 # Release 1.1's engine is made and judged in its patched copy (see the Makefile), from release
-# 1.0.2's layout in this checkout, and the tiles and engines of releases 1.2 and 1.3 in copies of
-# their own. The function checks run on release 1.3's configurations, whose RTL and bench are
-# release 1.1's.
-CONFIG_ssa_tile := signoff/ssa_tile_1_3.toml
-CONFIG_ssa_engine := signoff/ssa_engine_1_3.toml
+# 1.0.2's layout in this checkout, and the tiles and engines of releases 1.2, 1.3 and 1.4 in copies
+# of their own. The function checks run on release 1.4's configurations, whose RTL and bench are
+# release 1.1's with release 1.4's patch.
+CONFIG_ssa_tile := signoff/ssa_tile_1_4.toml
+CONFIG_ssa_engine := signoff/ssa_engine_1_4.toml
 COPY_MAKE = $(MAKE) --no-print-directory -C build/release_1_1 RELEASE=1.1
 COPY_MAKE_1_2 = $(MAKE) --no-print-directory -C build/release_1_2 RELEASE=1.2
 COPY_MAKE_1_3 = $(MAKE) --no-print-directory -C build/release_1_3 RELEASE=1.3
+COPY_MAKE_1_4 = $(MAKE) --no-print-directory -C build/release_1_4 RELEASE=1.4
 
 .PHONY: ci ci-selftest signoff
 
@@ -84,13 +85,16 @@ ci:
 	step flow-release_1_3 ci-flow-release_1_3; \
 	step gate-release_1_3 ci-gate-release_1_3; \
 	step spares-release_1_3 ci-spares-release_1_3; \
+	step flow-release_1_4 ci-flow-release_1_4; \
+	step gate-release_1_4 ci-gate-release_1_4; \
+	step checks-release_1_4 ci-checks-release_1_4; \
 	wait; \
 	tally
 
 # FUNCTION
 # Lock, design, bench, coverage and mutant checks of each level
 ci-function-%:
-	$(MAKE) --no-print-directory eco-copy RELEASE=1.3
+	$(MAKE) --no-print-directory eco-copy RELEASE=1.4
 	signoff run $(CONFIG_$*) --only $(CI_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_$*_bench
 
 # FLOW AT FULL SIZE
@@ -147,6 +151,22 @@ ci-gate-release_1_3:
 ci-spares-release_1_3:
 	@status=0; $(COPY_MAKE_1_3) check-spares || status=1; $(COPY_MAKE_1_3) check-spares-selftest || status=1; \
 	$(MAKE) --no-print-directory check-release-builds-selftest || status=1; exit $$status
+
+# Release 1.4 wires the flag clears on release 1.3's spare cells of the top in its own copy. The
+# gate judges the changed database, and the spare, clear, mask and equivalence checks read it.
+ci-flow-release_1_4:
+	$(MAKE) --no-print-directory eco-copy RELEASE=1.4
+	$(COPY_MAKE_1_3) LEVEL=ssa_engine THREADS=$(CI_THREADS) gds
+	$(COPY_MAKE_1_4) LEVEL=ssa_engine THREADS=$(CI_THREADS) gds
+
+ci-gate-release_1_4:
+	$(COPY_MAKE_1_4) ci-gate-ssa_engine GATE_DB_ssa_engine=build/ssa_engine/metal.odb
+
+ci-checks-release_1_4:
+	@status=0; $(COPY_MAKE_1_4) check-spares || status=1; $(COPY_MAKE_1_4) check-clear-rtl || status=1; \
+	$(COPY_MAKE_1_4) check-clear-netlist || status=1; $(COPY_MAKE_1_4) check-clear-netlist-selftest || status=1; \
+	$(MAKE) --no-print-directory check-masks || status=1; $(MAKE) --no-print-directory check-masks-selftest || status=1; \
+	$(COPY_MAKE_1_4) check-equiv EQUIV_LEVELS=ssa_engine CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b_1_4 || status=1; exit $$status
 
 # FLOW GATE
 # The gate judges the routed database and writes its netlist for the equivalence check. It
@@ -223,24 +243,25 @@ ci-selftest:
 # SIGN-OFF
 # Every level is rebuilt from an empty build folder, the tile first since the top takes its
 # views: the tile, release 1.0.2's engine to its finished layout, release 1.1's engine in its
-# patched copy from that layout, release 1.2's tile and engine in their own copy, and release
-# 1.3's in theirs, from release 1.2's finished layouts. Release 1.1's engine is the reference of
-# the engine's abstract. Release 1.3's configurations then get one whole sign-off run at a time,
-# and the project's own checks follow in release 1.3's copy, on its layouts and sign-off
-# reports. The finished DEFs of the earlier releases are compared with their release runs.
-# runs/signoff.csv holds release 1.3's figures, under the level names that every release shares,
-# so a sign-off run of an earlier release would fail its record check here, and those releases
-# keep their own runs.
+# patched copy from that layout, release 1.2's tile and engine in their own copy, release 1.3's
+# in theirs, from release 1.2's finished layouts, and release 1.4's engine in its copy, from
+# release 1.3's. Release 1.1's engine is the reference of the engine's abstract. Release 1.4's
+# configurations then get one whole sign-off run at a time, and the project's own checks follow
+# in release 1.4's copy, on its layouts and sign-off reports. The finished DEFs of the earlier
+# releases are compared with their release runs. runs/signoff.csv holds release 1.4's figures,
+# under the level names that every release shares, so a sign-off run of an earlier release would
+# fail its record check here, and those releases keep their own runs.
 SIGNOFF_DIR := build/signoff_run
-SIGNOFF_REPORTS_1_3 := build/signoff/release_1_3
-SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1 release_1_2 release_1_3
-SIGNOFF_CONFIGS := ssa_tile_1_3 ssa_engine_1_3
-SIGNOFF_OUT_ssa_tile_1_3 := $(SIGNOFF_REPORTS_1_3)/ssa_tile
-SIGNOFF_OUT_ssa_engine_1_3 := $(SIGNOFF_REPORTS_1_3)/ssa_engine
+SIGNOFF_REPORTS_1_4 := build/signoff/release_1_4
+SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1 release_1_2 release_1_3 release_1_4
+SIGNOFF_CONFIGS := ssa_tile_1_4 ssa_engine_1_4
+SIGNOFF_OUT_ssa_tile_1_4 := $(SIGNOFF_REPORTS_1_4)/ssa_tile
+SIGNOFF_OUT_ssa_engine_1_4 := $(SIGNOFF_REPORTS_1_4)/ssa_engine
 SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
 	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
 	check-pe-operands check-mutant-proofs check-reset-proof-18 check-reset-proof-109 check-equiv check-handoff-all \
-	check-handoff-off-grid check-lef-unchanged check-acc-sat-faults check-spares check-release-builds
+	check-handoff-off-grid check-lef-unchanged check-acc-sat-faults check-spares check-clear-rtl check-clear-netlist \
+	check-masks check-release-builds
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)/logs; touch $(SIGNOFF_DIR)/results; \
@@ -277,11 +298,19 @@ signoff-build-release_1_3:
 	$(COPY_MAKE_1_3) LEVEL=ssa_tile THREADS=$(SIGNOFF_THREADS) handoff
 	$(COPY_MAKE_1_3) LEVEL=ssa_engine THREADS=$(SIGNOFF_THREADS) handoff
 
+signoff-build-release_1_4:
+	$(MAKE) eco-copy RELEASE=1.4
+	$(COPY_MAKE_1_4) LEVEL=ssa_engine clean
+	$(COPY_MAKE_1_4) LEVEL=ssa_engine THREADS=$(SIGNOFF_THREADS) handoff
+
 signoff-run-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT_$*)
 
 signoff-check-%:
-	$(COPY_MAKE_1_3) SIGNOFF_REPORTS=$(CURDIR)/$(SIGNOFF_REPORTS_1_3) check-$*
+	$(COPY_MAKE_1_4) SIGNOFF_REPORTS=$(CURDIR)/$(SIGNOFF_REPORTS_1_4) check-$*
 
 signoff-check-release-builds:
 	$(MAKE) --no-print-directory check-release-builds
+
+signoff-check-masks:
+	$(MAKE) --no-print-directory check-masks
