@@ -211,6 +211,16 @@ $(METAL_START)/finish.odb $(METAL_OLD_SYNTH) &: FORCE
 	$(MAKE) -C $(ECO_HOME)/build/release_1_3 RELEASE=1.3 LEVEL=ssa_engine build/ssa_engine/finish.odb
 endif
 
+# make metal-paths (RELEASE=1.4) gives the worst setup slack at SS and hold slack at FF at each
+# used spare's output and each rewired register input, on the finished engine and its views' SPEF.
+.PHONY: metal-paths
+metal-paths: $(BUILD)/views.done
+	@for corner in SS FF; do \
+		PATHS_CORNER=$$corner $(call pnr_run,flow/lib/metal_paths.tcl,$(LOGS)/metal_paths_$$corner.log) || \
+			(tail -20 $(LOGS)/metal_paths_$$corner.log; exit 1); \
+		grep -h '^metal_paths' $(LOGS)/metal_paths_$$corner.log; \
+	done
+
 # make spare-reach measures, on the same layout, the wire and cell delays, the reach of a changed
 # path and the control logic's kinds from which the plan derives the pool.
 .PHONY: spare-plan spare-reach
