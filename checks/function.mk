@@ -172,7 +172,9 @@ check-reset-proofs-selftest:
 # on a copy of that copy's sources of its own, with the copy's folder stripped from its paths.
 # The good design must pass the same runs first. A run fails by its BENCH FAIL line. not_sticky
 # is the sign-off fault of releases 1.1 and 1.2 and runs there.
+# Release 1.4's copy takes a patch's _1_4 version where its RTL moved the patch's context.
 ACC_SAT_DIR ?= $(CHECKS_F)/acc_sat
+ACC_SAT_SUFFIX_1.4 := _1_4
 ACC_SAT_CASES := \
 	write_back_missed:saturate:after+the+saturated+group \
 	push_missed:acc_sat:clamp+on+the+last+pass \
@@ -196,7 +198,8 @@ check-acc-sat-faults:
 	for case in $(ACC_SAT_CASES); do \
 		name=$${case%%:*}; rest=$${case#*:}; test=$${rest%%:*}; text=$$(echo $${rest#*:} | tr + ' '); \
 		folder=$(ACC_SAT_DIR)/$$name; mkdir -p $$folder; cp -r rtl model tb $$folder/; \
-		if ! patch -s -d $$folder -p3 < tests/cases/acc_sat/$$name.patch; then \
+		file=tests/cases/acc_sat/$${name}$(ACC_SAT_SUFFIX_$(RELEASE)).patch; [ -f $$file ] || file=tests/cases/acc_sat/$$name.patch; \
+		if ! patch -s -d $$folder -p3 < $$file; then \
 			echo "$$name: the patch does not apply"; status=1; continue; \
 		fi; \
 		( cd $$folder && $(call bench_sim,$(call ACC_SAT_FILES,.),+test=$$test,run.log) ); \
