@@ -692,6 +692,107 @@ so timing, hold and both sets of views move as in a new release, and ``[frozen]`
 ports, pins and outline. We chose the stage, which lets sign-off keep the netlist, the logic, the
 clock tree and the placement of release 1.2 as well.
 
+Release 1.4 change
+------------------
+
+Release 1.4 gives each sticky status flag a clear of its own from bits 31 to 28 of the
+configuration word (interface specification, *Clearing the sticky flags*), made in metal on
+release 1.3's finished engine. The tile does not change.
+
+Logic
+~~~~~
+
+Each flag keeps its set and reset, and gains a clear that the set overrides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - next state outside ``rst_n``
+   * - ``u_sequencer.act_error_q``
+     - ``clk``
+     - 1 on a ``tlast`` error of the feeder, else 0 when ``cfg_load & cfg_word[28]``, else held
+   * - ``u_sequencer.wgt_error_q``
+     - ``clk``
+     - the same with the loader's error and ``cfg_word[29]``
+   * - ``u_sequencer.config_error_q``
+     - ``clk``
+     - 1 when ``cfg_load`` takes a word that is not good and not clear-only (``N`` zero and a
+       clear bit), else 0 when ``cfg_load & cfg_word[30]``, else held
+   * - ``u_accum.acc_sat_q``
+     - ``clk``
+     - 1 on a clamped entry taken without stall, else 0 when ``cfg_load & cfg_word[31]``, else
+       held
+   * - ``u_ring.u_core_port.cfg_word[31:28]`` (new)
+     - ``clk``
+     - the held word's bits on the update capture, as bits 27 to 0
+   * - ``u_ring.u_shifter.update_word[31:28]`` (new)
+     - ``ring_clk``
+     - the shift register's bits on an update, as bits 27 to 0
+
+The RTL always had bits 31 to 28 of both words, but synthesis removed their flops because
+nothing read them, so release 1.3's layout holds eight fewer flops than the RTL and the change
+must add them. A clear-only word has ``N`` zero, which is never good, so the pending and active
+configurations, ``CFG_COUNT`` and the decision logic see it as they see any rejected word; only
+the ``CFG_ERR`` set term changes. The RTL, model and bench change is ``eco/release_1_4.patch``,
+applied on top of release 1.1's.
+
+The change is mapped onto the pool's kinds by a synthesis of release 1.4's top with every other
+kit cell barred (``flow/ssa_engine/metal_cells.txt``) and a late derate of 1.5 in place of 1.1,
+so that the changed cones stay shallow on spares that lie tens of micrometres apart. The change
+stage's patch generator then takes the fan-in cones of the changed and new registers from that
+netlist, and stops wherever a gate output of release 1.2's synthesized top that is still in the
+layout has the same function, as the simulation of both netlists on 4,096 patterns (half of them
+biased towards zeros or ones) shows. Sign-off's equivalence and ``make check-equiv`` judge the
+result. On release 1.4's build this gives 42 gates and 8 flops, tapping 22 gate outputs of the
+start. Release 1.1's change was 29 gates, 4 flops and 15 repair buffers. The pool holds 442
+spares and 34 flops, so the change fits by count. Which kinds it uses, and the clusters, follow.
+
+Spares
+~~~~~~
+
+``make spare-map``'s assignment places the eight flops first, from their connections, then puts
+each gate that drives a register's input at that register, then the rest at the mean place of
+their connections. A spare of another kind that gives the same function (AO32 with two inputs
+joined serves AO21) counts as 30 um further than one of the cell's own kind. The stage then
+gives a new net that reaches further than 100 um a free spare buffer within 30 um of its driver,
+since an x1 gate adds about 0.74 ps for each micrometre that it drives and BUFx4 0.17 ps. After
+a first route, a tapped net of the start whose driver has less than 10 ps of setup slack hands
+its new loads to a free spare buffer beside that driver (design review X5), and the changed nets
+are routed again. On release 1.4's build the change takes 57 spares (42 gates, 8 flops, 7
+buffers) from seven of the 17 clusters, most of them from the four clusters around the ring and
+the sequencer (c12, c13, c15 and c16), and the longest connection of a gate is 193 um, from the
+accumulator's overflow registers to ``acc_sat_q``, which the buffer on that net carries.
+
+Clocks, scan and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each used flop takes the leaf clock net of the nearest flop of its own clock that no clock gate
+drives and that clocks no input skid register, and is stitched into the scan chain behind that
+flop (the ``clk`` chains for ``cfg_word``, the ``ring_clk`` chain for ``update_word``). The four
+``clk`` flops stand within 3 um of their leaf's flop. The ring's registers sit in one small group,
+and the free spare flops nearest to it lie 59 to 72 um away, so three ``ring_clk`` leaves are
+stretched that far. ``ring_clk`` runs at 5 ns, and the pool has no delay cell, so hold on those
+flops rests on the leaf's own insertion; sign-off's hold at FF judges it.
+
+The new bits cross from ``ring_clk`` to ``clk`` as bits 27 to 0 do: the ring holds the word while
+its update request is high, and the core takes it on the enable that follows its two-flop
+synchronizer. The constraints bound every ``ring_clk`` to ``clk`` path by clock
+(``set_max_delay`` of one core period and no hold check), so they cover the new paths unchanged.
+Sign-off's crossing check names registers, and the new ones carry spare names, so
+``signoff/ssa_engine_1_4.toml`` lists the four spare flops that hold ``update_word[31:28]`` as a
+qualified crossing beside ``u_ring.u_shifter.update_word``.
+
+Masks
+~~~~~
+
+No cell is added, removed, moved or resized, and the fill stays, so the base layers and V0 are
+release 1.3's (``make check-masks``). The change touches M1 (via pads) to M7 and V1 to V6. M7 is
+the top's highest signal layer, and the router reached it on the long nets and around the ring.
+Limiting the stage to M2 to M5 was tried once and failed: the router rerouted existing wires
+that lay above M5 and stopped with 3,571 violations after 13 minutes.
+
 RTL freeze
 ----------
 
