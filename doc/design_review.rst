@@ -11,7 +11,8 @@ plan and interface specification only (V1 to V9). Release 1.2's power recovery w
 two reviewers given the requirements and the changed plan, who also ran the project's own checks
 on the first release 1.2 build (W1 to W6). Release 1.3's spare cells were reviewed by one reviewer
 who had no part in their plan, given the requirements and the changed plan, who also ran the
-project's checks and probes of their own on the first release 1.3 build (X1 to X9). Each row names
+project's checks and probes of their own on the first release 1.3 build (X1 to X9), and release
+1.4's clears in the same way on the first release 1.4 build (Y1 to Y9). Each row names
 the testbench run
 (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that covers it.
 
@@ -404,3 +405,117 @@ the cluster rule of the plan (*Spare cells*) is the fix of X2 and X3.
      - minor
      - The plan's text was corrected.
      - Plan only
+
+Release 1.4
+-----------
+
+Release 1.4's clears were reviewed by one reviewer who had no part in their plan, given the
+requirements and the changed specification and plan, who ran the project's checks and probes of
+their own on the first release 1.4 build. In release 1.4's copy the review ran
+``check-clear-rtl`` and ``check-clear-netlist`` (all six runs pass on both), ``check-scan-shift``
+(4 tile chains and 48 engine chains pass, chain 47 now 96 flops), ``check-xprop-reset`` (no
+unknown output on the RTL or the netlist), ``check-spares`` (both levels pass) and
+``make check-masks`` (base layers and V0 equal). Its probes ran on copies of the RTL and bench:
+48 clear-only words during an N = 32 streamed stream lost no slot, and a clear-and-configure word
+against a core reset 13 to 72 core cycles after its update edge, and against both resets together
+at -4 to 72 cycles, was lost with every flag clear in every case. The RTL, the patch, the metal
+stage's reports and the timing and crossing results of a first sign-off run of that build were
+read, not run again. Clear-only decoding, clear and configure, rejected words, the set-wins edge,
+the stall, ring resets and the lag were found sound as specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case or concern
+     - severity
+     - fix or answer
+     - covered by
+   * - Y1
+     - The change taps ``rst_q`` (the core's registered reset, an SDFHx4 whose only load was a
+       BUFx12f 0.8 um away) with unbuffered wires to ``spare_c10_21`` (143 um) and ``spare_c12_22``
+       (69 um). The stage found no free spare buffer within 30 um and went on. In sign-off's SS
+       timing every path from ``rst_q`` lost setup slack compared with release 1.3. Over 555 shared
+       endpoints the median loss is 31.8 ps and the largest is 94.1 ps (``cfg_word[3]``, from 189.5
+       to 95.3 ps). The smallest ``rst_q`` slack fell from 90.6 to 61.1 ps. That is positive, but the
+       tap limit of design review X5 was not kept at the engine's most widely loaded register.
+     - moderate
+     - The stage must fail when a tap below the margin cannot be buffered, or it must search a wider
+       radius for the nearest BUFx4 and accept the longer stub. The run record should give the
+       ``rst_q`` slack before and after.
+     - Open. Sign-off ``slack`` only judges the sign, not the loss.
+   * - Y2
+     - The tap rule reads ``slack_max`` at the driver pin. That figure includes the change's own new
+       paths. ``_013863_``, ``_024263_`` and ``_050856_`` all report exactly -24.7 ps, which is one
+       unbuffered new path into the ``cfg_word`` enables and not a loss on the start's paths. Two
+       taps below the margin are left with only a log line.
+     - minor
+     - Judge the start's paths alone, by endpoints that the change does not reach, against release
+       1.3's slack. Make an unbuffered tap below the margin an error.
+     - Open
+   * - Y3
+     - 14 start cells are left as dead cones with unloaded outputs and connected inputs
+       (``_084406_``, ``_084407_``, ``_084409_``, ``_084410_``, ``_084414_``, ``hold24916``,
+       ``hold26071``, ``load_slew18529``, ``rebuffer5816``/``5817``/``11889``, ``remap12124``/
+       ``12413``/``12414``). They still load start nets and switch with them. The stage's
+       ``unloaded`` list also names ``_084408_`` and ``_084411_``, but the change reuses both
+       (``_084408_`` drives four spare inputs). ``change_patch.json`` calls all 16 ``cells_removed``,
+       while ``metal.figures`` gives 0. The plan does not mention them.
+     - minor
+     - List only outputs that have no load. Tie off the dead cones' inputs where that frees a start
+       net, or state in the plan that they stay and what they load.
+     - Open
+   * - Y4
+     - ``flow/lib/metal.tcl`` was changed at 00:07, after the stage ran (23:46). The build's
+       ``metal.figures`` therefore has no ``nets_moved_by_router`` line. ``metal_rerouted.txt``
+       shows 110 rerouted start nets against 106 rewired, so four start nets were moved by the
+       router alone (``_050862_``, ``_051678_``, ``net17782``, ``net20237``). Five clock leaf nets
+       are rewired for the stitched flops.
+     - minor
+     - Rebuild the stage with the current script before the run record is written, and quote the
+       router's moves as release 1.3 did (X4).
+     - Sign-off ``frozen`` (``nets_rerouted``), ``make spare-rerouted``
+   * - Y5
+     - A "metal-only" change rewrites 13 masks (M1 to M7 and V1 to V6, with 223 M1 shapes changed),
+       which is nearly the whole back end. Only one trial limited the layers (M2 to M5), and it
+       failed on the rerouted wires of existing nets.
+     - minor
+     - We accept it for release 1.4. A later change should try a bound of M2 to M6 with the
+       existing wires held, and the plan should state the mask count.
+     - ``make check-masks`` (base layers and V0 equal). Otherwise open.
+   * - Y6
+     - Release 1.3's specification gave bits 31:28 as range 0 and "reserved, ignored". A host that
+       took "ignored" literally and wrote ones there now clears flags without notice. Such a host's
+       word with ``N`` zero, which release 1.3 rejected with ``CFG_ERR``, is now a silent clear-only
+       word. *Earlier hosts* only covers hosts that wrote zeros.
+     - minor
+     - The specification now says that the outcome is unchanged only for hosts that kept the old
+       range of 0, and what a one in those bits now does.
+     - Specification only (*Clearing the sticky flags*, earlier hosts)
+   * - Y7
+     - ``clear_resets`` puts a core reset at only -4 to 12 core cycles from the update edge, although
+       a transfer lasts up to 8 ``ring_clk`` cycles (about 56 core cycles). It has no case with both
+       resets together. The requirements ask for each cycle of a transfer, and for the resets both
+       alone and together.
+     - minor
+     - The design is sound. The review's probe on the RTL swept the core reset alone from 13 to 72 cycles
+       (60 points, word lost, flags clear) and both resets from -4 to 72 (39 points, word lost,
+       flags clear). Add that sweep to ``clear_resets``.
+     - Open. Probe only, not in the bench.
+   * - Y8
+     - ``clear_ring`` issues the second update only 2 ``ring_clk`` cycles after the first, but
+       ``RING_BUSY`` stays high for up to 8. A second update near the end of the handshake is never
+       tried with clear bits. In that window ``update_ack_sync`` alone holds ``RING_BUSY`` high.
+     - minor
+     - Sweep the second update over ring cycles 1 to 9 after the first.
+     - Open
+   * - Y9
+     - Every ``cfg_load`` voids the schedule's decision for one cycle (``decision_void``), and a
+       clear-only word does so too. The specification says that such a word changes nothing else,
+       and no bench run measures the rate with clears sent during a stream.
+     - minor
+     - No fault was found. The review's probe sent 48 clear-only words during 420 groups at N = 32 with
+       streamed sets, and every one of 13,408 result beats came one per cycle. Add this as a bench
+       run next to ``throughput``.
+     - Open. Probe only, not in the bench.

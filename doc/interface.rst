@@ -388,9 +388,11 @@ become pending, and that edge is the change for the lag rule of the status word.
   cleared a flag shows it clear, unless the flag was set again since. Since the core applies
   a word within two ``ring_clk`` cycles and four ``clk`` cycles of the update edge, a capture
   at least 14 ``ring_clk`` cycles after the update edge shows the clear.
-* **Earlier hosts.** A host written for an earlier release writes zeros in bits 31 to 28, and
-  sees no change: every such word, the all-zero word (rejected, as before) included, is
-  handled as before.
+* **Earlier hosts.** Earlier releases gave bits 31 to 28 the range 0. A host written for them
+  that keeps that range sees no change: every such word, the all-zero word (rejected, as before)
+  included, is handled as before. A host that wrote ones there now clears the flags that they
+  name, and its words with ``N`` zero and a one there, which earlier releases rejected with
+  ``CFG_ERR``, now only clear.
 
 When a configuration takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
