@@ -44,7 +44,7 @@ STAGES := floorplan place cts groute droute eco finish
 # 1.1's in build/release_1_4. There RELEASE=1.4 synthesizes the top with release 1.2's settings and
 # runs one stage (metal) on release 1.3's finished engine: the change between release 1.2's and
 # release 1.4's synthesized tops, made on release 1.3's spare cells with new wires and vias only.
-# Its tile is release 1.3's, linked from release 1.3's copy.
+# Its tile is release 1.3's, copied from release 1.3's copy.
 RELEASE ?= 1.0.2
 ECO_COPIED := rtl tb model
 ECO_COPY := build/release_1_1
@@ -298,6 +298,10 @@ else
 	done
 endif
 
+# Release 1.4's tile is a copy of release 1.3's finished tile, refreshed file by file, so that
+# sign-off can hold it to release 1.3's final DEF as to a layout of its own.
+tile_copy_1_4 = if [ -d $(1) ]; then rm -f $(2) 2>/dev/null; mkdir -p $(2) && rsync -ac --delete $(1)/ $(2)/; fi
+
 # The copy is refreshed at every call, a file only where its content changed, so that a run
 # reading it meanwhile sees whole files. make eco-copy RELEASE=1.2 makes release 1.2's copy,
 # whose build/ is its own.
@@ -307,7 +311,7 @@ eco-copy:
 	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; exit $$status
 	@for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry; done
 	@if [ "$(ECO_COPY)" = build/release_1_1 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile; fi
-	@if [ "$(ECO_COPY)" = build/release_1_4 ]; then ln -sfn $(CURDIR)/build/release_1_3/build/ssa_tile $(ECO_COPY)/build/ssa_tile; fi
+	@if [ "$(ECO_COPY)" = build/release_1_4 ]; then $(call tile_copy_1_4,$(CURDIR)/build/release_1_3/build/ssa_tile,$(ECO_COPY)/build/ssa_tile); fi
 
 # VIEWS
 # One corner a session, or the fast view takes the slow clock-to-output.
@@ -394,6 +398,7 @@ else ifeq ($(RELEASE),1.4)
 $(BELOW_FILES) &: FORCE
 	$(MAKE) -C $(ECO_HOME) eco-copy RELEASE=1.3
 	$(foreach level,$(BELOW),$(MAKE) -C $(ECO_HOME)/build/release_1_3 RELEASE=1.3 LEVEL=$(level) views gds;)
+	$(foreach level,$(BELOW),$(call tile_copy_1_4,$(ECO_HOME)/build/release_1_3/build/$(level),build/$(level));)
 else
 $(BELOW_FILES) &: FORCE
 	$(foreach level,$(BELOW),$(MAKE) LEVEL=$(level) views gds;)
