@@ -52,12 +52,10 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
-# FROZEN LAYOUT
-# Release 1.4 leaves the tile as release 1.3 finished it, spare cells included.
-[frozen]
-start = "build/release_1_3/build/ssa_tile/final.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.4 changes only the top, in metal, so the tile is release 1.3's"
+# UNCHANGED LAYOUT
+# Release 1.4 leaves the tile as release 1.3 finished it, so its final DEF is release 1.3's, and
+# sign-off's frozen check, which refuses a start equal to the final layout, has nothing to hold.
+# make check-release-builds holds the copy's final DEF to release 1.3's release run instead.
 
 # POWER
 # The plan's share of release 1.2's engine goal (Power recovery), which release 1.3's tile keeps.
