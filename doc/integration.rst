@@ -12,6 +12,105 @@ Unless a figure says otherwise, it comes from the ``make signoff`` run of commit
 clean checkout (``runs/ssa_engine_signoff.rst``): the sign-off command's reports of both levels
 and the project's checks in that run, the hand-off check (``make check-handoff-all``) among them.
 
+Release 1.4
+-----------
+
+Release 1.4 gives each sticky status flag a clear of its own from bits 31 to 28 of the
+configuration word (interface specification, *Clearing the sticky flags*), made in metal on
+release 1.3's finished engine (plan, *Release 1.4 change*). Every cell of both levels, its place
+and the fill are release 1.3's; the change wires 57 of the top's spare cells with new wires and
+vias only. The tile does not change.
+
+Figures in this section come from ``make signoff`` of commit @SIGNOFF_COMMIT@ on a clean checkout
+(``runs/release_1_4.rst``).
+
+Firmware
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - clears
+   * - 28
+     - ``CLR_ACT_TLAST_ERR``
+     - ``ACT_TLAST_ERR`` (status bit 6)
+   * - 29
+     - ``CLR_WGT_TLAST_ERR``
+     - ``WGT_TLAST_ERR`` (status bit 7)
+   * - 30
+     - ``CLR_CFG_ERR``
+     - ``CFG_ERR`` (status bit 8)
+   * - 31
+     - ``CLR_ACC_SAT``
+     - ``ACC_SAT`` (status bit 26)
+
+A host clears flags without configuring by a word with ``N`` (bits 7:0) zero and the clear bits
+set; the word changes neither configuration, ``CFG_COUNT`` nor ``CFG_ERR``. Clear bits in a word
+that configures act on the same edge. A flag set on the edge of its clear stays set, so firmware
+that clears a flag reads the status again at least 14 ``ring_clk`` cycles after the update edge
+to see whether it was set again. A second update while ``RING_BUSY`` is high is dropped, clears
+included. Firmware for earlier releases that wrote zeros in bits 31 to 28 runs unchanged.
+
+What the chip takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- the engine's GDS. Only the metal masks change: M1 to M7 and V1 to V6 differ from release
+  1.3's, and every base layer (wells, fins, gates, diffusion, local interconnect, V0), every
+  cell placement and M8, M9 and V7, V8 are equal (``make check-masks``). M7 is the top's highest
+  signal layer; the router reached it on the change's long nets;
+- the engine's final netlist and SPEF;
+- the engine's Liberty views. Against release 1.3's views of the same run
+  (``flow/lib/view_changes.py``), the ``ring_clk`` insertion rose by up to 13.9 ps at SS (9.1 ps
+  at FF), because three of the four new ring flops stretch a ``ring_clk`` leaf by 59 to 72 um;
+  the setup of ``ring_shift`` and ``ring_update`` rose by up to 201.5 ps at SS (95.1 ps at FF),
+  since they now also reach the new ring flops through the change's gates; the hold of
+  ``ring_rst_n`` rose by 12.8 ps at SS (5.2 ps at FF). Every other arc moved by at most 1.7 ps.
+  The ``ring_clk`` ports keep most of their 5 ns period, but a chip closed on release 1.3's views
+  must time the ring inputs again on release 1.4's;
+- not the LEF abstracts, which ``make check-lef-unchanged`` holds equal to release 1.1's (engine)
+  and release 1.0.2's (tile), and not the SDC files, which are release 1.3's;
+- nothing of the tile, whose final DEF, GDS and views are release 1.3's.
+
+Scan chains
+~~~~~~~~~~~
+
+The eight new flops sit on spare flops stitched into the chains beside a flop of their own
+clock. Chains 43 and 44 grow by one flop each and chain 45 by two, which turns the outputs of
+chains 43 and 44 from inverted to equal to the bit shifted in; chain 47, the ``ring_clk`` chain,
+grows by four to 96 flops and stays equal. The test program's chain lengths and expected output
+polarity change with it. The chains now hold 51,959 flops, against 51,951 in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.3
+     - release 1.4
+   * - 43
+     - 957 flops, inverted
+     - 958 flops, equal
+   * - 44
+     - 957 flops, inverted
+     - 958 flops, equal
+   * - 45
+     - 957 flops, inverted
+     - 959 flops, inverted
+   * - 47
+     - 92 flops, equal
+     - 96 flops, equal
+
+Spares left
+~~~~~~~~~~~
+
+The change took 57 of the top's 442 spares, 385 remain (``make check-spares``). The four
+clusters around the ring and the sequencer gave most of them: c12 keeps 17 spares, c13 8, c15 13
+and c16 16, and none of the four keeps a flop, an AND4, an AO21 or an AO32 (c16 and c13 no BUFx4
+either). The other 13 clusters keep 22 to 26 spares each, 26 flops in all. A later change near the
+ring therefore draws its flops and wider gates from clusters 60 um or more away. The tile keeps
+its whole pool.
+
 Release 1.3
 -----------
 

@@ -5,16 +5,16 @@ ssa_engine,bench_macs_per_cycle_n128_streamed,383
 ssa_engine,cell_area_um2,10097.1
 ssa_engine,core_area_um2,104288
 ssa_engine,die_area_um2,105728
-ssa_engine,excepted_endpoints,232
+ssa_engine,excepted_endpoints,248
 ssa_engine,exceptions,10
-ssa_engine,hold_slack_ns,0.001469
+ssa_engine,hold_slack_ns,0.001497
 ssa_engine,max_delays_ns,0.709
 ssa_engine,period_ns,0.709
-ssa_engine,power_mw,366.475
-ssa_engine,setup_slack_ns,0.04189
-ssa_engine,synth_cells,47023
-ssa_engine,timed_endpoints,71374
-ssa_engine,wire_length_um,601482
+ssa_engine,power_mw,366.492
+ssa_engine,setup_slack_ns,0.041843
+ssa_engine,synth_cells,47274
+ssa_engine,timed_endpoints,71406
+ssa_engine,wire_length_um,606502
 ssa_tile,bench_macs_per_cycle,384
 ssa_tile,bench_macs_per_cycle_n128_resident,384
 ssa_tile,bench_macs_per_cycle_n128_streamed,383
