@@ -793,11 +793,11 @@
 +  check_status("ACT_TLAST_ERR set again after its clear");
 +endtask
 +
++// The sign-off bench runs the short cases, within its time for all runs together. The reset and
++// edge sweeps run on their own, on the RTL and on the final netlists.
 +task automatic test_clear();
 +  test_clear_flags();
 +  test_clear_words();
 +  test_clear_stall();
 +  test_clear_ring();
-+  test_clear_resets();
-+  test_clear_edge();
 +endtask

@@ -118,13 +118,21 @@ def command_change(start_def, final_def, used_path, drc_dirs):
         if not hits:
             missed_cells.append(name)
     missed_nets = []
+    unrouted = []
     for name in changed:
-        hits = sorted({label for box in net_segments(final[name], units) for label in touches(box)})
+        segments = net_segments(final[name], units)
+        if not segments:
+            print(f"net  {name:40s} no wire")
+            unrouted.append(name)
+            continue
+        hits = sorted({label for box in segments for label in touches(box)})
         print(f"net  {name:40s} {' '.join(hits) or '-'}")
         if not hits:
             missed_nets.append(name)
+    routed = len(changed) - len(unrouted)
     print(f"result: {len(boxes)} windows from {len(drc_dirs)} runs; {len(used) - len(missed_cells)} of {len(used)} "
-          f"used spares and {len(changed) - len(missed_nets)} of {len(changed)} changed nets lie in one")
+          f"used spares and {routed - len(missed_nets)} of {routed} changed nets with wires lie in one "
+          f"({len(unrouted)} changed nets have no wire)")
     if missed_cells or missed_nets:
         print("outside every window: " + " ".join(missed_cells + missed_nets))
 
