@@ -14,9 +14,9 @@ foreach file [concat [kit_cell_lefs $vts] $macro_lefs] { read_lef $file }
 read_def $build/$stage.def
 
 # Supply straps and fill hide the cells at this scale. The display settings hold only inside a
-# GUI session, which runs offscreen here. With PICTURE_HIGHLIGHT set to an instance name pattern
-# (such as spare_*), the picture shows only the macros and the matching cells, highlighted, and
-# is written as STAGE_highlight.png.
+# GUI session, which runs offscreen here. With PICTURE_HIGHLIGHT set to instance name patterns
+# (such as spare_*, or a list of names), the picture shows only the macros and the matching cells,
+# highlighted, and is written as STAGE_highlight.png.
 set highlight [expr {[info exists ::env(PICTURE_HIGHLIGHT)] ? $::env(PICTURE_HIGHLIGHT) : ""}]
 proc draw {file} {
     gui::set_display_controls "Nets/Power" visible false
@@ -26,7 +26,7 @@ proc draw {file} {
     if {$::highlight ne ""} {
         gui::set_display_controls "Nets/*" visible false
         gui::set_display_controls "Instances/StdCells/*" visible false
-        select -type Inst -name $::highlight -highlight 0
+        foreach pattern $::highlight { select -type Inst -name $pattern -highlight 0 }
     }
     gui::fit
     set die [[ord::get_db_block] getDieArea]
