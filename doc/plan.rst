@@ -760,7 +760,11 @@ gives a new net that reaches further than 100 um a free spare buffer within 30 u
 since an x1 gate adds about 0.74 ps for each micrometre that it drives and BUFx4 0.17 ps. After
 a first route, a tapped net of the start whose driver has less than 10 ps of setup slack hands
 its new loads to a free spare buffer beside that driver (design review X5), and the changed nets
-are routed again. On release 1.4's build the change takes 57 spares (42 gates, 8 flops, 7
+are routed again. Where no free buffer lies within 30 um of such a driver, the stage goes on with
+a line in its log. On release 1.4's build that left two taps unbuffered, among them the core
+reset register ``rst_q``, whose paths kept at least 61 ps of setup slack at sign-off but lost up
+to 94 ps (design review Y1). The rule also reads the driver's slack with the change's own new
+paths included (Y2). On release 1.4's build the change takes 57 spares (42 gates, 8 flops, 7
 buffers) from seven of the 17 clusters, most of them from the four clusters around the ring and
 the sequencer (c12, c13, c15 and c16), and the longest connection of a gate is 193 um, from the
 accumulator's overflow registers to ``acc_sat_q``, which the buffer on that net carries.
