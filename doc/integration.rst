@@ -21,7 +21,7 @@ release 1.3's finished engine (plan, *Release 1.4 change*). Every cell of both l
 and the fill are release 1.3's; the change wires 57 of the top's spare cells with new wires and
 vias only. The tile does not change.
 
-Figures in this section come from ``make signoff`` of commit @SIGNOFF_COMMIT@ on a clean checkout
+Figures in this section come from ``make signoff`` of commit 81b233e on a clean checkout
 (``runs/release_1_4.rst``).
 
 Firmware
@@ -66,9 +66,11 @@ What the chip takes again
   at FF), because three of the four new ring flops stretch a ``ring_clk`` leaf by 59 to 72 um;
   the setup of ``ring_shift`` and ``ring_update`` rose by up to 201.5 ps at SS (95.1 ps at FF),
   since they now also reach the new ring flops through the change's gates; the hold of
-  ``ring_rst_n`` rose by 12.8 ps at SS (5.2 ps at FF). Every other arc moved by at most 1.7 ps.
-  The ``ring_clk`` ports keep most of their 5 ns period, but a chip closed on release 1.3's views
-  must time the ring inputs again on release 1.4's;
+  ``ring_rst_n`` rose by 12.8 ps at SS (5.2 ps at FF), and that of ``scan_in[47]``, the ring
+  chain's input, by 10.2 ps. The other functional ports moved by at most 1.2 ps at SS, and the
+  scan outputs' clock-to-output by at most 4.3 ps (``scan_out[14]``). The ``ring_clk`` ports keep
+  most of their 5 ns period, but a chip closed on release 1.3's views must time the ring inputs
+  again on release 1.4's;
 - not the LEF abstracts, which ``make check-lef-unchanged`` holds equal to release 1.1's (engine)
   and release 1.0.2's (tile), and not the SDC files, which are release 1.3's;
 - nothing of the tile, whose final DEF, GDS and views are release 1.3's.

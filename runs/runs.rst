@@ -360,3 +360,21 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - not reported (incremental route of the tie nets)
      - 0
      - 105,728 die, 10,097 cells
+   * - first release 1.4 build in the working checkout: whole sign-off runs of the engine (before the tile had its own run), recording runs of both levels, and DRC with seed 1
+     - ``release_1_4.rst``
+     - engine: every check passed but levels and goals, which a run of the tile clears; recording runs tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals`` (366.49 mW); DRC seed 1 passed
+     - +41.8
+     - 0
+     - +1.50
+     - not reported (incremental route of the changed nets)
+     - 0
+     - 105,728 die, 10,097 cells
+   * - ``make signoff`` of 81b233e (release 1.4)
+     - ``release_1_4.rst``
+     - tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals`` (366.49 mW); project checks 26 passed, 0 failed; release runs tile PASS, engine FAIL on the same goal
+     - +41.8
+     - 0
+     - +1.50
+     - not reported (incremental route of the changed nets)
+     - 0
+     - 105,728 die, 10,097 cells
