@@ -377,6 +377,12 @@ tile's configuration had no ``[frozen]`` table, and an engine run made before th
 run of its own read the top's power without the tiles (242.48 mW) and failed ``levels``; neither
 was kept.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on clean clones gave ``ci: 26 passed, 0 failed`` on 81b233e and
+again on ab7cbc6, the commit that adds this record; the commits after it change only documents.
+
 Not checked, or open
 --------------------
 
