@@ -303,15 +303,17 @@ endif
 tile_copy_1_4 = if [ -d $(1) ]; then rm -f $(2) 2>/dev/null; mkdir -p $(2) && rsync -ac --delete $(1)/ $(2)/; fi
 
 # The copy is refreshed at every call, a file only where its content changed, so that a run
-# reading it meanwhile sees whole files. make eco-copy RELEASE=1.2 makes release 1.2's copy,
-# whose build/ is its own.
+# reading it meanwhile sees whole files. Calls on one copy take turns on a lock file beside it,
+# since CI's function checks of both levels refresh release 1.4's copy at the same time. make
+# eco-copy RELEASE=1.2 makes release 1.2's copy, whose build/ is its own.
 eco-copy:
-	@new=$(ECO_COPY).new.$$$$; rm -rf $$new; mkdir -p $$new $(ECO_COPY)/build && \
-	cp -r $(ECO_COPIED) $$new/ && for patch in $(ECO_PATCHES); do patch -s -d $$new -p1 < $$patch || exit 1; done && \
-	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; exit $$status
-	@for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry; done
-	@if [ "$(ECO_COPY)" = build/release_1_1 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile; fi
-	@if [ "$(ECO_COPY)" = build/release_1_4 ]; then $(call tile_copy_1_4,$(CURDIR)/build/release_1_3/build/ssa_tile,$(ECO_COPY)/build/ssa_tile); fi
+	@mkdir -p $(dir $(ECO_COPY)) && exec 9> $(ECO_COPY).lock && flock 9 && \
+	new=$(ECO_COPY).new.$$$$; rm -rf $$new; mkdir -p $$new $(ECO_COPY)/build && \
+	cp -r $(ECO_COPIED) $$new/ && for patch in $(ECO_PATCHES); do patch -s -d $$new -p1 < $$patch || { rm -rf $$new; exit 1; }; done && \
+	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; [ $$status -eq 0 ] || exit $$status; \
+	for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry || exit 1; done; \
+	if [ "$(ECO_COPY)" = build/release_1_1 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile || exit 1; fi; \
+	if [ "$(ECO_COPY)" = build/release_1_4 ]; then $(call tile_copy_1_4,$(CURDIR)/build/release_1_3/build/ssa_tile,$(ECO_COPY)/build/ssa_tile); fi
 
 # VIEWS
 # One corner a session, or the fast view takes the slow clock-to-output.
