@@ -221,6 +221,23 @@ metal-paths: $(BUILD)/views.done
 		grep -h '^metal_paths' $(LOGS)/metal_paths_$$corner.log; \
 	done
 
+# make tap-paths (RELEASE=1.4) sets the start's slack through each net that the change taps
+# against release 1.3's: the worst setup slack at SS and hold slack at FF over the start's own
+# loads of each net, on both finished engines with their views' extraction.
+.PHONY: tap-paths
+tap-paths:
+	@for corner in SS FF; do \
+		for release in 1_3 1_4; do \
+			layout=$(if $(filter 1.4,$(RELEASE)),,$(error tap-paths needs RELEASE=1.4))$$( [ $$release = 1_3 ] && echo $(METAL_START) || echo $(CURDIR)/$(BUILD) ); \
+			TAP_LAYOUT=$$layout TAP_SPARES=$(BUILD)/reports/metal_spares.tsv TAP_OUT=$(BUILD)/reports/tap_paths_$${release}_$$corner.tsv \
+			PATHS_CORNER=$$corner $(call pnr_run,flow/lib/tap_paths.tcl,$(LOGS)/tap_paths_$${release}_$$corner.log) || \
+				(tail -20 $(LOGS)/tap_paths_$${release}_$$corner.log; exit 1) || exit 1; \
+		done; \
+		$(or $(PYTHON_EXE),python3) flow/lib/tap_table.py $$corner $(BUILD)/reports/tap_paths_1_3_$$corner.tsv \
+			$(BUILD)/reports/tap_paths_1_4_$$corner.tsv > $(BUILD)/reports/tap_paths_$$corner.txt || exit 1; \
+		tail -1 $(BUILD)/reports/tap_paths_$$corner.txt; \
+	done
+
 # make spare-reach measures, on the same layout, the wire and cell delays, the reach of a changed
 # path and the control logic's kinds from which the plan derives the pool.
 .PHONY: spare-plan spare-reach

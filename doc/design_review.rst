@@ -444,7 +444,9 @@ the stall, ring resets and the lag were found sound as specified.
      - The stage must fail when a tap below the margin cannot be buffered, or it must search a wider
        radius for the nearest BUFx4 and accept the longer stub. The run record should give the
        ``rst_q`` slack before and after.
-     - Open. Sign-off ``slack`` only judges the sign, not the loss.
+     - Open on the stage's rule. ``make tap-paths`` gives the start's slack through each tapped
+       net against release 1.3's: ``rst_q`` 85.7 to 56.4 ps at SS, and every start path through a
+       tapped net keeps at least 53.9 ps (``runs/release_1_4.rst``).
    * - Y2
      - The tap rule reads ``slack_max`` at the driver pin. That figure includes the change's own new
        paths. ``_013863_``, ``_024263_`` and ``_050856_`` all report exactly -24.7 ps, which is one
@@ -453,7 +455,9 @@ the stall, ring resets and the lag were found sound as specified.
      - minor
      - Judge the start's paths alone, by endpoints that the change does not reach, against release
        1.3's slack. Make an unbuffered tap below the margin an error.
-     - Open
+     - Open on the stage's rule. ``make tap-paths`` reads the start's own loads of each tapped net:
+       ``_013863_`` (``rst_q``) keeps 56.4 ps and ``_024263_`` 56.4 ps at SS, so neither of the two
+       unbuffered taps is below the margin on the start's paths.
    * - Y3
      - 14 start cells are left as dead cones with unloaded outputs and connected inputs
        (``_084406_``, ``_084407_``, ``_084409_``, ``_084410_``, ``_084414_``, ``hold24916``,

@@ -764,7 +764,9 @@ are routed again. Where no free buffer lies within 30 um of such a driver, the s
 a line in its log. On release 1.4's build that left two taps unbuffered, among them the core
 reset register ``rst_q``, whose paths kept at least 61 ps of setup slack at sign-off but lost up
 to 94 ps (design review Y1). The rule also reads the driver's slack with the change's own new
-paths included (Y2). On release 1.4's build the change takes 57 spares (42 gates, 8 flops, 7
+paths included (Y2). ``make tap-paths`` reads instead the start's own loads of each tapped net on
+both finished engines, which leaves the change's paths out: ``rst_q``'s went from 85.7 to 56.4 ps
+at SS, and every start path through a tapped net keeps at least 53.9 ps. On release 1.4's build the change takes 57 spares (42 gates, 8 flops, 7
 buffers) from seven of the 17 clusters, most of them from the four clusters around the ring and
 the sequencer (c12, c13, c15 and c16), and the longest connection of a gate is 193 um, from the
 accumulator's overflow registers to ``acc_sat_q``, which the buffer on that net carries.

@@ -210,6 +210,31 @@ The change's paths keep more than the 30 ps that the plan kept back, the longest
 through their buffers included. The start's paths that the change loads are the weaker side:
 two taps had no free buffer within 30 um, ``rst_q`` among them (design review Y1).
 
+Start paths through the tapped nets
+-----------------------------------
+
+``make -C build/release_1_4 RELEASE=1.4 LEVEL=ssa_engine tap-paths`` was run afterwards on the
+same clean build of 81b233e (its finished engines of releases 1.3 and 1.4 and their views'
+extraction, in the layout tool's timer). For each of the 47 nets of the start that the change
+taps, it takes the worst slack over the start's own loads of that net, so the change's new paths,
+which end at spare pins, are left out (design review Y2). The three weakest at SS:
+
+.. code-block:: text
+
+   net              driver                                           loads   1.3 ps   1.4 ps  lost ps
+   _024263_         _057189_/Y                                           2     96.1     56.4     39.7
+   _013863_         rst_q$_DFF_P_/QN                                     1     85.7     56.4     29.3
+   _013853_         stall_q_accum$_DFF_P_/QN                             4     79.1     53.9     25.2
+   tap_paths SS: 47 tapped nets, start loads' worst slack 53.9 ps (_013853_), largest loss 205.6 ps (_051002_), 2 with no constrained path left in release 1.4 (_051847_ _051850_)
+   tap_paths FF: 47 tapped nets, start loads' worst slack 22.9 ps (_013450_), largest loss -4.4 ps (_013929_), 2 with no constrained path left in release 1.4 (_051847_ _051850_)
+
+The core reset register ``rst_q`` (net ``_013863_``) went from 85.7 to 56.4 ps at SS through its
+own load. The largest losses (up to 205.6 ps) are on nets whose start paths keep more than
+2 ns. Hold at FF gained on every tapped net. The two nets with no constrained path left each
+have one start load, ``_084409_`` and ``remap12414``, which are dead cells of design review Y3. The stage's tap rule itself is
+unchanged, so Y1 and Y2 stay open as findings on the rule. Each start path through a tapped net
+keeps at least 53.9 ps at SS.
+
 Against release 1.3
 -------------------
 
