@@ -469,7 +469,8 @@ the stall, ring resets and the lag were found sound as specified.
      - minor
      - List only outputs that have no load. Tie off the dead cones' inputs where that frees a start
        net, or state in the plan that they stay and what they load.
-     - Open
+     - The plan now says that they stay and why (*Release 1.4 change*, Spares). The stage's
+       ``unloaded`` list and ``change_patch.json``'s ``cells_removed`` are unchanged, so open.
    * - Y4
      - ``flow/lib/metal.tcl`` was changed at 00:07, after the stage ran (23:46). The build's
        ``metal.figures`` therefore has no ``nets_moved_by_router`` line. ``metal_rerouted.txt``

@@ -771,6 +771,13 @@ buffers) from seven of the 17 clusters, most of them from the four clusters arou
 the sequencer (c12, c13, c15 and c16), and the longest connection of a gate is 193 um, from the
 accumulator's overflow registers to ``acc_sat_q``, which the buffer on that net carries.
 
+The change leaves 14 start cells whose outputs no longer drive anything, the old cones of the
+changed registers (design review Y3). They stay placed, with their inputs on the start's nets,
+because taking them off would rewire and reroute more of the start. Their input pins load those
+nets and they switch with them, which the finished layout's timing and power include. The timer
+finds no constrained path through their outputs, and ``make tap-paths`` shows the two tapped nets
+whose only start load is such a cell.
+
 Clocks, scan and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -229,11 +229,12 @@ which end at spare pins, are left out (design review Y2). The three weakest at S
    tap_paths FF: 47 tapped nets, start loads' worst slack 22.9 ps (_013450_), largest loss -4.4 ps (_013929_), 2 with no constrained path left in release 1.4 (_051847_ _051850_)
 
 The core reset register ``rst_q`` (net ``_013863_``) went from 85.7 to 56.4 ps at SS through its
-own load. The largest losses (up to 205.6 ps) are on nets whose start paths keep more than
-2 ns. Hold at FF gained on every tapped net. The two nets with no constrained path left each
-have one start load, ``_084409_`` and ``remap12414``, which are dead cells of design review Y3. The stage's tap rule itself is
-unchanged, so Y1 and Y2 stay open as findings on the rule. Each start path through a tapped net
-keeps at least 53.9 ps at SS.
+own load. The two largest losses (205.6 and 203.8 ps) are on nets whose start paths keep more than
+2 ns, and the next (149.2 ps) on the ring's ``cfg_load``, which keeps 205.9 ps. Hold at FF gained
+on every tapped net that keeps a constrained path. The two nets with none left each have one start
+load, ``_084409_`` and ``remap12414``, which are dead cells of design review Y3. The stage's tap
+rule itself is unchanged, so Y1 and Y2 stay open as findings on the rule. Each start path through a
+tapped net keeps at least 53.9 ps at SS.
 
 Against release 1.3
 -------------------
