@@ -88,6 +88,7 @@ ci:
 	step flow-release_1_4 ci-flow-release_1_4; \
 	step gate-release_1_4 ci-gate-release_1_4; \
 	step checks-release_1_4 ci-checks-release_1_4; \
+	step check-clear-throughput ci-clear-throughput; \
 	wait; \
 	tally
 
@@ -167,6 +168,11 @@ ci-checks-release_1_4:
 	$(COPY_MAKE_1_4) check-clear-netlist || status=1; $(COPY_MAKE_1_4) check-clear-netlist-selftest || status=1; \
 	$(MAKE) --no-print-directory check-masks || status=1; $(MAKE) --no-print-directory check-masks-selftest || status=1; \
 	$(COPY_MAKE_1_4) check-equiv EQUIV_LEVELS=ssa_engine CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b_1_4 || status=1; exit $$status
+
+# Clear words during a stream, apart from the other checks since release 1.4 fails it
+# (signoff/pending).
+ci-clear-throughput:
+	$(COPY_MAKE_1_4) check-clear-throughput
 
 # FLOW GATE
 # The gate judges the routed database and writes its netlist for the equivalence check. It
@@ -261,6 +267,7 @@ SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt chec
 	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
 	check-pe-operands check-mutant-proofs check-reset-proof-18 check-reset-proof-109 check-equiv check-handoff-all \
 	check-handoff-off-grid check-lef-unchanged check-acc-sat-faults check-spares check-clear-rtl check-clear-netlist \
+	check-clear-throughput \
 	check-masks check-release-builds
 
 signoff:

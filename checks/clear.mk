@@ -6,8 +6,10 @@ CHECKS_CLEAR ?= build/checks_clear
 # Release 1.4's bench runs of the configuration word's clear bits. They run in release 1.4's
 # copy, whose rtl/, tb/ and model/ carry the change. The six runs take about 14 s on the
 # netlists of the engine and the tile, against 7 s on the RTL.
-CLEAR_TESTS ?= clear_flags clear_words clear_stall clear_ring clear_resets clear_edge
+CLEAR_TESTS ?= clear_flags clear_words clear_stall clear_ring clear_resets clear_edge clear_reset_sweep \
+	clear_busy_sweep
 CLEAR_NETLIST_TESTS ?= $(CLEAR_TESTS)
+CLEAR_THROUGHPUT_TESTS ?= clear_throughput
 CLEAR_NETLISTS ?= build/ssa_engine/final.v build/ssa_tile/final.v
 CLEAR_BENCH_FILES := model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv tb/ssa_engine_tb.sv
 CLEAR_RTL_FILES ?= tb/ssa_backdoor_pkg.sv $(sort $(wildcard sim/*.v)) $(sort $(wildcard rtl/*.v))
@@ -29,13 +31,21 @@ check-clear-rtl:
 check-clear-netlist: $(CELL_MODELS)
 	@status=0; $(foreach test,$(CLEAR_NETLIST_TESTS),( $(call clear_run,netlist,$(test),$(CLEAR_NETLIST_FILES)) ) || status=1;) exit $$status
 
+# CLEAR WORDS DURING A STREAM
+# The result stream must keep one beat a cycle while clear-only words arrive. Kept apart from the
+# runs above, on the RTL and the final netlists, because release 1.4 fails it (signoff/pending).
+.PHONY: check-clear-throughput
+check-clear-throughput: $(CELL_MODELS)
+	@status=0; $(foreach test,$(CLEAR_THROUGHPUT_TESTS),( $(call clear_run,rtl,$(test),$(CLEAR_RTL_FILES)) ) || status=1; \
+		( $(call clear_run,netlist,$(test),$(CLEAR_NETLIST_FILES)) ) || status=1;) exit $$status
+
 # SELF-TEST ON RELEASE 1.3'S NETLISTS
 # Release 1.3 ignores the clear bits, so every run must fail on its netlists.
 CLEAR_SELFTEST_NETLISTS ?= ../release_1_3/build/ssa_engine/final.v ../release_1_3/build/ssa_tile/final.v
 
 .PHONY: check-clear-netlist-selftest
 check-clear-netlist-selftest: $(CELL_MODELS)
-	@status=0; $(foreach test,$(CLEAR_NETLIST_TESTS),\
+	@status=0; $(foreach test,$(CLEAR_NETLIST_TESTS) $(CLEAR_THROUGHPUT_TESTS),\
 		if ( $(call clear_run,selftest,$(test),$(NETLIST_SIM_OPTIONS) $(CELL_MODELS) $(SCAN_MODELS_ssa_engine) $(CLEAR_SELFTEST_NETLISTS)) ) \
 			> $(CHECKS_CLEAR)/selftest_$(test).log 2>&1; then \
 			echo "$(test): passed on release 1.3's netlists"; status=1; \

@@ -12,9 +12,10 @@ two reviewers given the requirements and the changed plan, who also ran the proj
 on the first release 1.2 build (W1 to W6). Release 1.3's spare cells were reviewed by one reviewer
 who had no part in their plan, given the requirements and the changed plan, who also ran the
 project's checks and probes of their own on the first release 1.3 build (X1 to X9), and release
-1.4's clears in the same way on the first release 1.4 build (Y1 to Y9). Each row names
-the testbench run
-(``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that covers it.
+1.4's clears in the same way on the first release 1.4 build (Y1 to Y9). Y10 and Y11 were raised
+while the bench runs for Y7 to Y9 were written, by an engineer who had no part in the RTL. Each
+row names the testbench run (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that
+covers it.
 
 First round
 -----------
@@ -507,14 +508,18 @@ the stall, ring resets and the lag were found sound as specified.
      - The design is sound. The review's probe on the RTL swept the core reset alone from 13 to 72 cycles
        (60 points, word lost, flags clear) and both resets from -4 to 72 (39 points, word lost,
        flags clear). Add that sweep to ``clear_resets``.
-     - Open. Probe only, not in the bench.
+     - Bench run ``clear_reset_sweep`` (in ``make check-clear-rtl`` and ``check-clear-netlist``):
+       the core reset alone at 13 to 72 core edges after the update edge and both resets at -4 to
+       72, 137 points. Every word was lost and every flag cleared, on the RTL and the final
+       netlists.
    * - Y8
      - ``clear_ring`` issues the second update only 2 ``ring_clk`` cycles after the first, but
        ``RING_BUSY`` stays high for up to 8. A second update near the end of the handshake is never
        tried with clear bits. In that window ``update_ack_sync`` alone holds ``RING_BUSY`` high.
      - minor
      - Sweep the second update over ring cycles 1 to 9 after the first.
-     - Open
+     - Bench run ``clear_busy_sweep``: the second update was ignored at 1 to 5 ring cycles and
+       taken at 6 to 9, each time as the ``RING_BUSY`` capture on the same edge said.
    * - Y9
      - Every ``cfg_load`` voids the schedule's decision for one cycle (``decision_void``), and a
        clear-only word does so too. The specification says that such a word changes nothing else,
@@ -523,4 +528,26 @@ the stall, ring resets and the lag were found sound as specified.
      - No fault was found. The review's probe sent 48 clear-only words during 420 groups at N = 32 with
        streamed sets, and every one of 13,408 result beats came one per cycle. Add this as a bench
        run next to ``throughput``.
-     - Open. Probe only, not in the bench.
+     - Bench run ``clear_throughput`` (``make check-clear-throughput``) fails: word 44 of 48
+       is loaded in the cycle in which group 337's first pass is decided, which delays that pass by
+       a cycle and costs 2 empty slots, so the probe's phases missed it. The review's "no fault"
+       does not stand. Open in ``signoff/pending``.
+   * - Y10
+     - The cell models carry a timescale of 1 ns / 10 ps, so on the final netlists the bench's
+       clock halves of 0.3545 ns round to 0.35 and 0.36 ns, a period of 0.71 ns. The ring and
+       core edges then meet in a pattern that repeats every 71 ring cycles, against 709 on the
+       RTL, and a step of 1 ps rounds to zero.
+     - minor
+     - The new sweeps measure the period and place their reset edges 50 ps after a falling core
+       edge. Every other netlist run keeps the 0.71 ns period.
+     - Open for the netlist runs. ``clear_reset_sweep`` and ``clear_busy_sweep`` check the
+       offset that they reached.
+   * - Y11
+     - After a reset in an update, ``clear_reset_sweep`` saw the word lost at every point, so the
+       path in which the word is applied before the reset ends (pending or ``CFG_ERR`` after it)
+       is not in the committed run. A clear-only word's outcome cannot be seen after a reset, and
+       a rejected word sent again reads the same on release 1.3 and 1.4.
+     - minor
+     - A scratch run at offsets -4 to 12 applied the word (3 pending, 4 ``CFG_ERR``) and passed;
+       ``clear_resets`` covers those offsets.
+     - ``clear_resets``, ``clear_reset_sweep``

@@ -389,6 +389,57 @@ Trials on the way
   unchanged tile is; the tile's configuration has no ``[frozen]`` table, and
   ``make check-release-builds`` holds its final DEF to release 1.3's release run.
 
+Bench runs added after the sign-off
+-----------------------------------
+
+Three runs were added to the bench after ``make signoff`` of 81b233e, for design review Y7 to Y9,
+by an engineer who had no part in the RTL. They change no earlier run and leave the design as it
+was signed off. Results on the RTL of the current patch and on the final netlists of the clean
+build of 81b233e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+     - RTL
+     - final netlists
+     - release 1.3's netlists
+   * - ``clear_reset_sweep``
+     - ``rst_n`` alone 13 to 72 core edges after the update edge, both resets -4 to 72
+     - pass, 3.7 s
+     - pass, 37.4 s
+     - fails
+   * - ``clear_busy_sweep``
+     - a second update 1 to 9 ring cycles after a clear-only word, two rounds
+     - pass, 2.2 s
+     - pass, 7.4 s
+     - fails
+   * - ``clear_throughput``
+     - 420 groups at N = 32 with streamed sets, 48 clear-only and 3 rejected words on the ring
+     - fails
+     - fails
+     - fails
+
+.. code-block:: text
+
+   rtl clear_throughput ERROR cycle 15256 (10817000 ps): clears during a stream: 2 empty slots before group 337
+   netlist clear_throughput ERROR cycle 15254 (1083000 ps): clears during a stream: 2 empty slots before group 344
+
+Stream word 44 (``c3694b00``, which clears ``CFG_ERR`` and ``ACC_SAT``) has its update edge in
+cycle 12519, and its ``cfg_load`` comes in cycle 12523, while the decision for group 337's first
+pass is valid and the loader is idle. ``decision_void`` in the sequencer takes every
+``cfg_load``, so the pass's load starts in cycle 12525 instead of 12524, and the buffer's bank
+parity turns that cycle into two empty slots. A rejected word does the same, in release 1.3
+too. Neither kind changes the pending configuration, so the decision needs voiding only for a
+good configuration word. On the RTL, ``decision_void = (cfg_load & word_good) | free_now |
+load_start`` passes all nine clear runs and ``throughput``. Release 1.4 as signed off does not
+carry it, so ``make check-clear-throughput`` fails and is listed in ``signoff/pending``.
+``clear_reset_sweep`` and ``clear_busy_sweep`` joined ``make check-clear-rtl`` and
+``check-clear-netlist``, and all three joined the netlist self-test, which fails each on
+release 1.3's netlists. The netlist figures in the table come from ``make -C build/release_1_4
+RELEASE=1.4 check-clear-netlist`` with ``CLEAR_NETLISTS`` set to that build's final netlists.
+
 Record
 ------
 
@@ -414,5 +465,6 @@ Not checked, or open
 
 - The engine's power goal (``signoff/pending``).
 - Design review Y1 and Y2: taps left unbuffered, ``rst_q`` among them; Y3 dead start cones;
-  Y5 13 masks changed; Y7 to Y9 bench sweeps that only the review's probes ran.
-- No run measured the throughput while clears are sent, beyond the review's probe.
+  Y5 13 masks changed.
+- ``clear_throughput`` fails: clear-only words during a stream cost 2 slots at one group
+  boundary (``signoff/pending``, below).
