@@ -169,8 +169,7 @@ ci-checks-release_1_4:
 	$(MAKE) --no-print-directory check-masks || status=1; $(MAKE) --no-print-directory check-masks-selftest || status=1; \
 	$(COPY_MAKE_1_4) check-equiv EQUIV_LEVELS=ssa_engine CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b_1_4 || status=1; exit $$status
 
-# Clear words during a stream, apart from the other checks since release 1.4 fails it
-# (signoff/pending).
+# Clear words during a stream
 ci-clear-throughput:
 	$(COPY_MAKE_1_4) check-clear-throughput
 

@@ -32,8 +32,8 @@ check-clear-netlist: $(CELL_MODELS)
 	@status=0; $(foreach test,$(CLEAR_NETLIST_TESTS),( $(call clear_run,netlist,$(test),$(CLEAR_NETLIST_FILES)) ) || status=1;) exit $$status
 
 # CLEAR WORDS DURING A STREAM
-# The result stream must keep one beat a cycle while clear-only words arrive. Kept apart from the
-# runs above, on the RTL and the final netlists, because release 1.4 fails it (signoff/pending).
+# The result stream must keep one beat a cycle while clear-only and rejected words arrive, on the
+# RTL and the final netlists.
 .PHONY: check-clear-throughput
 check-clear-throughput: $(CELL_MODELS)
 	@status=0; $(foreach test,$(CLEAR_THROUGHPUT_TESTS),( $(call clear_run,rtl,$(test),$(CLEAR_RTL_FILES)) ) || status=1; \

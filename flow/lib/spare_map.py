@@ -197,6 +197,7 @@ BUILDS = [
     "AND2: AND3(A, B, B)",
     "AND3: AND4(A, B, C, C)",
     "AND3: AND2(A, B), AND2(C, X)",
+    "AND4: AND5(A, B, C, D, D)",
     "AND4: AND3(A, B, C), AND2(D, X)",
     "AND4: AND2(A, B), AND3(C, D, X)",
     "AND4: AND2(A, B), AO32(C, D, X, 0, 0)",
