@@ -446,8 +446,8 @@ the stall, ring resets and the lag were found sound as specified.
        radius for the nearest BUFx4 and accept the longer stub. The run record should give the
        ``rst_q`` slack before and after.
      - Open on the stage's rule. ``make tap-paths`` gives the start's slack through each tapped
-       net against release 1.3's: ``rst_q`` 85.7 to 56.4 ps at SS, and every start path through a
-       tapped net keeps at least 53.9 ps (``runs/release_1_4.rst``).
+       net against release 1.3's: ``rst_q`` 85.7 to 55.3 ps at SS, and every start path through a
+       tapped net keeps at least 46.5 ps (``runs/release_1_4.rst``).
    * - Y2
      - The tap rule reads ``slack_max`` at the driver pin. That figure includes the change's own new
        paths. ``_013863_``, ``_024263_`` and ``_050856_`` all report exactly -24.7 ps, which is one
@@ -456,9 +456,11 @@ the stall, ring resets and the lag were found sound as specified.
      - minor
      - Judge the start's paths alone, by endpoints that the change does not reach, against release
        1.3's slack. Make an unbuffered tap below the margin an error.
-     - Open on the stage's rule. ``make tap-paths`` reads the start's own loads of each tapped net:
-       ``_013863_`` (``rst_q``) keeps 56.4 ps and ``_024263_`` 56.4 ps at SS, so neither of the two
-       unbuffered taps is below the margin on the start's paths.
+     - Open on the stage's rule. Reading the slack at the start's loads in the stage was tried:
+       ``rst_q``'s load leads to changed registers too and read -28.4 ps, so it does not separate
+       the change's paths either. ``make tap-paths`` compares the finished engines: ``_013863_``
+       (``rst_q``) and ``_024263_`` keep 55.3 ps at SS, so neither unbuffered tap is below the
+       margin on the start's paths.
    * - Y3
      - 14 start cells are left as dead cones with unloaded outputs and connected inputs
        (``_084406_``, ``_084407_``, ``_084409_``, ``_084410_``, ``_084414_``, ``hold24916``,
@@ -528,10 +530,11 @@ the stall, ring resets and the lag were found sound as specified.
      - No fault was found. The review's probe sent 48 clear-only words during 420 groups at N = 32 with
        streamed sets, and every one of 13,408 result beats came one per cycle. Add this as a bench
        run next to ``throughput``.
-     - Bench run ``clear_throughput`` (``make check-clear-throughput``) fails: word 44 of 48
-       is loaded in the cycle in which group 337's first pass is decided, which delays that pass by
-       a cycle and costs 2 empty slots, so the probe's phases missed it. The review's "no fault"
-       does not stand. Open in ``signoff/pending``.
+     - Bench run ``clear_throughput`` (``make check-clear-throughput``) failed on the first
+       release 1.4 build: word 44 of 48 was loaded in the cycle in which group 337's first pass
+       was decided, which delayed that pass by a cycle and cost 2 empty slots, so the probe's
+       phases had missed it. Fixed: the sequencer voids its pass decision only for a good
+       configuration word, and the run passes on the RTL and the final netlists.
    * - Y10
      - The cell models carry a timescale of 1 ns / 10 ps, so on the final netlists the bench's
        clock halves of 0.3545 ns round to 0.35 and 0.36 ns, a period of 0.71 ns. The ring and

@@ -384,6 +384,10 @@ become pending, and that edge is the change for the lag rule of the status word.
 * **A second update while** ``RING_BUSY`` **is high** is ignored as always, its clears with it.
   A host sends a clear only while ``RING_BUSY`` is low and can confirm it by a capture taken
   after the lag.
+* **During a stream.** A clear-only word and a rejected word leave the pending configuration
+  as it is, so they do not disturb the schedule: the result stream keeps one beat a cycle
+  across every group boundary while they arrive. Release 1.3 could lose 2 slots at a boundary
+  to a rejected word that the core applied in the cycle of that boundary's pass decision.
 * **When it shows.** A capture taken at least 12 ``ring_clk`` cycles after the edge that
   cleared a flag shows it clear, unless the flag was set again since. Since the core applies
   a word within two ``ring_clk`` cycles and four ``clk`` cycles of the update edge, a capture

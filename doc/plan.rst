@@ -730,13 +730,21 @@ Each flag keeps its set and reset, and gains a clear that the set overrides:
    * - ``u_ring.u_shifter.update_word[31:28]`` (new)
      - ``ring_clk``
      - the shift register's bits on an update, as bits 27 to 0
+   * - ``u_sequencer.decision_valid_q``
+     - ``clk``
+     - the pass decision, voided by ``cfg_load`` only when the word is a good configuration
 
 The RTL always had bits 31 to 28 of both words, but synthesis removed their flops because
 nothing read them, so release 1.3's layout holds eight fewer flops than the RTL and the change
 must add them. A clear-only word has ``N`` zero, which is never good, so the pending and active
-configurations, ``CFG_COUNT`` and the decision logic see it as they see any rejected word; only
-the ``CFG_ERR`` set term changes. The RTL, model and bench change is ``eco/release_1_4.patch``,
-applied on top of release 1.1's.
+configurations and ``CFG_COUNT`` see it as they see any rejected word, and the ``CFG_ERR`` set
+term leaves it out. Neither kind of word changes the pending configuration, so the registered
+pass decision is voided only by a good word. Up to release 1.3 every word that the core applied
+voided it for a cycle, and a word applied in the cycle of a group boundary's decision cost 2
+result slots, since the buffer's bank parity turns a one-cycle slip into two. With clears sent
+during a stream that would break the specified rate (bench run ``clear_throughput``, design
+review Y9). The RTL, model and bench change is ``eco/release_1_4.patch``, applied on top of
+release 1.1's.
 
 The change is mapped onto the pool's kinds by a synthesis of release 1.4's top with every other
 kit cell barred (``flow/ssa_engine/metal_cells.txt``) and a late derate of 1.5 in place of 1.1,
@@ -745,7 +753,7 @@ stage's patch generator then takes the fan-in cones of the changed and new regis
 netlist, and stops wherever a gate output of release 1.2's synthesized top that is still in the
 layout has the same function, as the simulation of both netlists on 4,096 patterns (half of them
 biased towards zeros or ones) shows. Sign-off's equivalence and ``make check-equiv`` judge the
-result. On release 1.4's build this gives 42 gates and 8 flops, tapping 22 gate outputs of the
+result. On release 1.4's build this gives 45 gates and 8 flops, which read 51 nets of the
 start. Release 1.1's change was 29 gates, 4 flops and 15 repair buffers. The pool holds 442
 spares and 34 flops, so the change fits by count. Which kinds it uses, and the clusters, follow.
 
@@ -755,28 +763,35 @@ Spares
 ``make spare-map``'s assignment places the eight flops first, from their connections, then puts
 each gate that drives a register's input at that register, then the rest at the mean place of
 their connections. A spare of another kind that gives the same function (AO32 with two inputs
-joined serves AO21) counts as 30 um further than one of the cell's own kind. The stage then
+joined serves AO21, AND5 serves AND4) counts as 30 um further than one of the cell's own kind.
+The AND5 build matters because the change needs five AND4 near the ring, whose four clusters
+hold one each. Without it, a build of the change put an AND4 of the ``CFG_ERR`` chain 94 um
+away in c10, and that chain missed setup by 26.3 ps in the stage's own timing. The stage then
 gives a new net that reaches further than 100 um a free spare buffer within 30 um of its driver,
 since an x1 gate adds about 0.74 ps for each micrometre that it drives and BUFx4 0.17 ps. After
 a first route, a tapped net of the start whose driver has less than 10 ps of setup slack hands
 its new loads to a free spare buffer beside that driver (design review X5), and the changed nets
 are routed again. Where no free buffer lies within 30 um of such a driver, the stage goes on with
 a line in its log. On release 1.4's build that left two taps unbuffered, among them the core
-reset register ``rst_q``, whose paths kept at least 61 ps of setup slack at sign-off but lost up
-to 94 ps (design review Y1). The rule also reads the driver's slack with the change's own new
-paths included (Y2). ``make tap-paths`` reads instead the start's own loads of each tapped net on
-both finished engines, which leaves the change's paths out: ``rst_q``'s went from 85.7 to 56.4 ps
-at SS, and every start path through a tapped net keeps at least 53.9 ps. On release 1.4's build the change takes 57 spares (42 gates, 8 flops, 7
-buffers) from seven of the 17 clusters, most of them from the four clusters around the ring and
-the sequencer (c12, c13, c15 and c16), and the longest connection of a gate is 193 um, from the
-accumulator's overflow registers to ``acc_sat_q``, which the buffer on that net carries.
+reset register ``rst_q`` (design review Y1). The rule reads the driver's slack with the change's
+own new paths included (Y2). Reading it at the start's own loads instead was tried and does not
+separate them either: ``rst_q``'s load, the reset tree's first buffer, leads to changed
+registers too, and read -28.4 ps, so the rule stayed. ``make tap-paths`` compares the start's
+own loads of each tapped net on both finished engines: ``rst_q``'s went from 85.7 to 55.3 ps at
+SS, and every start path through a tapped net keeps at least 46.5 ps.
+
+On release 1.4's build the change takes 61 spares (45 gates, 8 flops, 6 buffers on long nets
+and 2 at taps) from eight of the 17 clusters, most of them from the four clusters around the ring
+and the sequencer (c12 9, c13 19, c15 14 and c16 10). The longest connection of a gate is
+194 um, from the accumulator's overflow registers towards ``acc_sat_q``, which the buffer on that
+net carries.
 
 The change leaves 14 start cells whose outputs no longer drive anything, the old cones of the
 changed registers (design review Y3). They stay placed, with their inputs on the start's nets,
 because taking them off would rewire and reroute more of the start. Their input pins load those
 nets and they switch with them, which the finished layout's timing and power include. The timer
-finds no constrained path through their outputs, and ``make tap-paths`` shows the two tapped nets
-whose only start load is such a cell.
+finds no constrained path through their outputs, and ``make tap-paths`` shows the three tapped
+nets whose only start load is such a cell.
 
 Clocks, scan and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
