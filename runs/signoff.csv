@@ -7,14 +7,14 @@ ssa_engine,core_area_um2,104288
 ssa_engine,die_area_um2,105728
 ssa_engine,excepted_endpoints,248
 ssa_engine,exceptions,10
-ssa_engine,hold_slack_ns,0.001497
+ssa_engine,hold_slack_ns,0.001827
 ssa_engine,max_delays_ns,0.709
 ssa_engine,period_ns,0.709
 ssa_engine,power_mw,366.492
 ssa_engine,setup_slack_ns,0.041843
-ssa_engine,synth_cells,47274
+ssa_engine,synth_cells,46853
 ssa_engine,timed_endpoints,71406
-ssa_engine,wire_length_um,606502
+ssa_engine,wire_length_um,606791
 ssa_tile,bench_macs_per_cycle,384
 ssa_tile,bench_macs_per_cycle_n128_resident,384
 ssa_tile,bench_macs_per_cycle_n128_streamed,383
