@@ -18,10 +18,10 @@ Release 1.4
 Release 1.4 gives each sticky status flag a clear of its own from bits 31 to 28 of the
 configuration word (interface specification, *Clearing the sticky flags*), made in metal on
 release 1.3's finished engine (plan, *Release 1.4 change*). Every cell of both levels, its place
-and the fill are release 1.3's; the change wires 57 of the top's spare cells with new wires and
+and the fill are release 1.3's; the change wires 61 of the top's spare cells with new wires and
 vias only. The tile does not change.
 
-Figures in this section come from ``make signoff`` of commit 81b233e on a clean checkout
+Figures in this section come from ``make signoff`` of commit 2099c8e on a clean checkout
 (``runs/release_1_4.rst``).
 
 Firmware
@@ -52,6 +52,8 @@ that configures act on the same edge. A flag set on the edge of its clear stays 
 that clears a flag reads the status again at least 14 ``ring_clk`` cycles after the update edge
 to see whether it was set again. A second update while ``RING_BUSY`` is high is dropped, clears
 included. Firmware for earlier releases that wrote zeros in bits 31 to 28 runs unchanged.
+Clear-only and rejected words sent during a stream cost no result slot. In release 1.3 a
+rejected word could cost 2 slots at a group boundary.
 
 What the chip takes again
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -62,13 +64,13 @@ What the chip takes again
   signal layer; the router reached it on the change's long nets;
 - the engine's final netlist and SPEF;
 - the engine's Liberty views. Against release 1.3's views of the same run
-  (``flow/lib/view_changes.py``), the ``ring_clk`` insertion rose by up to 13.9 ps at SS (9.1 ps
+  (``flow/lib/view_changes.py``), the ``ring_clk`` insertion rose by up to 13.8 ps at SS (9.1 ps
   at FF), because three of the four new ring flops stretch a ``ring_clk`` leaf by 59 to 72 um;
-  the setup of ``ring_shift`` and ``ring_update`` rose by up to 201.5 ps at SS (95.1 ps at FF),
+  the setup of ``ring_shift`` and ``ring_update`` rose by up to 254.3 ps at SS (116.5 ps at FF),
   since they now also reach the new ring flops through the change's gates; the hold of
-  ``ring_rst_n`` rose by 12.8 ps at SS (5.2 ps at FF), and that of ``scan_in[47]``, the ring
-  chain's input, by 10.2 ps. The other functional ports moved by at most 1.2 ps at SS, and the
-  scan outputs' clock-to-output by at most 4.3 ps (``scan_out[14]``). The ``ring_clk`` ports keep
+  ``ring_rst_n`` rose by 13.4 ps at SS (5.8 ps at FF), and that of ``scan_in[47]``, the ring
+  chain's input, by 11.6 ps. The other functional ports moved by at most 1.3 ps at SS, and the
+  scan outputs' clock-to-output by at most 1.3 ps (``scan_out[7]``). The ``ring_clk`` ports keep
   most of their 5 ns period, but a chip closed on release 1.3's views must time the ring inputs
   again on release 1.4's;
 - not the LEF abstracts, which ``make check-lef-unchanged`` holds equal to release 1.1's (engine)
@@ -106,10 +108,11 @@ polarity change with it. The chains now hold 51,959 flops, against 51,951 in rel
 Spares left
 ~~~~~~~~~~~
 
-The change took 57 of the top's 442 spares, 385 remain (``make check-spares``). The four
-clusters around the ring and the sequencer gave most of them: c12 keeps 17 spares, c13 8, c15 13
-and c16 16, and none of the four keeps a flop, an AND4, an AO21 or an AO32 (c16 and c13 no BUFx4
-either). The other 13 clusters keep 22 to 26 spares each, 26 flops in all. A later change near the
+The change took 61 of the top's 442 spares, 381 remain (``make check-spares``). The four
+clusters around the ring and the sequencer gave most of them: c12 keeps 17 spares, c13 7, c15 12
+and c16 16, and none of the four keeps a flop, an AND4 or an AO21 (c13 and c16 no BUFx4, c13
+and c15 no AND5, and only c16 one AO32). The other 13 clusters keep 23 to 26 spares each, 26
+flops in all. A later change near the
 ring therefore draws its flops and wider gates from clusters 60 um or more away. The tile keeps
 its whole pool.
 
