@@ -4,8 +4,8 @@ CHECKS_CLEAR ?= build/checks_clear
 
 # STICKY FLAG CLEARS ON THE RTL AND ON THE FINAL NETLISTS
 # Release 1.4's bench runs of the configuration word's clear bits. They run in release 1.4's
-# copy, whose rtl/, tb/ and model/ carry the change. The six runs take about 14 s on the
-# netlists of the engine and the tile, against 7 s on the RTL.
+# copy, whose rtl/, tb/ and model/ carry the change. The reset sweep takes most of the time on
+# the netlists of the engine and the tile, about a minute and a half.
 CLEAR_TESTS ?= clear_flags clear_words clear_stall clear_ring clear_resets clear_edge clear_reset_sweep \
 	clear_busy_sweep
 CLEAR_NETLIST_TESTS ?= $(CLEAR_TESTS)

@@ -361,7 +361,7 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 0
      - 105,728 die, 10,097 cells
    * - first release 1.4 build in the working checkout: whole sign-off runs of the engine (before the tile had its own run), recording runs of both levels, and DRC with seed 1
-     - ``release_1_4.rst``
+     - ``release_1_4.rst`` at 09d580a
      - engine: every check passed but levels and goals, which a run of the tile clears; recording runs tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals`` (366.49 mW); DRC seed 1 passed
      - +41.8
      - 0
@@ -369,12 +369,30 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - not reported (incremental route of the changed nets)
      - 0
      - 105,728 die, 10,097 cells
-   * - ``make signoff`` of 81b233e (release 1.4)
-     - ``release_1_4.rst``
-     - tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals`` (366.49 mW); project checks 26 passed, 0 failed; release runs tile PASS, engine FAIL on the same goal
+   * - ``make signoff`` of 81b233e (release 1.4, first build)
+     - ``release_1_4.rst`` at 09d580a
+     - tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals`` (366.49 mW); project checks 26 passed, 0 failed; release runs tile PASS, engine FAIL on the same goal; the bench run ``clear_throughput``, added afterwards, failed on its RTL and netlists (2 slots lost)
      - +41.8
      - 0
      - +1.50
+     - not reported (incremental route of the changed nets)
+     - 0
+     - 105,728 die, 10,097 cells
+   * - working checkout, release 1.4 with the pass decision's fix: metal stage builds, recording runs of both levels, DRC with seed 1
+     - ``release_1_4.rst``
+     - first build of the fix -26.3 ps in the stage's timing (an AND4 placed 94 um away); with AND5 serving as AND4 +33.4 ps in the stage; a tap rule at the start's loads stopped the stage (not kept); recording runs tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals``; DRC seed 1 passed
+     - +41.8
+     - 0
+     - +1.83
+     - not reported (incremental route of the changed nets)
+     - 0
+     - 105,728 die, 10,097 cells
+   * - ``make signoff`` of 2099c8e (release 1.4)
+     - ``release_1_4.rst``
+     - tile SIGNOFF PASS, engine SIGNOFF OPEN on ``goals`` (366.49 mW); project checks 27 passed, 0 failed; release runs tile PASS, engine FAIL on the same goal
+     - +41.8
+     - 0
+     - +1.83
      - not reported (incremental route of the changed nets)
      - 0
      - 105,728 die, 10,097 cells
