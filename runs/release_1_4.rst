@@ -502,7 +502,8 @@ CI
 --
 
 ``.ci/run`` with an empty ``HOME`` on a clean clone gave ``ci: 27 passed, 0 failed`` on 2099c8e,
-the commit signed off here. On 09d580a, the first build with the three new bench runs, it gave
+the commit signed off here, and again on 45d89f4, the commit that adds this record; the commit
+after it adds only this line. On 09d580a, the first build with the three new bench runs, it gave
 ``ci: 26 passed, 0 failed`` with ``check-clear-throughput`` failing and counted as pending.
 
 Not checked, or open
