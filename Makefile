@@ -45,6 +45,13 @@ STAGES := floorplan place cts groute droute eco finish
 # runs one stage (metal) on release 1.3's finished engine: the change between release 1.2's and
 # release 1.4's synthesized tops, made on release 1.3's spare cells with new wires and vias only.
 # Its tile is release 1.3's, copied from release 1.3's copy.
+#
+# Release 1.5 is the 1.50 GHz grade of release 1.4's function: a new layout of both levels at a
+# 667 ps core period. It is made in build/release_1_5 with release 1.4's patches and
+# eco/release_1_5.patch where it exists, and with the constraints of constraints/release_1_5,
+# which the copy links as its constraints/. RELEASE=1.5 runs the whole flow at both levels with
+# the settings of flow/LEVEL/release_1_5.tcl, and puts the spare pool in between the routed ECO
+# and the fill.
 RELEASE ?= 1.0.2
 ECO_COPIED := rtl tb model
 ECO_COPY := build/release_1_1
@@ -64,6 +71,17 @@ CHECK_DB_ssa_engine := build/ssa_engine/final.odb
 CHANNELS_DB := build/ssa_engine/final.odb
 UTILIZATION_STAGES := final
 SPARES_USED_ssa_engine := build/ssa_engine/reports/metal_spares.tsv
+endif
+ifeq ($(RELEASE),1.5)
+ECO_COPY := build/release_1_5
+ECO_PATCHES := eco/release_1_1.patch eco/release_1_4.patch $(wildcard eco/release_1_5.patch)
+ECO_HOME := $(realpath $(dir $(realpath Makefile)))
+export FLOW_VARIANT := release_1_5
+export SPARES_START :=
+STAGES := floorplan place cts groute droute eco spares finish
+ifeq ($(LEVEL),ssa_engine)
+export PIN_START_LEF := $(ECO_HOME)/build/release_1_1/build/ssa_engine/ssa_engine.lef
+endif
 endif
 ifeq ($(RELEASE),1.3)
 ECO_COPY := build/release_1_3
@@ -91,6 +109,7 @@ endif
 RELEASE_INPUTS_1.2 := build/power/workload.vcd
 RELEASE_INPUTS_1.3 := build/power/workload.vcd
 RELEASE_INPUTS_1.4 := build/power/workload.vcd
+RELEASE_INPUTS_1.5 := build/power/workload.vcd
 RELEASE_INPUTS := $(RELEASE_INPUTS_$(RELEASE))
 ifeq ($(RELEASE),1.1)
 ECO_HOME := $(realpath $(dir $(realpath Makefile)))
@@ -146,6 +165,11 @@ INPUTS_metal     := $(METAL_START)/finish.odb $(METAL_OLD_SYNTH) $(BUILD)/synth.
                     flow/lib/rerouted_nets.py $(SPARE_PLAN) $(BELOW_FILES)
 INPUTS_views     := $(BUILD)/finish.odb $(LIB) $(SDC) $(SETUP) flow/lib/views.tcl flow/lib/tables.tcl \
                     flow/lib/constraint_tables.py
+ifeq ($(RELEASE),1.5)
+SPARE_PLAN       := flow/$(LEVEL)/spares_1_5.tsv flow/$(LEVEL)/spare_clusters_1_5.tsv
+INPUTS_spares    := $(BUILD)/eco.odb $(LIB) $(SDC) $(SETUP) flow/lib/spares.tcl $(SPARE_PLAN) $(BELOW_FILES)
+INPUTS_finish    := $(BUILD)/spares.odb $(LIB) $(SDC) $(SETUP) flow/lib/finish.tcl
+endif
 INPUTS_gds       := $(BUILD)/finish.def flow/lib/merge_gds.py $(GDS_LEFS_$(LEVEL)) $(GDS_FILES_$(LEVEL))
 
 # CONTENT STAMPS
@@ -241,15 +265,30 @@ tap-paths:
 # make spare-reach measures, on the same layout, the wire and cell delays, the reach of a changed
 # path and the control logic's kinds from which the plan derives the pool.
 .PHONY: spare-plan spare-reach
-spare-reach: $(SPARES_START)/finish.odb
+# Release 1.5 measures the reach on its own finished layout at 667 ps, and plans the clusters on
+# its routed ECO's database, the spare stage's start, into flow/LEVEL/spare_clusters_1_5.tsv.
+ifeq ($(RELEASE),1.5)
+REACH_LAYOUT := $(BUILD)
+REACH_TILE_VIEWS := $(CURDIR)/build/ssa_tile
+SPARE_PLAN_DB := $(BUILD)/eco.odb
+SPARE_PLAN_OUT := flow/$(LEVEL)/spare_clusters_1_5.tsv
+SPARE_PLAN_SOURCE := release 1.5's routed layout before the spare stage
+else
+REACH_LAYOUT := $(SPARES_START)
+REACH_TILE_VIEWS := $(ECO_HOME)/build/release_1_2/build/ssa_tile
+SPARE_PLAN_DB := $(SPARES_START)/finish.odb
+SPARE_PLAN_OUT := flow/$(LEVEL)/spare_clusters.tsv
+SPARE_PLAN_SOURCE := release 1.2's finished layout
+endif
+spare-reach: $(REACH_LAYOUT)/finish.odb
 	@mkdir -p build/spare_reach
-	BUILD_DIR=$(SPARES_START) TILE_VIEWS=$(ECO_HOME)/build/release_1_2/build/ssa_tile REACH_DIR=$(CURDIR)/build/spare_reach/$(LEVEL) \
+	BUILD_DIR=$(REACH_LAYOUT) TILE_VIEWS=$(REACH_TILE_VIEWS) REACH_DIR=$(CURDIR)/build/spare_reach/$(LEVEL) \
 		$(call pnr_run,flow/lib/spare_reach.tcl,build/spare_reach/$(LEVEL).log) || (tail -20 build/spare_reach/$(LEVEL).log; exit 1)
 	@grep -h '^reach' build/spare_reach/$(LEVEL).log | tail -5
 
-spare-plan: $(SPARES_START)/finish.odb
+spare-plan: $(SPARE_PLAN_DB)
 	@mkdir -p $(LOGS)
-	SPARE_CLUSTERS=flow/$(LEVEL)/spare_clusters.tsv $(call pnr_run,flow/lib/spare_plan.tcl,$(LOGS)/spare_plan.log) || (tail -20 $(LOGS)/spare_plan.log; exit 1)
+	SPARE_PLAN_DB=$(SPARE_PLAN_DB) SPARE_CLUSTERS=$(SPARE_PLAN_OUT) SPARE_PLAN_SOURCE="$(SPARE_PLAN_SOURCE)" $(call pnr_run,flow/lib/spare_plan.tcl,$(LOGS)/spare_plan.log) || (tail -20 $(LOGS)/spare_plan.log; exit 1)
 	@grep '^spare_plan:' $(LOGS)/spare_plan.log
 
 # SPARE MAPPING
@@ -330,7 +369,8 @@ eco-copy:
 	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; [ $$status -eq 0 ] || exit $$status; \
 	for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry || exit 1; done; \
 	if [ "$(ECO_COPY)" = build/release_1_1 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile || exit 1; fi; \
-	if [ "$(ECO_COPY)" = build/release_1_4 ]; then $(call tile_copy_1_4,$(CURDIR)/build/release_1_3/build/ssa_tile,$(ECO_COPY)/build/ssa_tile); fi
+	if [ "$(ECO_COPY)" = build/release_1_4 ]; then $(call tile_copy_1_4,$(CURDIR)/build/release_1_3/build/ssa_tile,$(ECO_COPY)/build/ssa_tile); fi; \
+	if [ "$(ECO_COPY)" = build/release_1_5 ]; then ln -sfn $(CURDIR)/constraints/release_1_5 $(ECO_COPY)/constraints || exit 1; fi
 
 # VIEWS
 # One corner a session, or the fast view takes the slow clock-to-output.

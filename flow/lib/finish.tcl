@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-open_stage eco
+open_stage [lindex $stages [expr {[lsearch $stages finish] - 1}]]
 
 # FILL
 filler_placement $fill_cells

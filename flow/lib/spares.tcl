@@ -1,10 +1,20 @@
 source [file dirname [info script]]/common.tcl
 
 # START
-# The finished layout of release 1.2, opened as a stage of this folder would be.
-set start $::env(SPARES_START)
+# Release 1.3 puts the pool into release 1.2's finished layout, opened as a stage of this folder
+# would be. Where the spare stage is one of this folder's own stages, it starts from the stage
+# before it and leaves the fill and the outputs to the stages after it.
+if {[info exists ::env(SPARES_START)] && $::env(SPARES_START) ne ""} {
+    set start $::env(SPARES_START)/finish.odb
+    set spares_last 1
+} else {
+    set start $build/[lindex $stages [expr {[lsearch $stages spares] - 1}]].odb
+    set spares_last 0
+}
+if {![info exists spare_kinds_file]} { set spare_kinds_file $flow_dir/$level/spares.tsv }
+if {![info exists spare_clusters_file]} { set spare_clusters_file $flow_dir/$level/spare_clusters.tsv }
 read_libraries $corners
-read_db $start/finish.odb
+read_db $start
 set ::clock_tree_built 1
 read_constraints
 set_layer_rules
@@ -34,7 +44,7 @@ proc plan_lines {file} {
 }
 
 set spare_kinds {}
-foreach line [plan_lines $flow_dir/$level/spares.tsv] {
+foreach line [plan_lines $spare_kinds_file] {
     switch -- [lindex $line 0] {
         spare { lappend spare_kinds [lrange $line 1 2] }
         tie { set tie_master [lindex $line 1] }
@@ -44,7 +54,7 @@ foreach line [plan_lines $flow_dir/$level/spares.tsv] {
     }
 }
 set clusters {}
-foreach line [plan_lines $flow_dir/$level/spare_clusters.tsv] {
+foreach line [plan_lines $spare_clusters_file] {
     if {[lindex $line 0] ne "cluster" || [llength $line] != 4} { error "spares: unknown cluster line '$line'" }
     lappend clusters [lrange $line 1 3]
 }
@@ -182,8 +192,10 @@ if {[llength $open] > 0} { error "spares: [llength $open] tie nets have no wire:
 check_antennas -report_file $build/reports/spares_antennas.rpt
 
 # FILL
-filler_placement $fill_cells
-global_connect
+if {$spares_last} {
+    filler_placement $fill_cells
+    global_connect
+}
 check_placement
 
 # FIGURES
@@ -236,14 +248,18 @@ foreach cluster $clusters {
 close $out
 
 # OUTPUTS
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
-detailed_route -check_only -output_drc $build/reports/finish_drc.rpt
-check_antennas -report_file $build/reports/finish_antennas.rpt
-write_verilog $build/final.v
-write_spef $build/$top.spef
-write_abstract_lef -bloat_occupied_layers $build/$top.lef
-save_stage spares
-foreach name {finish final} {
-    file copy -force $build/spares.odb $build/$name.odb
-    file copy -force $build/spares.def $build/$name.def
+if {!$spares_last} {
+    save_stage spares
+} else {
+    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    detailed_route -check_only -output_drc $build/reports/finish_drc.rpt
+    check_antennas -report_file $build/reports/finish_antennas.rpt
+    write_verilog $build/final.v
+    write_spef $build/$top.spef
+    write_abstract_lef -bloat_occupied_layers $build/$top.lef
+    save_stage spares
+    foreach name {finish final} {
+        file copy -force $build/spares.odb $build/$name.odb
+        file copy -force $build/spares.def $build/$name.def
+    }
 }
