@@ -2,8 +2,8 @@ include = "signoff/ssa_tile.limits.toml"
 name = "ssa_tile"
 design = "designs/ssa_tile.json"
 
-# Release 1.4 changes only the top, so its tile is release 1.3's, linked into release 1.4's copy,
-# whose netlist before layout is release 1.2's.
+# Release 1.4 changes only the top, so its tile is release 1.3's, copied file by file into release
+# 1.4's copy (the Makefile's eco-copy), whose netlist before layout is release 1.2's.
 [files]
 synth = "build/release_1_2/build/ssa_tile/synth.v"
 def = "build/release_1_4/build/ssa_tile/final.def"
