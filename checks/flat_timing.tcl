@@ -73,6 +73,10 @@ foreach tile $tiles {
 report_checks -path_delay max -group_path_count 3 -digits 1 > $out/flat_${corner}_worst.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $out/flat_${corner}_worst.rpt
 
+# WHOLE ENGINE VERDICT
+if {$setup_wns < 0} { lappend failures "engine setup" }
+if {$hold_wns < 0} { lappend failures "engine hold" }
+
 if {[llength $failures] > 0} {
     puts "flat_timing $corner: FAIL ([join $failures {, }])"
     exit 1
