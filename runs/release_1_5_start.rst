@@ -98,8 +98,13 @@ The flat check passed at 667 ps::
     flat_timing SS: group broadcast setup slack 141.4 ps over 4480 endpoints
     flat_timing SS: PASS
 
-It judges only its stall and broadcast groups and the tiles' stall pins. The engine's own WNS is
-printed but never judged, so the check cannot stand in for a 667 ps timing of the engine.
+It judged only its stall and broadcast groups and the tiles' stall pins, and printed the engine's
+own WNS without judging it. The check now judges the engine's worst setup and hold slack too, and
+on the same files it fails::
+
+    flat_timing SS: setup WNS -19.8 ps, TNS -15796.6 ps, hold WNS 10.1 ps
+    flat_timing SS: FAIL (engine setup)
+    flat_timing FF: PASS
 
 Failing classes
 ---------------
