@@ -367,7 +367,7 @@ eco-copy:
 	new=$(ECO_COPY).new.$$$$; rm -rf $$new; mkdir -p $$new $(ECO_COPY)/build && \
 	cp -r $(ECO_COPIED) $$new/ && for patch in $(ECO_PATCHES); do patch -s -d $$new -p1 < $$patch || { rm -rf $$new; exit 1; }; done && \
 	rsync -rlc --delete $(addprefix $$new/,$(ECO_COPIED)) $(ECO_COPY)/; status=$$?; rm -rf $$new; [ $$status -eq 0 ] || exit $$status; \
-	for entry in $(filter-out $(ECO_COPIED) build,$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry || exit 1; done; \
+	for entry in $(filter-out $(ECO_COPIED) build $(if $(filter build/release_1_5,$(ECO_COPY)),constraints),$(wildcard *)); do ln -sfn $(CURDIR)/$$entry $(ECO_COPY)/$$entry || exit 1; done; \
 	if [ "$(ECO_COPY)" = build/release_1_1 ]; then ln -sfn $(CURDIR)/build/ssa_tile $(ECO_COPY)/build/ssa_tile || exit 1; fi; \
 	if [ "$(ECO_COPY)" = build/release_1_4 ]; then $(call tile_copy_1_4,$(CURDIR)/build/release_1_3/build/ssa_tile,$(ECO_COPY)/build/ssa_tile); fi; \
 	if [ "$(ECO_COPY)" = build/release_1_5 ]; then ln -sfn $(CURDIR)/constraints/release_1_5 $(ECO_COPY)/constraints || exit 1; fi

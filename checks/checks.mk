@@ -40,13 +40,16 @@ check-hold:
 # PINS AND OUTLINE OF A CHANGED LAYOUT
 # Each level's abstract, as the flow writes it and as it is handed off, against that of the
 # release it changed: release 1.1's engine against release 1.0.2's, and the engines of releases
-# 1.2, 1.3 and 1.4 against release 1.1's and their tiles against release 1.0.2's. Pairs are
-# START:CHANGED.
+# 1.2, 1.3 and 1.4 against release 1.1's and their tiles against release 1.0.2's. Release 1.5's
+# new layout keeps release 1.4's abstracts at both levels, and its tile's are release 1.0.2's.
+# Pairs are START:CHANGED.
 LEF_PAIRS_1.1 = $(foreach file,ssa_engine.lef ssa_engine_abstract.lef,$(ECO_START)/$(file):build/ssa_engine/$(file))
 LEF_PAIRS_1.2 = $(foreach file,ssa_engine.lef ssa_engine_abstract.lef,$(ECO_HOME)/build/release_1_1/build/ssa_engine/$(file):build/ssa_engine/$(file)) \
 	$(foreach file,ssa_tile.lef ssa_tile_abstract.lef,$(ECO_HOME)/build/ssa_tile/$(file):build/ssa_tile/$(file))
 LEF_PAIRS_1.3 = $(LEF_PAIRS_1.2)
 LEF_PAIRS_1.4 = $(LEF_PAIRS_1.2)
+LEF_PAIRS_1.5 = $(foreach level,ssa_engine ssa_tile,$(foreach file,$(level).lef $(level)_abstract.lef,\
+	$(ECO_HOME)/build/release_1_4/build/$(level)/$(file):build/$(level)/$(file)))
 LEF_PAIRS ?= $(LEF_PAIRS_$(RELEASE))
 check-lef-unchanged:
 	@status=0; [ -n "$(strip $(LEF_PAIRS))" ] || { echo "check-lef-unchanged: FAIL, no pairs for release $(RELEASE)"; exit 1; }; \
@@ -85,8 +88,8 @@ check-selftest:
 	@PNR="$(PNR)" THREADS=$(THREADS) sh checks/selftest.sh
 
 # EARLIER RELEASES
-# The finished DEFs of releases 1.0.2, 1.1, 1.2 and 1.3, as this checkout builds them, against those
-# of their release runs. The self-test changes one recorded hash and must see the check fail.
+# The finished DEFs of releases 1.0.2 to 1.4, as this checkout builds them, against those of their
+# release runs. The self-test changes one recorded hash and must see the check fail.
 RELEASE_DEFS ?= runs/release_defs.tsv
 .PHONY: check-release-builds check-release-builds-selftest
 check-release-builds:

@@ -89,9 +89,13 @@ check-xprop-reset: $(CELL_MODELS)
 BENCH_RUN_FILES ?= tb/ssa_backdoor_pkg.sv model/ssa_model_pkg.sv tb/ssa_stimulus_pkg.sv \
 	$(sort $(wildcard sim/*.v)) $(sort $(wildcard rtl/*.v)) tb/ssa_engine_tb.sv
 
+# Core clock of the bench runs here and in the clear checks, in ns
+BENCH_PERIOD_NS_1.5 := 0.667
+BENCH_PERIOD_NS ?= $(or $(BENCH_PERIOD_NS_$(RELEASE)),0.709)
+
 # $(call bench_run,TEST) passes only with exit 0, a BENCH PASS line and no BENCH FAIL line.
 bench_run = folder=$(CHECKS_B)/bench_$(1); mkdir -p $$folder; \
-	$(call check_sim,ssa_engine_tb,$(BENCH_SIM_OPTIONS) -I tb $(BENCH_RUN_FILES) +test=$(1) +period_ns=0.709,$$folder/sim.log); code=$$?; \
+	$(call check_sim,ssa_engine_tb,$(BENCH_SIM_OPTIONS) -I tb $(BENCH_RUN_FILES) +test=$(1) +period_ns=$(BENCH_PERIOD_NS),$$folder/sim.log); code=$$?; \
 	grep -h -e '^ERROR' -e '^BENCH' -e 'empty slots at the first' -e '^odd leads' -e '^saturated' $$folder/sim.log | sed 's/^/$(1) /'; \
 	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$folder/sim.log && ! grep -q '^BENCH FAIL' $$folder/sim.log; then \
 		echo "bench_run $(1): PASS"; \

@@ -8,15 +8,16 @@ CI_SIGNOFF_CORES ?= 4
 CI_TAIL ?= 15
 
 # Release 1.1's engine is made and judged in its patched copy (see the Makefile), from release
-# 1.0.2's layout in this checkout, and the tiles and engines of releases 1.2, 1.3 and 1.4 in copies
-# of their own. The function checks run on release 1.4's configurations, whose RTL and bench are
-# release 1.1's with release 1.4's patch.
-CONFIG_ssa_tile := signoff/ssa_tile_1_4.toml
-CONFIG_ssa_engine := signoff/ssa_engine_1_4.toml
+# 1.0.2's layout in this checkout, and the tiles and engines of releases 1.2 to 1.5 in copies of
+# their own. The function checks run on release 1.5's configurations, whose RTL and bench are
+# release 1.4's with release 1.5's patch where it exists.
+CONFIG_ssa_tile := signoff/ssa_tile_1_5.toml
+CONFIG_ssa_engine := signoff/ssa_engine_1_5.toml
 COPY_MAKE = $(MAKE) --no-print-directory -C build/release_1_1 RELEASE=1.1
 COPY_MAKE_1_2 = $(MAKE) --no-print-directory -C build/release_1_2 RELEASE=1.2
 COPY_MAKE_1_3 = $(MAKE) --no-print-directory -C build/release_1_3 RELEASE=1.3
 COPY_MAKE_1_4 = $(MAKE) --no-print-directory -C build/release_1_4 RELEASE=1.4
+COPY_MAKE_1_5 = $(MAKE) --no-print-directory -C build/release_1_5 RELEASE=1.5
 
 .PHONY: ci ci-selftest signoff
 
@@ -88,6 +89,12 @@ ci:
 	step flow-release_1_4 ci-flow-release_1_4; \
 	step gate-release_1_4 ci-gate-release_1_4; \
 	step checks-release_1_4 ci-checks-release_1_4; \
+	step flow-release_1_5 ci-flow-release_1_5; \
+	step gate-release_1_5 ci-gate-release_1_5; \
+	( step equiv-release_1_5 ci-equiv-release_1_5 ) & \
+	step early-release_1_5 ci-early-release_1_5; \
+	step targets-release_1_5 ci-targets-release_1_5; \
+	step spares-release_1_5 ci-spares-release_1_5; \
 	step check-clear-throughput ci-clear-throughput; \
 	wait; \
 	tally
@@ -95,7 +102,7 @@ ci:
 # FUNCTION
 # Lock, design, bench, coverage and mutant checks of each level
 ci-function-%:
-	$(MAKE) --no-print-directory eco-copy RELEASE=1.4
+	$(MAKE) --no-print-directory eco-copy RELEASE=1.5
 	signoff run $(CONFIG_$*) --only $(CI_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_$*_bench
 
 # FLOW AT FULL SIZE
@@ -169,9 +176,39 @@ ci-checks-release_1_4:
 	$(MAKE) --no-print-directory check-masks || status=1; $(MAKE) --no-print-directory check-masks-selftest || status=1; \
 	$(COPY_MAKE_1_4) check-equiv EQUIV_LEVELS=ssa_engine CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b_1_4 || status=1; exit $$status
 
-# Clear words during a stream
+# Release 1.5 lays out both levels anew in its own copy at 667 ps, the tile to its hand-off and the
+# engine to its finished layout, which the spare and clear checks read. The gate judges the routed
+# ECO of each level, and the equivalence check its netlist.
+ci-flow-release_1_5:
+	$(MAKE) --no-print-directory eco-copy RELEASE=1.5
+	$(COPY_MAKE_1_5) LEVEL=ssa_tile THREADS=$(CI_THREADS) handoff
+	$(COPY_MAKE_1_5) LEVEL=ssa_engine THREADS=$(CI_THREADS) finish
+
+ci-gate-release_1_5:
+	@status=0; $(COPY_MAKE_1_5) ci-gate-ssa_tile || status=1; \
+	$(COPY_MAKE_1_5) ci-gate-ssa_engine GATE_DB_ssa_engine=build/ssa_engine/eco.odb || status=1; exit $$status
+
+ci-equiv-release_1_5:
+	$(COPY_MAKE_1_5) check-equiv CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b_1_5 \
+		EQUIV_NETLIST_ssa_tile=$(CURDIR)/build/release_1_5/$(CI_DIR)/ssa_tile/eco.v \
+		EQUIV_NETLIST_ssa_engine=$(CURDIR)/build/release_1_5/$(CI_DIR)/ssa_engine/eco.v
+
+ci-early-release_1_5:
+	@status=0; for level in ssa_tile ssa_engine; do \
+		signoff run signoff/$${level}_1_5.toml --early build/release_1_5/build/$$level/place.def \
+			--out build/signoff/ci_$${level}_1_5_early || status=1; \
+	done; exit $$status
+
+ci-targets-release_1_5:
+	$(COPY_MAKE_1_5) check-targets
+
+ci-spares-release_1_5:
+	$(COPY_MAKE_1_5) check-spares
+
+# Clear words during a stream, in release 1.4's copy and at release 1.5's period in its own
 ci-clear-throughput:
-	$(COPY_MAKE_1_4) check-clear-throughput
+	@status=0; $(COPY_MAKE_1_4) check-clear-throughput || status=1; \
+	$(COPY_MAKE_1_5) check-clear-throughput || status=1; exit $$status
 
 # FLOW GATE
 # The gate judges the routed database and writes its netlist for the equivalence check. It
@@ -250,18 +287,20 @@ ci-selftest:
 # views: the tile, release 1.0.2's engine to its finished layout, release 1.1's engine in its
 # patched copy from that layout, release 1.2's tile and engine in their own copy, release 1.3's
 # in theirs, from release 1.2's finished layouts, and release 1.4's engine in its copy, from
-# release 1.3's. Release 1.1's engine is the reference of the engine's abstract. Release 1.4's
-# configurations then get one whole sign-off run at a time, and the project's own checks follow
-# in release 1.4's copy, on its layouts and sign-off reports. The finished DEFs of the earlier
-# releases are compared with their release runs. runs/signoff.csv holds release 1.4's figures,
-# under the level names that every release shares, so a sign-off run of an earlier release would
-# fail its record check here, and those releases keep their own runs.
+# release 1.3's, and release 1.5's tile and engine, laid out anew in their own copy. Release 1.1's
+# engine is the reference of the engine's abstract. Release 1.5's configurations then get one
+# whole sign-off run at a time, and the project's own checks follow in release 1.5's copy, on its
+# layouts and sign-off reports. The mask check compares release 1.3's and 1.4's engines, and the
+# finished DEFs of releases 1.0.2 to 1.4 are compared with their release runs. runs/signoff.csv
+# holds the figures of the release signed off here, under the level names that every release
+# shares, so a sign-off run of an earlier release would fail its record check here, and those
+# releases keep their own runs.
 SIGNOFF_DIR := build/signoff_run
-SIGNOFF_REPORTS_1_4 := build/signoff/release_1_4
-SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1 release_1_2 release_1_3 release_1_4
-SIGNOFF_CONFIGS := ssa_tile_1_4 ssa_engine_1_4
-SIGNOFF_OUT_ssa_tile_1_4 := $(SIGNOFF_REPORTS_1_4)/ssa_tile
-SIGNOFF_OUT_ssa_engine_1_4 := $(SIGNOFF_REPORTS_1_4)/ssa_engine
+SIGNOFF_REPORTS_1_5 := build/signoff/release_1_5
+SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1 release_1_2 release_1_3 release_1_4 release_1_5
+SIGNOFF_CONFIGS := ssa_tile_1_5 ssa_engine_1_5
+SIGNOFF_OUT_ssa_tile_1_5 := $(SIGNOFF_REPORTS_1_5)/ssa_tile
+SIGNOFF_OUT_ssa_engine_1_5 := $(SIGNOFF_REPORTS_1_5)/ssa_engine
 SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
 	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
 	check-pe-operands check-mutant-proofs check-reset-proof-18 check-reset-proof-109 check-equiv check-handoff-all \
@@ -309,11 +348,18 @@ signoff-build-release_1_4:
 	$(COPY_MAKE_1_4) LEVEL=ssa_engine clean
 	$(COPY_MAKE_1_4) LEVEL=ssa_engine THREADS=$(SIGNOFF_THREADS) handoff
 
+signoff-build-release_1_5:
+	$(MAKE) eco-copy RELEASE=1.5
+	$(COPY_MAKE_1_5) LEVEL=ssa_tile clean
+	$(COPY_MAKE_1_5) LEVEL=ssa_engine clean
+	$(COPY_MAKE_1_5) LEVEL=ssa_tile THREADS=$(SIGNOFF_THREADS) handoff
+	$(COPY_MAKE_1_5) LEVEL=ssa_engine THREADS=$(SIGNOFF_THREADS) handoff
+
 signoff-run-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT_$*)
 
 signoff-check-%:
-	$(COPY_MAKE_1_4) SIGNOFF_REPORTS=$(CURDIR)/$(SIGNOFF_REPORTS_1_4) check-$*
+	$(COPY_MAKE_1_5) SIGNOFF_REPORTS=$(CURDIR)/$(SIGNOFF_REPORTS_1_5) check-$*
 
 signoff-check-release-builds:
 	$(MAKE) --no-print-directory check-release-builds

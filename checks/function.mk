@@ -172,9 +172,12 @@ check-reset-proofs-selftest:
 # on a copy of that copy's sources of its own, with the copy's folder stripped from its paths.
 # The good design must pass the same runs first. A run fails by its BENCH FAIL line. not_sticky
 # is the sign-off fault of releases 1.1 and 1.2 and runs there.
-# Release 1.4's copy takes a patch's _1_4 version where its RTL moved the patch's context.
+# The copies of releases 1.4 and 1.5 take a patch's _1_4 version where release 1.4's RTL moved the
+# patch's context. Release 1.5's RTL is release 1.4's as long as eco/release_1_5.patch is absent,
+# and a patch that no longer applies fails the check.
 ACC_SAT_DIR ?= $(CHECKS_F)/acc_sat
 ACC_SAT_SUFFIX_1.4 := _1_4
+ACC_SAT_SUFFIX_1.5 := _1_4
 ACC_SAT_CASES := \
 	write_back_missed:saturate:after+the+saturated+group \
 	push_missed:acc_sat:clamp+on+the+last+pass \

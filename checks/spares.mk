@@ -4,16 +4,19 @@
 # The pool of each final database against its plan in flow/LEVEL. SPARES_PLAN_DIR takes the
 # plan files from another folder with the same layout. SPARES_USED_LEVEL names the table of the
 # level's used spares (spare, change_cell, master, pin and net, tab separated, one row a pin).
-# Without it every spare of the level must be unused.
+# Without it every spare of the level must be unused. Release 1.5's pool has a plan of its own
+# (spares_1_5.tsv and spare_clusters_1_5.tsv).
 SPARES_LEVELS ?= ssa_tile ssa_engine
 SPARES_DB_ssa_tile ?= build/ssa_tile/final.odb
 SPARES_DB_ssa_engine ?= build/ssa_engine/final.odb
 SPARES_PLAN_DIR ?= flow
+SPARES_PLAN_SUFFIX_1.5 := _1_5
+SPARES_PLAN_SUFFIX ?= $(SPARES_PLAN_SUFFIX_$(RELEASE))
 
 # $(call spares_env,LEVEL,DATABASE,PLAN FOLDER,USED TABLE) sets up one level's run of
 # checks/spares.tcl.
-spares_env = LEVEL=$(1) BUILD_DIR=build/$(1) CHECK_DB=$(2) SPARES_PLAN=$(3)/$(1)/spares.tsv \
-	SPARES_CLUSTERS=$(3)/$(1)/spare_clusters.tsv SPARES_USED=$(4)
+spares_env = LEVEL=$(1) BUILD_DIR=build/$(1) CHECK_DB=$(2) SPARES_PLAN=$(3)/$(1)/spares$(SPARES_PLAN_SUFFIX).tsv \
+	SPARES_CLUSTERS=$(3)/$(1)/spare_clusters$(SPARES_PLAN_SUFFIX).tsv SPARES_USED=$(4)
 spares_tool = $(PNR) -no_init -no_splash -threads $(THREADS) -exit checks/spares.tcl
 
 # $(call spares_level,LEVEL,DATABASE,PLAN FOLDER,USED TABLE) checks one level, with the tool's
