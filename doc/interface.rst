@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      - 
-     - core clock, 709 ps
+     - core clock, 709 ps or 667 ps by speed grade
    * - ``rst_n``
      - in
      - 1
@@ -107,6 +107,49 @@ Ports
 
 All stream outputs come straight from registers, and every stream input is registered at the
 edge. A transfer completes on a rising edge of ``clk`` where valid and ready are both high.
+
+Speed grades
+~~~~~~~~~~~~
+
+The engine comes in two speed grades with the same function, ports, outline and pins. Releases
+1.0 to 1.4 are the 1.41 GHz grade and release 1.5 is the 1.50 GHz grade. Both are timed at SS,
+0.63 V and 100 C with 5% OCV, 21 ps of setup and 8 ps of hold uncertainty, and hold is met at FF
+as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.41 GHz
+     - 1.50 GHz
+   * - ``clk`` period at SS
+     - 709 ps
+     - 667 ps
+   * - ``act_`` port delay outside, in and out
+     - 320 ps
+     - 320 ps
+   * - ``wgt_`` port delay outside
+     - 285 ps
+     - 285 ps
+   * - ``res_`` port delay outside, and ``rst_n``
+     - 355 ps
+     - 355 ps
+   * - ``ring_`` port delay outside, on ``ring_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - wire bound between ``ring_clk`` and ``clk`` registers
+     - 709 ps
+     - 667 ps
+   * - workload power at TT, at most
+     - 350.2 mW
+     - 397.4 mW
+
+Port delays count from the mean arrival of the port's clock at the engine's registers. The ring
+clock stays at 200 MHz and scan shift at 100 MHz in both grades. Throughput (384 MACs a cycle,
+with the 32-cycle weight load hidden), the 33-cycle latency of an array column and the stall that takes
+effect in the cycle it is asserted are the same in both grades. The 1.50 GHz grade's power
+limit is release 1.4's energy a cycle on the workload (259.8 pJ, 366.49 mW at 709 ps) at 667 ps,
+with 2% added for the faster grade's sizing.
 
 Data formats
 ------------

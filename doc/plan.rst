@@ -587,6 +587,18 @@ and 173 um through a spare BUFx4. A change with 100 ps more logic closes up to 9
 We take a reach of 100 um at the top and 75 um in the tile. Paths from ports have far less time
 (247 ps at the top), and a change there does not fit at any useful length.
 
+Release 1.5 derives the reach again on its own finished layouts at 667 ps (``make -C
+build/release_1_5 RELEASE=1.5 LEVEL=... spare-reach``). The data time at the 10th percentile falls
+to 587.3 ps at the top and 566.7 ps in the tile, and the top's wire is 0.067 L + 0.00040
+L\ :sup:`2` ps. Release 1.1's cone then closes up to 128 um at the top and 123 um in the tile with
+the last gate driving the wire back, and 156 um and 152 um through a spare BUFx4. A change with
+100 ps more logic closes up to 78 um and 71 um, and to 88 um and 77 um through the buffer. We
+take a reach of 85 um at the top, which the top's cluster pitch needs (below), and 70 um in the
+tile. With the same pitches, ``make spare-plan`` on release 1.5's routed layouts gives 18
+clusters at the top and four in each tile, every top register within 82.0 um of a cluster and
+every tile register within 34.8 um. The splice figures below are release 1.2's at 709 ps and
+were not measured again.
+
 Splicing one spare gate into a present path costs more, since both the old driver and the spare
 drive a wire of length L: at the top it fits up to 27 um for an endpoint at the 10th percentile
 of slack and 64 um at the median. A new wire also loads the register that it taps. At the full
@@ -820,6 +832,164 @@ release 1.3's (``make check-masks``). The change touches M1 (via pads) to M7 and
 the top's highest signal layer, and the router reached it on the long nets and around the ring.
 Limiting the stage to M2 to M5 was tried once and failed: the router rerouted existing wires
 that lay above M5 and stopped with 3,571 violations after 13 minutes.
+
+Speed grade
+-----------
+
+Release 1.5 is the 1.50 GHz grade (interface specification, *Speed grades*): release 1.4's
+function, synthesized and laid out again at both levels for a 667 ps core period, in release
+1.4's outlines, with its pins and its sixteen SRAMs in their places. The RTL is release 1.4's, with
+release 1.1's and release 1.4's patches. No RTL change was needed, so release 1.5 has no patch
+of its own, and no cycle count of the specification moves.
+
+Cycle at 667 ps
+~~~~~~~~~~~~~~~
+
+Of 667 ps, the 21 ps setup uncertainty, about 50 ps of clock-to-output and 20 ps of setup of an
+LVT flop at SS, and the 5% OCV leave about 525 ps of logic, 35 ps less than at 709 ps. The stages
+of the Cycle section still hold one operation each. Every SRAM output still goes straight into a
+register, with about 305 ps of clock-to-output at SS.
+
+At the tile boundary, outputs leave within 200 ps (30%) and inputs get 467 ps (70%). The
+``stall`` pin gets 167 ps outside and 500 ps inside. The engine's port delays stay in
+picoseconds as the neighbouring blocks give them, so the inside share of each stream port falls
+by the whole 42 ps: ``act_`` inputs keep 347 ps less uncertainty, ``wgt_`` 382 ps and
+``res_tready`` 312 ps. The wire bound of the ring crossings follows the core period to 667 ps.
+
+Release 1.4 at 667 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Before any change, release 1.4's finished tile and engine were timed at 667 ps on their own
+parasitics (``make -f flow/grade.mk grade-paths`` and ``grade-flat``, ``runs/release_1_5_start.rst``).
+The tile alone missed by 19.8 ps over 329 endpoints, the top with the tile's views by 3.3 ps over
+2, and the flat engine by 19.8 ps over 2,386. Hold did not move. Every failing endpoint falls in
+one of five classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst, ps
+     - ends
+     - cause
+   * - tile, multiplier (``opa_q`` to ``prod_q``)
+     - -19.8
+     - 108 a tile
+     - 16 cells of the Booth multiplier, and 22.7 ps of clock: the operand registers sit behind
+       the operand clock gate and the product register behind the pipe gate
+   * - tile, partial-sum adder, row to row (``psum_q`` to ``psum_q``)
+     - -18.5
+     - 191 a tile
+     - logic depth, 19 cells of the 24-bit adder
+   * - tile, first-row adder behind ``psum_in``
+     - -10.5
+     - 30
+     - the same adder behind the 30% input budget, in the tile alone only. The engine gives the
+       path from the tile above +57.1 ps
+   * - top, accumulator overflow (``stage2_sum`` to ``stage3_overflow``)
+     - -3.3
+     - 1
+     - logic depth, 17 cells
+   * - top, release 1.4's change on spare cells (``cfg_word`` to ``config_error_q``)
+     - -0.5
+     - 1
+     - seven spare cells from two clusters, 38 ps of wire
+
+The other classes that a faster clock was expected to reach kept their slack at 667 ps:
+``res_tready`` into the result FIFO +4.7 ps (the FIFO is clocked 52 ps before the budget's
+reference register), ``wgt_tready`` +4.3 ps, the loader and sequencer +4.9 ps, the stall
+fan-out +21.8 ps, SRAM outputs into the feeder +158.8 ps and the ring crossings +487 ps against
+their bound. The top's registers are clocked 297 ps after the clock port at SS, with 25 ps
+between the earliest and the latest, and the tiles' registers 3.8 ps before the top's mean.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each class is fixed at its cause, and none needs a register slice or a change of cycle count:
+
+- Multiplier and partial-sum adder. Both stages are one operation each, and both were mapped and
+  sized by release 1.0.2's synthesis for 709 ps. Release 1.5 synthesizes the tile at 667 ps
+  (the Booth multiplier, the adder and their cells' Vt are chosen for the new period), and
+  placement and repair run at 667 ps with the 10 ps setup margin. The clock gates' 22.7 ps stay,
+  since the tree keeps its 25 ps skew bound and a gate's branch cannot be balanced without
+  adding insertion delay to every register. We expected +10 ps or more.
+- First-row adder. The tile's input budget stays at 30%. Derived again from the flat paths, the
+  tile above leaves +57 ps on that path, so 26% would also do, but the new synthesis closes the
+  path inside 30%, and keeping the share keeps the tile's views and the top's budgets as they are.
+- Accumulator overflow. Synthesis and repair at 667 ps; 166 of the accumulator's ends lay within
+  60 ps of failing, so the top's repair runs with the same 10 ps margin.
+- Release 1.4's change on spares. Release 1.5 synthesizes the clears with the rest of the top,
+  and the class is gone. The new pool is unused.
+- ``res_tready`` into the result FIFO. The FIFO's output registers are clocked about 52 ps before
+  the register from which the budget counts, and that stays: the path is one gate level into each
+  register, and it kept +4.7 ps at 667 ps on release 1.4's layout. The new layout is repaired at
+  667 ps with the same margin.
+- Clock trees. The tile's tree (BUFx4 to BUFx12f, skew bound 25 ps) and the top's (skew bound
+  40 ps, SRAMs hung on the register tree two levels above a leaf) are kept. No useful skew is
+  used.
+
+Vt, hold and power
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair may spend SLVT where LVT misses, and release 1.2's recovery moves cells
+back to LVT where setup slack allows. We expected the SLVT share to rise by a few points in the
+tile (release 1.4: 10.2% of cells) and to stay far under the 32% limit. Hold cells do not follow
+the period, so their share of cell area should stay near release 1.4's 4.8% in the tile and
+5.4% at the top. At equal energy a cycle the workload would draw 389.6 mW at 667 ps, against the
+goal of 397.4 mW. Of that goal the tile takes 16.97 mW, release 1.2's share of 15.65 mW scaled to
+667 ps with the same 2%.
+
+The tile's outline is the chip's, so the tile starts where the grade's cells put it: 3,469 um2
+of cells after the scan swap in a core of 4,755 um2 is 73.0%, one point over the 72% start that
+sized the outline in release 1.0. Placement, the tree and repair bring it to about 80% at the end.
+
+Settings
+~~~~~~~~
+
+Release 1.5 keeps release 1.2's settings at both levels (``flow/LEVEL/release_1_5.tcl``). Only
+these differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release 1.4
+     - release 1.5
+     - reason
+   * - tile core
+     - from 72% utilization
+     - 1,274 sites by 256 rows
+     - the chip keeps the tile's outline. At 72% the tile synthesized at 667 ps came out 0.65 um
+       wider and 2.16 um taller, and the engine's outline with it
+   * - spare pool
+     - put into release 1.2's finished layout
+     - placed after the routed ECO, before the fill
+     - the pool's clusters are planned on the routed layout, and the fill comes last
+   * - spare reach, tile and top
+     - 75 and 100 um
+     - 70 and 85 um
+     - derived again at 667 ps (*Spare cells*)
+   * - engine's port hold allowance
+     - 3 ps
+     - 6 ps
+     - see below
+
+The settings that stay include the repair margins (10 ps setup, 6 ps hold, 2 ps hold on the
+routed engine), the placement densities (0.72 tile, 0.60 top), the clock trees' skew bounds and
+the routing adjustments. Each keeps the reason given when it was set.
+
+Least hold margin
+~~~~~~~~~~~~~~~~~
+
+The engine's least hold margin at FF, +1.47 to +1.83 ps in releases 1.2 to 1.4, has been on
+``act_tdata`` into the stream skid (``u_feeder.u_skid.head_q`` and ``spare_q``). The skid's
+registers stand at the west edge and are clocked about 29 ps after the FF mean, from which the
+input budgets count. With 8 ps of uncertainty and about 7 ps of hold time, those inputs need
+about 44 ps of data path, so the routed ECO pads them with delay cells up to its margin. The
+flow times both corners in one session and counts the budgets from a register that sign-off,
+which times FF alone, does not take, so the routed ECO counts those budgets 3 ps earlier. The
+margin that sign-off reads is what is left of those 3 ps. On release 1.5's first layout it read
+-0.4 ps on ``act_tdata[549]``, so release 1.5 counts them 6 ps earlier.
 
 RTL freeze
 ----------
