@@ -13,9 +13,10 @@ on the first release 1.2 build (W1 to W6). Release 1.3's spare cells were review
 who had no part in their plan, given the requirements and the changed plan, who also ran the
 project's checks and probes of their own on the first release 1.3 build (X1 to X9), and release
 1.4's clears in the same way on the first release 1.4 build (Y1 to Y9). Y10 and Y11 were raised
-while the bench runs for Y7 to Y9 were written, by an engineer who had no part in the RTL. Each
-row names the testbench run (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that
-covers it.
+while the bench runs for Y7 to Y9 were written, by an engineer who had no part in the RTL. Release
+1.5, the 1.50 GHz grade laid out anew at 667 ps, was reviewed by one reviewer in the same way on
+the first release 1.5 build, with probes of their own (Z1 to Z9). Each row names the testbench
+run (``+test=NAME`` of ``tb/ssa_engine_tb.sv``) or the flow run that covers it.
 
 First round
 -----------
@@ -554,3 +555,140 @@ the stall, ring resets and the lag were found sound as specified.
      - A scratch run at offsets -4 to 12 applied the word (3 pending, 4 ``CFG_ERR``) and passed;
        ``clear_resets`` covers those offsets.
      - ``clear_resets``, ``clear_reset_sweep``
+
+Release 1.5
+-----------
+
+Release 1.5 was reviewed by one reviewer who had no part in its plan, given the requirements, the
+changed plan and interface specification, the record of release 1.4's layouts timed at 667 ps
+(``runs/release_1_5_start.rst``) and the first release 1.5 build. The review read the partial
+sign-off runs of that build (``r15b_tile``, ``r15b_engine``, ``r15c_engine``) and the whole tile run
+that followed it (SIGNOFF PASS, 16.72 mW, setup +22.7 ps, hold +7.5 ps). It ran
+``checks/slvt_share.py`` and ``checks/hold_buffers.py`` on both levels' final netlists of release
+1.4 and 1.5, and ``check-flat-timing`` on release 1.5's final netlists and SS parasitics at 667 ps
+(PASS: setup +20.8 ps at SS, hold +6.3 ps at FF, stall group +78.9 ps, broadcast group +146.8 ps).
+Its own probes were a timing session of the engine's sign-off database with the FF and SS parasitics
+and sign-off's effective SDC, a sum of the engine's workload power by instance, and a comparison of
+the tile's final DEF with the one that ``r15b_tile`` read. The tile's 30/70 and stall 25/75 shares,
+the port delays kept in picoseconds, the ring crossing bound and the multiplier and adder fixes were
+found sound: the tile's multiplier closes at +24.8 ps and the first-row adder at +22.5 ps, and the
+stall pin has +101.9 ps inside the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - The power goal of 397.4 mW scales release 1.4's measured 366.49 mW, which missed release
+       1.4's own goal of 350.2 mW, so the grade inherits that miss as headroom. Scaled the same way
+       from 350.2 mW the goal would be 379.7 mW. The scaling also stretches the specification's 94
+       mW of fixed SRAM estimates by 709/667, about 6 mW that sign-off never adds. The tile's 16.97
+       mW comes from release 1.2's goal share (15.65 mW), not from a measured figure, so the two
+       levels use different bases. The build's estimate (Z2) of 385.3 mW passes 397.4 mW but would
+       miss 379.7 mW.
+     - serious
+     - Derive the 1.50 GHz limit from the specification's 350.2 mW with the SRAM estimates held
+       fixed, (350.2 - 94) x 709/667 x 1.02 + 94 = 371.8 mW, or give the written reason for relaxing
+       it in the interface specification and keep release 1.4's miss in ``signoff/pending``.
+     - Kept: the limit is the specification's for this grade (interface specification, *Speed
+       grades*, which gives its derivation). Release 1.5's whole engine run gives 385.33 mW, under
+       397.4 mW and over both derivations here, as the README lists. Release 1.4's miss stays in
+       its record; its pending row went, since ``make signoff`` now judges release 1.5
+   * - Z2
+     - The partial engine runs count no tile power. ``r15b_engine`` reports 251.42 mW and passes its
+       power goal, and the instance table of ``r15c_engine`` gives 0.0 mW for all eight ``ssa_tile``
+       instances (157.6 mW of top cells and SRAM Liberty, plus 94 mW of estimates). The whole
+       release 1.4 run counted each tile with the power of its own run (15.5 mW). With the tile's
+       run (16.72 mW) the engine draws about 385.3 mW, 12.1 mW (3%) under 397.4 mW.
+     - moderate
+     - Quote no engine power from a run that does not link the tile's run. Judge the goal only in
+       the whole engine run, and until then carry 385.3 mW as an estimate.
+     - Whole engine sign-off of release 1.5 with the tile's run beside it: 385.33 mW, 16.72 mW a
+       tile (``make signoff`` of 6003a14). The plan quotes no partial run's power
+   * - Z3
+     - The port hold allowance of 6 ps is a margin, not a fix at the cause. Sign-off read -0.4 ps on
+       ``act_tdata[549]`` into ``head_q[549]`` where the routed ECO had +2 ps against a reference 3
+       ps early, so the two timers differ by at least 5.4 ps on these paths, against the 2.4 ps
+       measured when the allowance was set. The probe shows the skid's registers capturing 27 ps
+       (``head_q[549]``) to 34 ps (``spare_q[485]``) after the budget's reference register launches
+       at FF, with OCV. The padding costs setup and area. The worst stream input at SS is
+       ``act_tdata[783]`` into ``head_q[783]`` at +26.9 ps, with three hold cells (HB1, HB3, HB2)
+       adding 131.3 ps. Hold cells at the top grew from 333.1 to 448.8 um2 (5.36% to 6.54% of cell
+       area, limit 7%), where the plan expected about 5.4%.
+     - moderate
+     - Repair the stream inputs' hold in a FF-only session with the SDC as written, so that the flow
+       and sign-off pick the same reference register and delays. Failing that, bring the skid's
+       clock leaves to the FF mean. Measure the difference between the two timers on every ``clk``
+       input, and set the allowance from that measurement with a written reason.
+     - Open. The whole engine run reads +6.26 ps at FF on release 1.5, and the top's hold cells are
+       6.54% of its cell area (``make check-hold``). The FF-only repair was not built
+   * - Z4
+     - The tile is above its utilization target in the fixed outline. The core of 1,274 sites by 256
+       rows (4,755 um2) holds 3,469 um2 of synthesized cells, so the tile starts at 73.0%
+       (``floorplan.stats``; release 1.2 started at 71.7%) and finishes at 79.7%. The layout check's
+       band is 70 to 80%, and release 1.4 finished at 78.4%. The targets check's ``start`` verdict
+       reads the flow's ``utilization`` setting (0.72), which ``core_size`` overrides, so it passes
+       on a core that was not sized for 72%.
+     - moderate
+     - State the deviation from the requirement and its reason in the plan, or bring the synthesized
+       tile back to 3,424 um2 (72%). Make the ``start`` verdict measure cell area over core area at
+       the floorplan.
+     - ``check-targets`` now measures the start of a kept outline (73.0%, FAIL), listed in
+       ``signoff/pending``. The plan states the deviation and its cause (*Speed grade*). The tile
+       was not made smaller
+   * - Z5
+     - Not every partial report is of the final databases. ``r15b_tile`` read a tile with 40,202
+       components, and the final tile has 40,191, with 56 of its 68 spare cells moved in all four
+       clusters and the fill changed. The spare reach (``build/spare_reach``, written before the
+       final tile and engine) was derived on the earlier layouts, and the splice figures under
+       *Reach* (27 um and 64 um, 37 of 1,512 and 20 of 112 registers) are still those of release 1.2
+       at 709 ps. The top reach of 85 um leaves 3 um over the farthest register (82.0 um).
+     - minor
+     - Derive the reach, the splice figures and the plan's cluster distances again on the final
+       layouts, and take the tile's figures from its whole run.
+     - Tile: whole sign-off run of release 1.5's tile. Reach and clusters: derived again on the
+       final layouts (plan, *Reach*); ``make spare-plan`` on the final routed databases gives the
+       committed cluster files exactly. The splice figures were not measured again, as the plan
+       says
+   * - Z6
+     - ``res_tready`` is missing from *Fixes by class*. It is now the engine's worst setup path at
+       SS, +21.9 ps from ``res_tready`` to ``u_accum.u_fifo.out_q[363]``, all SLVT on the path, with
+       the FIFO capturing at 300.0 ps against a reference launch at 353.5 ps (OCV included), so 53.5
+       ps go to the tree. That is the cause given in the start record, and nothing changed it.
+     - minor
+     - Record the class, its cause and its figure in the plan, and bound the result FIFO's output
+       registers nearer the mean arrival, from which the budget counts.
+     - The plan lists the class and its cause (*Fixes by class*). The whole engine run's worst
+       setup path is the same, +21.9 ps. The FIFO's clock was not moved
+   * - Z7
+     - The timers' difference on output budgets (17.9 ps on ``act_out[88]``, 35.2 ps on
+       ``wgt_tready``) has no fix in the plan. The flow still repairs outputs against its own view,
+       which captures at the reference's early arrival with CRPR. The build has room (``act_out``
+       +41.1 ps in the whole tile run, ``act_tready`` +113.9 ps and ``res_tdata[31]`` +96.5 ps at
+       the top), but a later ECO can close in the flow and miss in sign-off by up to 35 ps.
+     - minor
+     - Make the flow count output budgets as sign-off does, or repair outputs with a margin of 36
+       ps, and say which in the plan.
+     - Open
+   * - Z8
+     - ``r15b_engine`` failed the electrical check on ``act_tvalid``, which fed ``remap13254``
+       (AO22x1) with no buffer. In the rebuilt engine the port drives ``rebuffer9222`` only, so the
+       check passes by the choice of the repair, not by a rule of the flow.
+     - minor
+     - Keep the input buffers fixed through remapping and repair, or hold every input port to one
+       buffer in the CI layout check.
+     - Open. The whole engine run's ``electrical`` check passed (13 of 13); no rule of the flow
+       holds the buffers
+   * - Z9
+     - The flat check reads one pair of SPEF files for both corners, so its FF run times FF cells on
+       SS parasitics. The review's run passed (FF hold +6.3 ps), but that figure is not the FF
+       corner's own.
+     - minor
+     - Pass each corner's SPEF to the flat check, as ``grade-flat`` does.
+     - Open. ``check-flat-timing`` still reads one pair of files; on ASAP7 both corners share one
+       set of RC rules, and the two SPEF files differ in rounding only
