@@ -4,7 +4,8 @@
 # each level's finished database (final.odb), at the engine's ports for the top and at each of the
 # eight tile instances' ports for the tile. The sum adds the tiles to the top, and the
 # specification's full-rate SRAM estimates to the SRAMs' Liberty power, as sign-off does.
-# PEAK_TEST names the run (make power-peak PEAK_TEST=workload gives the workload's sum).
+# PEAK_TEST names the run (make power-peak PEAK_TEST=workload gives the workload's sum). The bench
+# runs at the release's period (BENCH_PERIOD_NS).
 #
 # The rules use the power trial's variables, so this file is read after them.
 ifndef POWER_FILES
@@ -32,7 +33,7 @@ power-peak: $(PEAK_RUN)/summary.txt
 # BENCH RUN
 $(PEAK_VCD): $(POWER_FILES)
 	@mkdir -p $(PEAK_RUN)
-	$(call bench_vcd,$(POWER_FILES),+test=$(PEAK_TEST),$@.new,$(PEAK_RUN)/bench.log) || (tail -5 $(PEAK_RUN)/bench.log; exit 1)
+	$(call bench_vcd,$(POWER_FILES),+test=$(PEAK_TEST) +period_ns=$(BENCH_PERIOD_NS),$@.new,$(PEAK_RUN)/bench.log) || (tail -5 $(PEAK_RUN)/bench.log; exit 1)
 	@grep -q '^BENCH PASS' $(PEAK_RUN)/bench.log || (tail -5 $(PEAK_RUN)/bench.log; exit 1)
 	@mv $@.new $@
 
