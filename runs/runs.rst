@@ -396,3 +396,48 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - not reported (incremental route of the changed nets)
      - 0
      - 105,728 die, 10,097 cells
+   * - release 1.4's finished layouts timed at 667 ps (``make -f flow/grade.mk grade-paths``, ``grade-flat``)
+     - ``release_1_5_start.rst``
+     - timing only, on the views' parasitics: tile -19.8 ps over 329 ends, top -3.3 ps over 2, flat engine -19.8 ps over 2,386, in five classes
+     - -19.8
+     - -15,797 (flat)
+     - +1.8 (flat)
+     - not run
+     - not run
+     - 105,728 die, 10,097 cells
+   * - release 1.5 first layout at 667 ps, release 1.2's settings, tile sized for 72%; partial sign-off runs
+     - ``release_1_5.rst``
+     - GDS and views; slack passed at both levels; ``frozen`` failed on the outline at both levels (tile 71.604 x 73.440 um)
+     - +13.9 (flow, engine)
+     - 0
+     - +5.5 (flow)
+     - 1 track on 1 edge
+     - 0
+     - 108,490 die
+   * - release 1.5 with the tile's core fixed; partial sign-off runs
+     - ``release_1_5.rst``
+     - tile passed every check run (setup +22.5, hold +7.5, 16.72 mW); engine hold at FF -0.4 ps on ``act_tdata[549]`` into the stream skid
+     - +22.5 (tile)
+     - 0
+     - -0.4
+     - 1 track on 1 edge
+     - 0
+     - 105,728 die
+   * - release 1.5 with the input hold budgets counted 6 ps early: whole sign-off runs with ``--record`` of both levels in the working checkout
+     - ``release_1_5.rst``
+     - tile SIGNOFF PASS; engine 30 passed, ``goals`` failed on release 1.4's stale pending row only (385.33 mW against 397.4)
+     - +21.9
+     - 0
+     - +6.26
+     - 1 track on 1 edge
+     - 0
+     - 105,728 die, 10,260 cells
+   * - ``make signoff`` of 6003a14 (release 1.5)
+     - ``release_1_5.rst``
+     - tile and engine SIGNOFF PASS; project checks 26 passed, ``check-targets`` failed on the tile's start utilization (73.0%, listed); ten checks run again in the same build after the disk filled, all passed; release runs PASS at both levels
+     - +21.9
+     - 0
+     - +6.26
+     - 1 track on 1 edge
+     - 0
+     - 105,728 die, 10,260 cells
