@@ -12,6 +12,80 @@ Unless a figure says otherwise, it comes from the ``make signoff`` run of commit
 clean checkout (``runs/ssa_engine_signoff.rst``): the sign-off command's reports of both levels
 and the project's checks in that run, the hand-off check (``make check-handoff-all``) among them.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.50 GHz grade (interface specification, *Speed grades*): release 1.4's
+function, synthesized and laid out again at both levels for a 667 ps core period at SS, 0.63 V
+and 100 C, in release 1.4's outline and with its pins, pin order and SRAM places. Release 1.4
+stays the 1.41 GHz grade. A chip that places the 1.50 GHz grade takes every view of the engine
+and of the tile again, except the LEF abstracts.
+
+Figures in this section come from ``make signoff`` of commit 6003a14 on a clean checkout
+(``runs/release_1_5.rst``).
+
+What the chip takes
+~~~~~~~~~~~~~~~~~~~
+
+- the engine's GDS, with the tiles merged, from ``build/release_1_5/build/ssa_engine/handoff/``.
+  Every layer differs from release 1.4's, since both levels were placed and routed anew;
+- the engine's final netlist and its SPEF at SS and FF;
+- the engine's Liberty views at SS, TT and FF, timed for 667 ps. Against release 1.4's views
+  (``flow/lib/view_changes.py``), the ``clk`` insertion rose by up to 30.6 ps at SS (to 335.4 ps),
+  ``ring_update`` and ``ring_shift`` need up to 264.1 ps less setup at SS, ``act_tdata[1020]`` up to
+  84.9 ps more, and the scan inputs' hold rose by up to 123.7 ps at SS (``scan_in[9]``, to
+  36.6 ps) and 63.2 ps at FF. The clock-to-output of the scan outputs moved by up to 123.9 ps
+  (``scan_out[19]``) and that of ``wgt_tready`` fell by 107.1 ps. A chip closed on release 1.4's
+  views must time every port of the engine again on these;
+- the SDC files of ``constraints/release_1_5/``, for ``func`` and ``shift``;
+- the same LEF abstracts as release 1.4, which ``make check-lef-unchanged`` holds equal to
+  release 1.4's at both levels (1,652 pins at the engine, 977 at the tile), and which sign-off's
+  ``[frozen]`` check holds to release 1.4's ports, pins, pin order and outline.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 667 ps, and ``ring_clk`` (5 ns) and scan shift (10 ns) are unchanged. The port
+delays outside the engine are those of release 1.4 in picoseconds (``act_`` 320, ``wgt_`` 285,
+``res_`` and ``rst_n`` 355, ``ring_`` 2,000), counted from the mean clock arrival at the engine's
+registers, so the chip's paths into and out of the engine keep their own budgets. The engine's
+registers are clocked 330 ps after the ``clk`` pin at SS (sign-off's clock latency), with 30 ps of
+skew at the engine's own registers. The wires of the ring crossings are bounded to 667 ps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The engine draws 385.33 mW at TT on the workload at 667 ps, against the grade's 397.4 mW: each
+tile 16.72 mW and the top's own logic and the SRAMs the rest, of which 94 mW are the
+specification's SRAM estimates. At 257.0 pJ a cycle that is 1.1% less energy than release 1.4's
+259.8 pJ. On ``saturate_ports``, which reads and writes the accumulator SRAMs, the layout tool's
+power trial gives 375.89 mW at 667 ps (``make -C build/release_1_5 RELEASE=1.5 power-peak``)
+and 384.43 mW on the workload by the same trial. The larger of each part over both runs (the
+tiles and the SRAMs' Liberty from the workload, the top's logic from ``saturate_ports``) sums to
+392.63 mW, the figure for the chip's peak budget. The static drop at the workload's
+power is 1.22% (VDD) and 1.05% (VSS) at the engine and 0.35% and 0.39% in a tile, 1.57% and
+1.44% for both levels together (``make check-ir``), fed at the engine's M9 pins as in release
+1.4.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains hold the same 51,959 flops as in release 1.4, restitched by place. Each tile chain
+(0 to 31) holds 1,172 flops and its output equals the bit shifted in. The top's ``clk`` chains 32
+to 45 hold 958 flops each and chain 46 holds 947, all equal but chain 46, which is inverted.
+Chain 47, on ``ring_clk``, holds 96 flops and is equal. The test program takes the new lengths
+and polarities.
+
+Spare pool
+~~~~~~~~~~
+
+Release 1.5 has a pool of its own, placed after the routed ECO and before the fill, in clusters
+planned on its own routed layouts (plan, *Spare cells* and *Speed grade*): four clusters of 13
+spares and 4 tie cells in each tile, and 18 clusters of 26 spares and 8 tie cells at the top, all
+unused (``make check-spares``). At 667 ps the plan takes a reach of 70 um in the tile and 85 um
+at the top. Release 1.4's metal change and its used spares do not carry over: the clears are
+ordinary logic in release 1.5.
+
 Release 1.4
 -----------
 
@@ -54,6 +128,18 @@ to see whether it was set again. A second update while ``RING_BUSY`` is high is 
 included. Firmware for earlier releases that wrote zeros in bits 31 to 28 runs unchanged.
 Clear-only and rejected words sent during a stream cost no result slot. In release 1.3 a
 rejected word could cost 2 slots at a group boundary.
+
+Erratum of releases 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.3 a rejected configuration word (a field out of range, or the all-zero
+word) that the core applies in the cycle of a group boundary's pass decision voids that decision,
+and the result stream loses 2 slots at that boundary. No result is lost or changed, and
+``res_tvalid`` simply stays low for two more cycles. The sequencer of release 1.4 and later voids
+the decision only for a good word (the bench run ``clear_throughput``). Firmware for the earlier
+releases avoids the loss by never sending a word that would be rejected while a stream runs:
+it checks each word's fields against their ranges before the update, and sends the all-zero
+word only while the engine is idle.
 
 What the chip takes again
 ~~~~~~~~~~~~~~~~~~~~~~~~~
