@@ -98,8 +98,8 @@ Project checks
     signoff: fail check-handoff-off-grid          1 s   and the six after it, with empty logs
 
     run again by make signoff-check-NAME in the same build:
-    signoff: pass check-handoff-all            1029 s
-    signoff: pass check-handoff-off-grid       1033 s
+    signoff: pass check-handoff-all            1029 s   (worst tile +0.5 ps, engine +2.1 ps, scan_out[19])
+    signoff: pass check-handoff-off-grid       1033 s   (worst tile +0.4 ps, engine +2.0 ps, act_tdata[400])
     signoff: pass check-lef-unchanged             1 s   (1,652 and 977 pins equal to release 1.4's)
     signoff: pass check-acc-sat-faults            7 s
     signoff: pass check-spares                    1 s   (tile 52 spares and 16 ties, top 468 and 144)
