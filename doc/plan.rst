@@ -939,6 +939,11 @@ the period, so their share of cell area should stay near release 1.4's 4.8% in t
 goal of 397.4 mW. Of that goal the tile takes 16.97 mW, release 1.2's share of 15.65 mW scaled to
 667 ps with the same 2%.
 
+Release 1.5 came out at 12.4% SLVT in the tile and 9.3% at the top, with hold cells at 4.76% and
+6.54% of cell area, and at 385.33 mW (16.72 mW a tile) by sign-off's power check. The top's hold
+cells rose more than expected, from counting its input hold budgets 6 ps early (*Least hold
+margin*).
+
 The tile's outline is the chip's, so the tile starts where the grade's cells put it: 3,469 um2
 of cells after the scan swap in a core of 4,755 um2 is 73.0%, one point over the 72% start that
 sized the outline in release 1.0. Placement, the tree and repair bring it to about 80% at the end.
@@ -989,7 +994,11 @@ about 44 ps of data path, so the routed ECO pads them with delay cells up to its
 flow times both corners in one session and counts the budgets from a register that sign-off,
 which times FF alone, does not take, so the routed ECO counts those budgets 3 ps earlier. The
 margin that sign-off reads is what is left of those 3 ps. On release 1.5's first layout it read
--0.4 ps on ``act_tdata[549]``, so release 1.5 counts them 6 ps earlier.
+-0.4 ps on ``act_tdata[549]``, so release 1.5 counts them 6 ps earlier. Sign-off then reads
++6.26 ps at FF, on a path inside the feeder, and the stream inputs keep more. The allowance is a
+margin between the two timers, not a cure: repairing those inputs in a session that holds the
+FF corner alone, with the SDC as written, would remove the difference, and was not built
+(design review Z3).
 
 RTL freeze
 ----------
