@@ -31,7 +31,7 @@ the 61 spares that the change used, highlighted (``PICTURE_HIGHLIGHT`` set to th
 ``reports/metal_spares.tsv``): most lie in the four clusters around the ring and the sequencer
 at the top edge, and a few along the path down to the accumulator's overflow registers. Both
 were drawn from the working checkout's build of the same commit, whose final DEF has the same
-hash as this build's (``7b6435b3...``).
+MD5 hash as this build's (``7b6435b3...``; sha256 ``849e3554...``).
 
 .. image:: ssa_engine_release_1_4_used_spares.png
    :width: 320
@@ -403,7 +403,7 @@ Sign-off's DRC checks a sample of the die's 10 um windows. The windows of seed 0
 run of ``make signoff``, and the recording run below, whose windows are the same) held 47 of the
 61 used spares and 145 of the 163 changed nets that have a wire. One more run, ``signoff run
 signoff/ssa_engine_1_4.toml --only drc --seed 1 --out build/signoff/r15_drc_s1``, on the working
-checkout's build of the same commit (final DEF ``7b6435b3...``, as this build's), passed with
+checkout's build of the same commit (final DEF MD5 ``7b6435b3...``, as this build's), passed with
 0 markers outside the stock rules, and with it every used spare and every changed net with a wire
 lay in a window (``make spare-drc-windows METAL_DRC_RUNS='build/signoff/release_1_4/ssa_engine
 .../r15_drc_s1'``). The 14 changed nets without a wire are tie nets that lost all their loads.
