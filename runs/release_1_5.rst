@@ -10,7 +10,7 @@ engine by the metal stage and release 1.5's tile and engine by the whole flow, e
 It ran the sign-off command once on release 1.5's tile and once on its engine, and then the
 project's 27 checks, all but two in release 1.5's copy. Both levels gave ``SIGNOFF PASS``.
 26 project checks passed, and ``check-targets`` failed on one verdict, which ``signoff/pending``
-lists: the tile starts at 73.0% utilization in release 1.4's outline, against 72%
+lists: the tile starts at 73.0% utilization in release 1.4's outline, against 72%.
 ``signoff run --release`` then ran at both levels on the same build and passed at both.
 
 The run did not finish in one piece. While ``check-handoff-all`` ran, the machine's disk filled
