@@ -28,7 +28,7 @@ What the chip takes
 ~~~~~~~~~~~~~~~~~~~
 
 - the engine's GDS, with the tiles merged, from ``build/release_1_5/build/ssa_engine/handoff/``.
-  Every layer differs from release 1.4's, since both levels were placed and routed anew;
+  Both levels were placed and routed anew, so no layer was compared with release 1.4's;
 - the engine's final netlist and its SPEF at SS and FF;
 - the engine's Liberty views at SS, TT and FF, timed for 667 ps. Against release 1.4's views
   (``flow/lib/view_changes.py``), the ``clk`` insertion rose by up to 30.6 ps at SS (to 335.4 ps),
