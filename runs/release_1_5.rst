@@ -369,7 +369,10 @@ CI
 11:15 to 12:02 beside ``make signoff``'s builds and ended ``ci: 32 passed, 0 failed``. The step
 ``targets-release_1_5`` failed on the tile's start utilization and counted as pending by its row
 in ``signoff/pending``. The new steps took: ``flow-release_1_5`` 430 s, ``equiv-release_1_5`` 407 s,
-``early-release_1_5`` 251 s, ``gate-release_1_5`` 18 s.
+``early-release_1_5`` 251 s, ``gate-release_1_5`` 18 s. It ran again on 2c28a24, the commit of
+the README and integration notes for release 1.5, from 13:17 to 14:04 with the machine otherwise
+idle, and ended the same way: ``ci: 32 passed, 0 failed``, ``targets-release_1_5`` pending. The
+commits after 2c28a24 change only documents.
 
 Not checked, or open
 --------------------
