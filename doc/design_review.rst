@@ -140,7 +140,8 @@ Second round
      - Reuse and retirement of weight sets are undefined.
      - serious
      - Fixed in the specification: ``SETS`` = 0 streams a set per pass and frees it after it
-       is loaded; ``SETS`` = K keeps K resident sets until another configuration takes effect.
+       is loaded; ``SETS`` = K keeps K resident sets until the next configuration, an
+       identical one included, takes effect.
      - ``boundaries`` and ``config`` (streamed and resident groups)
    * - S4
      - Resetting one clock domain alone can load a false configuration or lose the real one.

@@ -203,13 +203,15 @@ set by the configuration field ``SETS``:
   freed once the last of its words has been loaded into the array.
 * ``SETS`` = K, 1 to 8 (resident). Pass ``j`` of every group (``j`` counted from 0 in each
   group) uses set ``j mod K`` counted from the head. No set is freed while this configuration
-  is active. When another configuration takes effect, the K resident sets are freed.
+  is active. When a configuration takes effect, an identical one included, the K resident
+  sets of the one before are freed.
 
 A pass starts only once its set is available, so in resident mode the first pass waits for
-K sets. The sets of a previous resident configuration are freed just before a new
-configuration takes effect, so a resident configuration of any K fits the store. A set that is written while another pass computes is loaded in that time, and a set
-that is still arriving may be loaded word by word as it arrives. The writer accepts a word
-whenever a slot is free, so at most eight sets are held, the one being loaded included.
+K sets. Since resident sets are freed as the next configuration takes effect, a resident
+configuration of any K fits the store. A set that is written while another pass computes is
+loaded in that time, and a set that is still arriving may be loaded word by word as it
+arrives. The writer accepts a word whenever a slot is free and the loader does not read the
+store in that cycle, so at most eight sets are held, the one being loaded included.
 
 Framing and ``tlast``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -240,8 +242,10 @@ the full rate. The count follows from these rules of the schedule:
   later when the bands read its bank in that cycle. Band 0 can issue it two cycles after the
   write at the earliest, and only in a cycle of its bank.
 * The first pass of a group that starts a new configuration is scheduled while the
-  configuration is pending, without waiting for vectors. The first pass of a later group under
-  the same configuration is scheduled two cycles after one of the group's vectors is written.
+  configuration is pending, without waiting for vectors, once the first word of its set has
+  been accepted (resident: once all ``K`` sets are stored). The first pass of a later group
+  under the same configuration is scheduled two cycles after one of the group's vectors is
+  written.
 * From the cycle in which a pass is scheduled, its set goes into the array at one word per
   cycle, in 32 cycles. A streamed set goes in word by word as it arrives, so it is complete in
   the array in the cycle after its last word is accepted. Resident sets wait until all ``K``
@@ -317,8 +321,10 @@ Back-pressure
 
 ``res_tready`` low fills the result FIFO, which freezes the array, the feeder and the
 accumulator within two cycles. The input streams keep filling the 512-vector activation buffer
-and the weight store while the engine is frozen, and ``act_tready`` and ``wgt_tready`` fall only
-when those are full. No result is lost or repeated, whatever the pattern of ``res_tready``.
+and the weight store while the engine is frozen, and ``act_tready`` and ``wgt_tready`` fall when
+those are full. ``act_tready`` also falls for single cycles in which the writer waits for its
+bank, and ``wgt_tready`` while the loader reads the weight store. No result is lost or
+repeated, whatever the pattern of ``res_tready``.
 
 Configuration ring
 ------------------
@@ -346,11 +352,11 @@ rising edge of ``ring_clk``.
 A host therefore shifts the configuration in least significant bit first, 32 edges an
 engine, and gives the update on the edge right after the last shift. The status word that
 was captured before shifting began comes out on ``ring_out``, least significant bit first.
-An update that is sent to the core is held, unchanged, until the core has taken it. The core
-takes it within two ``ring_clk`` cycles and four ``clk`` cycles of the update edge, and
-``RING_BUSY`` is high on every capture until the handshake has completed, at most eight
-``ring_clk`` cycles after the update edge. A second
-update issued before the transfer is complete (``RING_BUSY`` high) is ignored.
+An update that is sent to the core is held, unchanged, until the core has taken it. Outside the
+resets (see Resets), the core takes and applies it within five ``clk`` cycles of the update
+edge, and ``RING_BUSY`` is high on every capture until the handshake has completed, at most
+eight ``ring_clk`` cycles after the update edge. A second update issued before the transfer is
+complete (``RING_BUSY`` high) is ignored.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -432,11 +438,11 @@ become pending, and that edge is the change for the lag rule of the status word.
   across every group boundary while they arrive. Release 1.3 could lose 2 slots at a boundary
   to a rejected word that the core applied in the cycle of that boundary's pass decision.
 * **When it shows.** A capture taken at least 12 ``ring_clk`` cycles after the edge that
-  cleared a flag shows it clear, unless the flag was set again since. Since the core applies
-  a word within two ``ring_clk`` cycles and four ``clk`` cycles of the update edge, a capture
-  at least 14 ``ring_clk`` cycles after the update edge shows the clear.
-* **Earlier hosts.** Earlier releases gave bits 31 to 28 the range 0. A host written for them
-  that keeps that range sees no change: every such word, the all-zero word (rejected, as before)
+  cleared a flag shows it clear, unless the flag was set again since. The core takes and
+  applies a word within five ``clk`` cycles of the update edge, so a capture at least 14
+  ``ring_clk`` cycles after the update edge shows the clear.
+* **Earlier hosts.** Earlier releases ignored bits 31 to 28. A host written for them that
+  keeps these bits zero sees no change: every such word, the all-zero word (rejected, as before)
   included, is handled as before. A host that wrote ones there now clears the flags that they
   name, and its words with ``N`` zero and a one there, which earlier releases rejected with
   ``CFG_ERR``, now only clear.
@@ -455,9 +461,10 @@ When no configuration has taken effect since the core reset (``CFG_VALID`` low) 
 runs no pass: it accepts vectors and weight sets into its buffers and waits. A host that needs
 an update to apply to a known group either updates while the engine is idle, or stops the
 activation stream at the group boundary and sends the update once the running group's last
-pass has started (its first results can serve as the sign), then waits until ``CFG_COUNT``
-shows the update before sending the next group's vectors. An update sent earlier takes
-effect at the first group boundary after it arrives.
+pass has started (its first results can serve as the sign), then sends the set of the next
+group's first pass (all ``K`` sets in resident mode), and waits until ``CFG_COUNT`` shows the
+update before sending that group's vectors. An update sent earlier takes effect at the first
+group boundary after it arrives.
 
 Without an update, the engine starts the next group under the same configuration once one of
 that group's vectors is buffered. In resident mode the sets stay in place across such groups.
@@ -575,13 +582,13 @@ rises, may show any mix of the status before the reset and the reset status. The
 can keep its last copy through the whole reset, so this holds for a reset of any length. Later
 captures show the reset status, with ``ACC_SAT`` clear, and later changes with the usual lag.
 
-After ``ring_rst_n`` alone the status copy starts again. Counting the ``ring_clk`` edges from
-the first one that samples ``ring_rst_n`` high:
+After ``ring_rst_n`` alone the status copy starts again. Numbering the ``ring_clk`` edges from 1
+at the first one that samples ``ring_rst_n`` high:
 
 * Captures on edges 1 to 4 read zeros in every bit but ``RING_BUSY``.
 * Edge 4 loads the first copy, which captures on edges 5 to 8 read. The core took that word
-  before the ring reset ended, so it shows a change only if the change came at least 12
-  ``ring_clk`` cycles before ``ring_rst_n`` fell.
+  before the ring reset ended, so it shows every change made at least 12 ``ring_clk`` cycles
+  before ``ring_rst_n`` fell, and may show later ones.
 * Edge 8 loads a word that the core took after the ring reset. Captures from edge 9 on show
   every change made before edge 5, and later changes with the usual lag.
 
@@ -593,7 +600,8 @@ set before edge 5, captures from edge 9 on show it.
 update. ``ring_rst_n`` alone never changes the core's configuration. An update whose transfer
 is in progress when either reset asserts is completed after both resets have ended, with the
 held word, or not at all; which of the two happens is free, and in both cases no other word
-than the one shifted in is applied.
+than the one shifted in is applied. An update issued while ``rst_n`` alone is held is applied
+after the core reset ends.
 
 Ordering where requests meet
 ----------------------------
