@@ -207,8 +207,8 @@ set by the configuration field ``SETS``:
   sets of the one before are freed.
 
 A pass starts only once its set is available, so in resident mode the first pass waits for
-K sets. Since resident sets are freed as the next configuration takes effect, a resident
-configuration of any K fits the store. A set that is written while another pass computes is
+K sets. Because the sets of the configuration before are freed first, a resident configuration
+of any K fits the store. A set that is written while another pass computes is
 loaded in that time, and a set that is still arriving may be loaded word by word as it
 arrives. The writer accepts a word whenever a slot is free and the loader does not read the
 store in that cycle, so at most eight sets are held, the one being loaded included.
