@@ -4,7 +4,7 @@
 CHECK_LEVELS ?= ssa_tile ssa_engine
 CHECK_STAGE ?= place
 
-.PHONY: check-layout check-lef-unchanged check-targets check-utilization check-channels check-slvt check-hold check-ir check-selftest ir-feed
+.PHONY: check-layout check-lef-unchanged check-targets check-start check-utilization check-channels check-slvt check-hold check-ir check-selftest ir-feed
 
 # $(call layout_check,LEVEL,DATABASE,SCRIPT) runs a check script in the layout tool, with the
 # tool's own banner and read messages left out of the output.
@@ -12,13 +12,17 @@ layout_check = out=$$(LEVEL=$(1) BUILD_DIR=build/$(1) CHECK_DB=$(2) $(PNR) -no_i
 	-exit checks/$(3) 2>&1); code=$$?; printf '%s\n' "$$out" | grep -v -e '^generated-by' -e '^read ' -e '^\[INFO'; exit $$code
 
 check-layout:
-	$(MAKE) -k check-targets check-utilization check-channels check-slvt check-hold check-ir
+	$(MAKE) -k check-targets check-start check-utilization check-channels check-slvt check-hold check-ir
 
 # FLOORPLAN AND SCAN, ON THE PLACED DATABASE OF EACH LEVEL
 CHECK_DB_ssa_tile ?= build/ssa_tile/$(CHECK_STAGE).odb
 CHECK_DB_ssa_engine ?= build/ssa_engine/$(CHECK_STAGE).odb
 check-targets:
 	@status=0; $(foreach level,$(CHECK_LEVELS),( $(call layout_check,$(level),$(CHECK_DB_$(level)),targets.tcl) ) || status=1;) exit $$status
+
+# START UTILIZATION OF THE TILE, FROM ITS FLOORPLAN FIGURES OR THE FLOW'S SIZING
+check-start:
+	@$(call layout_check,ssa_tile,,start.tcl)
 
 UTILIZATION_STAGES ?= place final
 check-utilization:

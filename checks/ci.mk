@@ -19,7 +19,7 @@ COPY_MAKE_1_3 = $(MAKE) --no-print-directory -C build/release_1_3 RELEASE=1.3
 COPY_MAKE_1_4 = $(MAKE) --no-print-directory -C build/release_1_4 RELEASE=1.4
 COPY_MAKE_1_5 = $(MAKE) --no-print-directory -C build/release_1_5 RELEASE=1.5
 
-.PHONY: ci ci-selftest signoff
+.PHONY: ci ci-selftest ci-tally-case-targets ci-tally-case-start signoff
 
 # $(call missing,TARGET) in a recipe succeeds when no makefile defines TARGET. It is asked only
 # of the targets that other makefiles bring.
@@ -78,6 +78,7 @@ ci:
 	step equiv-ssa_engine ci-equiv-ssa_engine; \
 	step early-ssa_engine ci-early-ssa_engine; \
 	step targets check-targets; \
+	step start check-start; \
 	step flow-release_1_2 ci-flow-release_1_2; \
 	step gate-release_1_2 ci-gate-release_1_2; \
 	( step equiv-release_1_2 ci-equiv-release_1_2 ) & \
@@ -94,6 +95,7 @@ ci:
 	( step equiv-release_1_5 ci-equiv-release_1_5 ) & \
 	step early-release_1_5 ci-early-release_1_5; \
 	step targets-release_1_5 ci-targets-release_1_5; \
+	step start-release_1_5 ci-start-release_1_5; \
 	step spares-release_1_5 ci-spares-release_1_5; \
 	step check-clear-throughput ci-clear-throughput; \
 	wait; \
@@ -143,7 +145,7 @@ ci-early-release_1_2:
 	done; exit $$status
 
 ci-targets-release_1_2:
-	$(COPY_MAKE_1_2) check-targets
+	@status=0; $(COPY_MAKE_1_2) check-targets || status=1; $(COPY_MAKE_1_2) check-start || status=1; exit $$status
 
 # Release 1.3 adds the spare cells to release 1.2's finished layouts in its own copy. The gate
 # judges the changed databases, and the spare check and its self-test read them.
@@ -177,16 +179,18 @@ ci-checks-release_1_4:
 	$(COPY_MAKE_1_4) check-equiv EQUIV_LEVELS=ssa_engine CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b_1_4 || status=1; exit $$status
 
 # Release 1.5 lays out both levels anew in its own copy at 667 ps, the tile to its hand-off and the
-# engine to its finished layout, which the spare and clear checks read. The gate judges the routed
-# ECO of each level, and the equivalence check its netlist.
+# engine to its finished layout, which the spare and clear checks read. The gate judges the
+# finished database of each level, after the spare stage's route and the fill, and the equivalence
+# check its netlist. The start utilization is a step of its own, so that its listed miss leaves
+# every other floorplan and scan verdict to fail CI.
 ci-flow-release_1_5:
 	$(MAKE) --no-print-directory eco-copy RELEASE=1.5
 	$(COPY_MAKE_1_5) LEVEL=ssa_tile THREADS=$(CI_THREADS) handoff
 	$(COPY_MAKE_1_5) LEVEL=ssa_engine THREADS=$(CI_THREADS) finish
 
 ci-gate-release_1_5:
-	@status=0; $(COPY_MAKE_1_5) ci-gate-ssa_tile || status=1; \
-	$(COPY_MAKE_1_5) ci-gate-ssa_engine GATE_DB_ssa_engine=build/ssa_engine/eco.odb || status=1; exit $$status
+	@status=0; $(COPY_MAKE_1_5) ci-gate-ssa_tile GATE_DB_ssa_tile=build/ssa_tile/final.odb || status=1; \
+	$(COPY_MAKE_1_5) ci-gate-ssa_engine GATE_DB_ssa_engine=build/ssa_engine/final.odb || status=1; exit $$status
 
 ci-equiv-release_1_5:
 	$(COPY_MAKE_1_5) check-equiv CHECKS_B=$(CURDIR)/$(CI_DIR)/checks_b_1_5 \
@@ -201,6 +205,9 @@ ci-early-release_1_5:
 
 ci-targets-release_1_5:
 	$(COPY_MAKE_1_5) check-targets
+
+ci-start-release_1_5:
+	$(COPY_MAKE_1_5) check-start
 
 ci-spares-release_1_5:
 	$(COPY_MAKE_1_5) check-spares
@@ -280,7 +287,32 @@ ci-selftest:
 	$(call gate_case,setup,good.def,slow_func.sdc,pending_other,fail,^FAIL slack: setup/func/SS ) \
 	$(call gate_case,setup_listed,good.def,slow_func.sdc,pending_listed,pass,^PENDING slack: setup/func/SS ) \
 	$(call gate_case,no_database,missing.def,case_func.sdc,pending_other,fail,cannot run: no file) \
+	$(tally_case) \
 	if [ $$status -eq 0 ]; then echo "ci-selftest: PASS"; else echo "ci-selftest: FAIL"; fi; exit $$status
+
+# TALLY SELF-TEST
+# The floorplan and scan steps of CI and of make signoff fail on a scan and a pin verdict, and the
+# start steps on the start utilization. Read against signoff/pending as it stands, the tally must
+# fail and show both floorplan and scan steps as failed, whatever the rows of the start list.
+TALLY_SELFTEST := $(CI_DIR)/tally_selftest
+
+ci-tally-case-targets:
+	@echo "FAIL scan        chain 33 forks after 12 flops"; echo "FAIL pins        3 signal pins off their edge"; exit 1
+
+ci-tally-case-start:
+	@echo "FAIL start       the core is kept at 1274 sites by 256 rows, and its cells take 73.0% of it at the floorplan, target 72% at most"; exit 1
+
+tally_case = rm -rf $(TALLY_SELFTEST); mkdir -p $(TALLY_SELFTEST)/logs; touch $(TALLY_SELFTEST)/results; \
+	( $(call step_runner,$(TALLY_SELFTEST),tally) \
+	  step targets-release_1_5 ci-tally-case-targets; step check-targets ci-tally-case-targets; \
+	  step start-release_1_5 ci-tally-case-start; step check-start ci-tally-case-start; \
+	  tally ) > $(TALLY_SELFTEST)/tally.log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -q '^---- targets-release_1_5 ' $(TALLY_SELFTEST)/tally.log \
+		&& grep -q '^---- check-targets ' $(TALLY_SELFTEST)/tally.log; then \
+		echo "tally: fails as it must: $$(grep -m 1 '^tally: [0-9]* passed' $(TALLY_SELFTEST)/tally.log)"; \
+	else \
+		echo "tally: did not fail on the floorplan and scan steps (exit $$code)"; grep '^tally: ' $(TALLY_SELFTEST)/tally.log; status=1; \
+	fi;
 
 # SIGN-OFF
 # Every level is rebuilt from an empty build folder, the tile first since the top takes its
@@ -301,7 +333,7 @@ SIGNOFF_BUILDS := ssa_tile ssa_engine ssa_engine_1_1 release_1_2 release_1_3 rel
 SIGNOFF_CONFIGS := ssa_tile_1_5 ssa_engine_1_5
 SIGNOFF_OUT_ssa_tile_1_5 := $(SIGNOFF_REPORTS_1_5)/ssa_tile
 SIGNOFF_OUT_ssa_engine_1_5 := $(SIGNOFF_REPORTS_1_5)/ssa_engine
-SIGNOFF_CHECKS := check-targets check-utilization check-channels check-slvt check-hold check-ir \
+SIGNOFF_CHECKS := check-targets check-start check-utilization check-channels check-slvt check-hold check-ir \
 	check-flat-timing check-skew-hier check-scan-shift check-xprop-reset check-saturate-ports check-stored-sets \
 	check-pe-operands check-mutant-proofs check-reset-proof-18 check-reset-proof-109 check-equiv check-handoff-all \
 	check-handoff-off-grid check-lef-unchanged check-acc-sat-faults check-spares check-clear-rtl check-clear-netlist \

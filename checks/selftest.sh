@@ -31,6 +31,16 @@ expect targets pass "" layout ssa_tile $cases/tile_good.def targets.tcl
 expect targets fail "^FAIL pins" layout ssa_tile $cases/tile_pin_side.def targets.tcl
 expect targets fail "^FAIL scan " layout ssa_tile $cases/tile_open_chain.def targets.tcl
 expect targets fail "cannot run" layout ssa_tile $cases/missing.odb targets.tcl
+# $1 flow variant (empty for the sized core), $2 build folder with the floorplan figures
+start() {
+    env -u FLOW_VARIANT ${1:+FLOW_VARIANT=$1} LEVEL=ssa_tile BUILD_DIR=$2 CHECK_DB= $PNR -no_init -no_splash -threads $THREADS -exit checks/start.tcl
+}
+
+expect start pass "" start "" $cases/start_over
+expect start pass "" start release_1_5 $cases/start_under
+expect start fail "^FAIL start .* 73.0% of it" start release_1_5 $cases/start_over
+expect start fail "cannot run: no utilization line" start release_1_5 $cases/start_no_figure
+expect start fail "cannot run: no floorplan figures" start release_1_5 build/selftest/start_none
 expect utilization pass "" layout ssa_tile $cases/tile_good.def utilization.tcl
 expect utilization fail "^FAIL utilization" layout ssa_tile $cases/tile_sparse.def utilization.tcl
 expect channels pass "" layout ssa_engine $cases/engine_channels.def channels.tcl $cases/ssa_tile_block.lef

@@ -82,24 +82,7 @@ part utilization {
         lassign $utilization_band low high
         verdict utilization [expr {$share >= $low && $share <= $high}] \
             [format "%s, band %.0f to %.0f%%" $text [expr {100 * $low}] [expr {100 * $high}]]
-        if {[info exists core_size]} {
-            # A release that keeps an earlier outline is judged on the share that its cells take
-            # of that core at the floorplan, since no sizing rule applies.
-            set start ""
-            set stats $::env(BUILD_DIR)/reports/floorplan.stats
-            if {[file readable $stats]} {
-                set in [open $stats]
-                foreach line [split [read $in] \n] {
-                    if {[lindex $line 0] eq "utilization"} { set start [lindex $line 1] }
-                }
-                close $in
-            }
-            verdict start [expr {$start ne "" && $start <= 0.72}] \
-                "the core is kept at [lindex $core_size 0] sites by [lindex $core_size 1] rows, and its cells take [expr {$start eq "" ? "an unknown share (no floorplan figures)" : [format %.1f%% [expr {100 * $start}]]}] of it at the floorplan, target 72% at most"
-        } else {
-            verdict start [expr {[info exists utilization] && abs($utilization - 0.72) < 1e-6}] \
-                "the flow sizes the core for [expr {[info exists utilization] ? $utilization : {no}}] utilization, target 0.72"
-        }
+        note start "the start utilization is judged by make check-start"
     } else {
         note utilization "$text, no target at this level"
     }

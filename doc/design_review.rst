@@ -639,9 +639,9 @@ stall pin has +101.9 ps inside the tile.
      - State the deviation from the requirement and its reason in the plan, or bring the synthesized
        tile back to 3,424 um2 (72%). Make the ``start`` verdict measure cell area over core area at
        the floorplan.
-     - ``check-targets`` now measures the start of a kept outline (73.0%, FAIL), listed in
-       ``signoff/pending``. The plan states the deviation and its cause (*Speed grade*). The tile
-       was not made smaller
+     - ``check-start`` measures the start of a kept outline (73.0%, FAIL), listed in
+       ``signoff/pending`` for that check alone. The plan states the deviation and its cause
+       (*Speed grade*). The tile was not made smaller
    * - Z5
      - Not every partial report is of the final databases. ``r15b_tile`` read a tile with 40,202
        components, and the final tile has 40,191, with 56 of its 68 spare cells moved in all four
