@@ -441,3 +441,12 @@ the sign-off decks' markers outside the kit's stock rules where the decks ran.
      - 1 track on 1 edge
      - 0
      - 105,728 die, 10,260 cells
+   * - ``make signoff`` of 8e52457 (release 1.5, the start check apart and CI's gate on the finished layouts)
+     - ``release_1_5_checks.rst``
+     - tile and engine SIGNOFF PASS; project checks 27 passed, ``check-start`` failed on the tile's start utilization (73.0%, listed), ``check-targets`` passed; final DEFs hash as in the first sign-off
+     - +21.9
+     - 0
+     - +6.26
+     - 1 track on 1 edge
+     - 0
+     - 105,728 die, 10,260 cells
